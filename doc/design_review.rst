@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was read against the requirements before any design work, by
+readers who had no part in it, each working concrete cases through it. Every
+finding below was shown with a failing case, and the specification carries
+the fix. The last column names the testbench run, flow check or timing
+report that covers it; runs are listed in the test plan.
+
+Findings on the first plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A sample SRAM rotated by 90 degrees turns its met4 supply bars
+       horizontal, parallel to the met5 straps, and with a 27.2 um strap
+       pitch no position lands straps on both vccd1 and vssd1.
+     - serious
+     - Every macro at R0 or MX, sample SRAMs in north and south rows, map
+       SRAMs in an east column.
+     - Floorplan check (orientation, supply vias on every SRAM pin);
+       sign-off grid and macros items.
+   * - R2
+     - An AHB write in the first cycle after reset is lost when the slave
+       sits behind a two-stage reset synchronizer while ``ahb_hreadyout``
+       reads 1.
+     - serious
+     - ``ahb_hresetn`` resets the slave and register file directly; the
+       datapath gets a pipelined copy.
+     - Bench writes and reads back with address phases 1, 2 and 3 cycles
+       after every reset, at the minimum reset length.
+   * - R3
+     - A lone reset of one domain flips the word toggle, so the other side
+       sees a phantom word and every later block is shifted (only when the
+       toggle was 1).
+     - serious
+     - Nothing crosses into ``smp_clk``. The core side follows the
+       synchronized toggle while the sample domain is in reset and while its
+       own datapath is in reset, and drops the filling block.
+     - Bench resets of each domain alone in each cycle of a word handoff,
+       toggle at 0 and 1, compared with the model every cycle.
+   * - R4
+     - Epochs are not a whole number of samples apart, so a fixed block
+       either splices or drifts, and re-timing the epoch to ``smp_clk``
+       moves the block by up to a sample.
+     - serious
+     - Free-running packer, epoch placed by word, offset and fraction,
+       1,024-word buffers, the epoch word written to both buffers, the
+       fraction in the code phase.
+     - Bench run with epoch spacings of 16,367, 16,368 and 16,369 samples.
+   * - R5
+     - With passes ordered by Doppler half, "later" in dump order is not
+       later in delay, so revision B's margin could keep a glistening pair
+       in Doppler bin 3 over the specular pair in bin 4.
+     - serious
+     - One running maximum per Doppler bin, each seeing its delays in rising
+       order, folded when the Doppler bin finishes.
+     - Bench tracker cases with pairs on each side of every pass boundary;
+       revision-B margin cases wait for the ECO.
+   * - R6
+     - Revision B's ``held + (held >> k)`` adder inside the loop costs about
+       5 ns at the slow corner and misses the period.
+     - serious
+     - The threshold is computed in the pair-sum stage into a register, so
+       the loop stays a compare and a select.
+     - Slow-corner timing through the tracker registers; threshold cases in
+       the revision-B bench.
+   * - R7
+     - One shared code table refilled under a running array, and settings
+       read live, split a block between two predictions.
+     - serious
+     - Settings are copied per period; each array has its own table,
+       refilled while idle.
+     - Bench writes of PRN and prediction at random cycles during passes;
+       every map compared with the model.
+   * - R8
+     - A fine window centred on the middle of the winning pair puts a
+       reflection near a coarse bin at the window's edge.
+     - serious
+     - Centre a quarter chip inside the pair toward its larger bin (0.875
+       chip on the upper side, see case 4 below).
+     - Bench sweep of a clean reflection across a coarse bin boundary; the
+       fine maximum stays at least three bins from each edge at L = 10.
+   * - R9
+     - A map SRAM's read data (north face) and write data (south face) are
+       397.5 um apart, so one channel cannot hold the read-modify-write.
+     - minor
+     - A channel above and below each map SRAM; read register at
+       ``dout1``, adder and write register toward ``din0``.
+     - Floorplan check of pin-to-register distance; slow-corner slack of
+       the read-modify-write paths.
+   * - R10
+     - Two full-scale 16-bit values give about 2^31 per block, so a map
+       with N of 2 or more wraps.
+     - minor
+     - Saturating add at 2^32 - 1 with a flag in the header and an
+       interrupt.
+     - Bench runs with N = 4 at full scale and N = 16 with a strong signal.
+   * - R11
+     - The reason given for registered outputs was wrong arithmetic.
+     - minor
+     - Restated: 4.7 + 4.7 + 0.283 ns is 9.68 ns, more than the period.
+     - Timing report in ``func``: no path from an input port to an output
+       port.
+
+Cases from the second reading
+-----------------------------
+
+Each case was worked against the plan. All five held for it, and the
+specification now settles them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With a margin of 1/8, Doppler bin 2's best pair at delay 4 (sum
+       8,000) loses to bin 5's at delay 9 (sum 8,100), because the fold of
+       Doppler maxima used the plain rule.
+     - serious
+     - Revision B applies the margin in the fold too: the pair later in
+       delay wins only by more than the margin.
+     - Revision-B bench case, with the ECO.
+   * - 2
+     - Settings changed in the middle of an integration period mix two
+       satellites in one map, and a smaller N after the count has passed it
+       never ends the period.
+     - serious
+     - Settings are copied once per period, at its first block, and used
+       by every block in both arrays.
+     - Bench run with settings writes inside a period of N = 10 and a
+       change of N.
+   * - 3
+     - A stalled formatter lets a new map overwrite the one being sent.
+     - serious
+     - A period starts only when its bank of both pairs has been sent;
+       otherwise its first block is dropped and counted.
+     - Bench run with ``map_ready`` held low across period starts.
+   * - 4
+     - With the margin, a reflection at delay 10.25 keeps pair (9, 10); a
+       window centred at d + 0.75 ends at 10.25, on the peak.
+     - serious
+     - Centre at d + 0.875 when the upper bin is the larger.
+     - Bench window sweep; revision-B margin cases with the ECO.
+   * - 5
+     - An early epoch closes a short block and opens a buffer that the fine
+       array is still reading.
+     - serious
+     - An epoch before the filling block's last word drops that block and
+       restarts filling in the same buffer, counted as early.
+     - Bench run with an epoch 20,000 cycles after the previous one.
+
+No requirement was eased. Below L = 10 the fine window covers less than a
+chip (0.1 L chips), which the specification states with the chosen L.
