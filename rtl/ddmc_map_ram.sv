@@ -1,0 +1,45 @@
+// Map SRAM: port 0 writes, port 1 reads, read data registered at the macro
+module ddmc_map_ram (
+  input  logic        clk,
+  input  logic        scan_en,
+
+  // port 0, write only
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+
+  // port 1, read only; data two cycles after the request
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  logic        write_select_n;
+  logic        read_select_n;
+  logic [31:0] macro_read_data;
+
+  // selects off during scan shift
+  assign write_select_n = ~write_enable | scan_en;
+  assign read_select_n = ~read_enable | scan_en;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (write_select_n),
+    .web0   (1'b0),
+    .wmask0 (4'hF),
+    .addr0  (write_address),
+    .din0   (write_data),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (read_select_n),
+    .addr1  (read_address),
+    .dout1  (macro_read_data)
+  );
+
+  // The macro drives dout1 after the falling edge, so its output goes
+  // straight into this register with no logic in between.
+  always_ff @(posedge clk) begin
+    read_data <= macro_read_data;
+  end
+
+endmodule
