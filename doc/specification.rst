@@ -447,10 +447,11 @@ Power unit and maps
 Each array has its own power unit and map pair. For every dumped bin the
 unit shifts I and Q right arithmetically by the array's scale shift
 (``SCALE.COARSE`` or ``SCALE.FINE``), saturates each to -32768..32767, and
-forms ``P = I^2 + Q^2``, which fits 31 bits. For the first block of a period
+forms ``P = I^2 + Q^2``, which fits 32 bits (at most 2^31). For the first block of a period
 the map bin is written with ``P``. For a later block it is written with
 ``min(old + P, 2^32 - 1)``, where ``old`` is the bin's value before, and a
-sum that had to be clipped sets the map's saturation flag. The flag travels
+sum that had to be clipped sets the map's saturation flag. The clip of I and
+Q to 16 bits does not set it. The flag travels
 in the map's header and sets ``IRQ_STATUS.SATURATED`` when the map is
 complete.
 
@@ -480,7 +481,8 @@ after pass 3 for bins 4 to 7) its maximum is folded into the block's best,
 in Doppler order. A Doppler bin's maximum replaces the best if its sum is
 greater, or if the sums are equal and its delay is lower. Equal sums and
 delays keep the lower Doppler bin. The best pair of each block is shown in
-``PEAK`` and ``PEAK_SUM``.
+``PEAK`` and ``PEAK_SUM`` from cycle ``W+5``, and a new window in ``WINDOW``
+from the same cycle.
 
 Window
 ------
@@ -511,7 +513,9 @@ coarse map of period 1, and so on. The stream unit starts a map in the first
 cycle ``U`` in which it is idle and that map is complete. ``map_valid`` rises
 in cycle ``U+3`` and stays high until the map's last word is accepted
 (``map_valid`` and ``map_ready`` both high). ``map_data`` and ``map_last``
-change only in the cycle after a word is accepted. The unit is idle from the
+change only in the cycle after a word is accepted, and in ``U+3``. While
+``map_valid`` is low they keep the last word sent, and both are 0 after
+reset. The unit is idle from the
 cycle after the last word is accepted. A map is ``4 + 16L`` words.
 
 .. list-table:: Map words
@@ -529,7 +533,7 @@ cycle after the last word is accepted. A map is ``4 + 16L`` words.
    * - 3
      - bit 0 = saturation flag, bits 12:8 = d, bits 18:16 = M,
        bit 20 = upper bin greater, of the period's first block;
-       bits 28:24 = N
+       bits 28:24 = ``INTEGRATION.N`` as written (0 for one block)
    * - 4 onward
      - bins in the order m = 0 to 7, and for each m, j = 0 to 2L-1;
        ``map_last`` is 1 with the last
