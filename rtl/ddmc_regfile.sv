@@ -206,17 +206,9 @@ module ddmc_regfile
     end
   end
 
-  // Maps become complete in the cycle after their last write, and their
-  // events are set in the cycle after that.
-  always_ff @(posedge clk or negedge ahb_hresetn) begin
-    if (!ahb_hresetn) begin
-      period_done_event <= 1'b0;
-      saturated_event <= 1'b0;
-    end else begin
-      period_done_event <= fine_map_done;
-      saturated_event <= (coarse_map_done & coarse_map_saturated) | (fine_map_done & fine_map_saturated);
-    end
-  end
+  // map events, in the cycle of the map's last write
+  assign period_done_event = fine_map_done;
+  assign saturated_event = (coarse_map_done & coarse_map_saturated) | (fine_map_done & fine_map_saturated);
 
   // interrupt
   assign irq_set = {sample_reset_event, saturated_event, overrun_event | busy_bank_event | early_event,
