@@ -69,10 +69,8 @@ module ddmc_sequencer
   output logic                 fine_start_last,
   output logic [3:0]           fine_start_shift,
 
-  // last map writes
-  input  logic                 coarse_pass_done,
+  // last map writes of a block
   input  logic                 coarse_block_done,
-  input  logic                 fine_pass_done,
   input  logic                 fine_block_done,
 
   // window of the waiting block, and the window of each bank
@@ -100,13 +98,13 @@ module ddmc_sequencer
   output logic                 period_accepted,
   output logic                 busy_bank_event,
 
-  // cycle figures
-  output logic                 pass_figure_valid,
-  output logic [15:0]          pass_figure,
-  output logic                 block_figure_valid,
-  output logic [16:0]          block_figure,
+  // cycle figures, each valid in the cycle of its last write
+  output logic [15:0]          coarse_pass_cycles,
+  output logic [15:0]          fine_pass_cycles,
+  output logic [16:0]          coarse_block_cycles,
+  output logic [16:0]          fine_block_cycles,
   output logic                 handoff_figure_valid,
-  output logic [15:0]          handoff_figure
+  output logic [15:0]          handoff_cycles
 );
 
   // R = 262144 + CODE_RATE, with CODE_RATE signed
@@ -116,7 +114,8 @@ module ddmc_sequencer
 
   logic [1:0][4:0]  bank_prn;
   logic [1:0][15:0] bank_code_rate;
-  logic [1:0][31:0] bank_carrier;
+  logic [1:0][16:0] bank_carrier_low;
+  logic [15:0]      carrier_high;
   logic [1:0][3:0]  bank_scale_coarse;
   logic [1:0][3:0]  bank_scale_fine;
 
@@ -124,8 +123,8 @@ module ddmc_sequencer
   logic [1:0]       bank_busy;
   logic [4:0]       blocks_left;
 
-  logic             offer;
   logic             period_first;
+  logic             offer;
   logic             new_bank;
   logic             drop;
   logic             accept;
@@ -161,16 +160,10 @@ module ddmc_sequencer
 
   logic             coarse_pass_zero;
   logic             fine_pass_zero;
-  logic [15:0]      coarse_pass_count;
-  logic [15:0]      fine_pass_count;
-  logic [16:0]      coarse_block_count;
-  logic [16:0]      fine_block_count;
   logic             handoff_armed;
-  logic [15:0]      handoff_count;
 
   // coarse acceptance of the oldest ready buffer
   assign offer = ready_valid & ~coarse_active;
-  assign period_first = blocks_left == 5'd0;
   assign new_bank = ~current_bank;
   assign drop = offer & period_first & bank_busy[new_bank];
   assign accept = offer & ~drop;
@@ -191,12 +184,16 @@ module ddmc_sequencer
   end
 
   // periods and banks
+  // A flag rather than a compare of blocks_left marks the next block as a
+  // period's first, because acceptance enables the whole settings copy.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      period_first <= 1'b1;
       current_bank <= 1'b1;
       blocks_left <= 5'd0;
       next_period <= 16'd0;
     end else if (accept) begin
+      period_first <= block_last;
       if (period_first) begin
         current_bank <= new_bank;
         blocks_left <= period_blocks - 5'd1;
@@ -230,7 +227,7 @@ module ddmc_sequencer
         bank_delay[b] <= delay;
         bank_doppler[b] <= doppler;
         bank_if[b] <= intermediate_frequency;
-        bank_carrier[b] <= intermediate_frequency + doppler;
+        bank_carrier_low[b] <= 17'(intermediate_frequency[15:0]) + 17'(doppler[15:0]);
         bank_code_rate[b] <= code_rate;
         bank_scale_coarse[b] <= scale_coarse;
         bank_scale_fine[b] <= scale_fine;
@@ -293,7 +290,12 @@ module ddmc_sequencer
   assign coarse_start_fraction = coarse_fraction;
   assign coarse_start_code_rate = code_rate_word(bank_code_rate[coarse_bank]);
   assign coarse_start_delay = bank_delay[coarse_bank];
-  assign coarse_start_carrier = bank_carrier[coarse_bank];
+  // IF + DOPPLER is added in two halves, the low one at the copy and the
+  // high one here, because a 32-bit carry chain from the register file
+  // does not fit in one cycle.
+  assign carrier_high = bank_if[coarse_bank][31:16] + bank_doppler[coarse_bank][31:16]
+                      + 16'(bank_carrier_low[coarse_bank][16]);
+  assign coarse_start_carrier = {carrier_high, bank_carrier_low[coarse_bank][15:0]};
   assign coarse_start_bank = coarse_bank;
   assign coarse_start_first = coarse_first;
   assign coarse_start_last = coarse_last;
@@ -408,24 +410,24 @@ module ddmc_sequencer
   // the inclusive figure in the cycle of the last write.
   always_ff @(posedge clk) begin
     if (coarse_pass_start) begin
-      coarse_pass_count <= 16'd2;
+      coarse_pass_cycles <= 16'd2;
     end else begin
-      coarse_pass_count <= coarse_pass_count + 16'd1;
+      coarse_pass_cycles <= coarse_pass_cycles + 16'd1;
     end
     if (fine_pass_start) begin
-      fine_pass_count <= 16'd2;
+      fine_pass_cycles <= 16'd2;
     end else begin
-      fine_pass_count <= fine_pass_count + 16'd1;
+      fine_pass_cycles <= fine_pass_cycles + 16'd1;
     end
     if (coarse_pass_start & coarse_pass_zero) begin
-      coarse_block_count <= 17'd2;
+      coarse_block_cycles <= 17'd2;
     end else begin
-      coarse_block_count <= coarse_block_count + 17'd1;
+      coarse_block_cycles <= coarse_block_cycles + 17'd1;
     end
     if (fine_pass_start & fine_pass_zero) begin
-      fine_block_count <= 17'd2;
+      fine_block_cycles <= 17'd2;
     end else begin
-      fine_block_count <= fine_block_count + 17'd1;
+      fine_block_cycles <= fine_block_cycles + 17'd1;
     end
   end
 
@@ -443,20 +445,13 @@ module ddmc_sequencer
 
   always_ff @(posedge clk) begin
     if (coarse_block_done) begin
-      handoff_count <= 16'd1;
+      handoff_cycles <= 16'd1;
     end else begin
-      handoff_count <= handoff_count + 16'd1;
+      handoff_cycles <= handoff_cycles + 16'd1;
     end
   end
 
-  // figures in the cycle of the last write
-  assign pass_figure_valid = coarse_pass_done | fine_pass_done;
-  assign pass_figure = (coarse_pass_done & ~(fine_pass_done & (fine_pass_count > coarse_pass_count)))
-                     ? coarse_pass_count : fine_pass_count;
-  assign block_figure_valid = coarse_block_done | fine_block_done;
-  assign block_figure = (coarse_block_done & ~(fine_block_done & (fine_block_count > coarse_block_count)))
-                      ? coarse_block_count : fine_block_count;
+  // the handoff figure in the cycle of the fine array's first read
   assign handoff_figure_valid = fine_pass_start & fine_pass_zero & handoff_armed;
-  assign handoff_figure = handoff_count;
 
 endmodule
