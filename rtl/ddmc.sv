@@ -59,12 +59,12 @@ module ddmc
   logic [15:0] next_period;
   logic        period_accepted;
   logic        busy_bank_event;
-  logic        pass_figure_valid;
-  logic [15:0] pass_figure;
-  logic        block_figure_valid;
-  logic [16:0] block_figure;
+  logic [15:0] coarse_pass_cycles;
+  logic [15:0] fine_pass_cycles;
+  logic [16:0] coarse_block_cycles;
+  logic [16:0] fine_block_cycles;
   logic        handoff_figure_valid;
-  logic [15:0] handoff_figure;
+  logic [15:0] handoff_cycles;
 
   // sample domain to buffer manager
   logic [31:0] word_held;
@@ -379,8 +379,28 @@ module ddmc
     fine_index_return <= fine_index_wait;
   end
 
-  assign coarse_read_data = sample_read_data[coarse_index_return];
-  assign fine_read_data = sample_read_data[fine_index_return];
+  // Indexes 6 and 7 never occur; they share the last SRAM's data.
+  always_comb begin
+    case (coarse_index_return)
+      3'd0: coarse_read_data = sample_read_data[0];
+      3'd1: coarse_read_data = sample_read_data[1];
+      3'd2: coarse_read_data = sample_read_data[2];
+      3'd3: coarse_read_data = sample_read_data[3];
+      3'd4: coarse_read_data = sample_read_data[4];
+      default: coarse_read_data = sample_read_data[5];
+    endcase
+  end
+
+  always_comb begin
+    case (fine_index_return)
+      3'd0: fine_read_data = sample_read_data[0];
+      3'd1: fine_read_data = sample_read_data[1];
+      3'd2: fine_read_data = sample_read_data[2];
+      3'd3: fine_read_data = sample_read_data[3];
+      3'd4: fine_read_data = sample_read_data[4];
+      default: fine_read_data = sample_read_data[5];
+    endcase
+  end
 
   // block and period control
   ddmc_sequencer u_sequencer (
@@ -434,9 +454,7 @@ module ddmc
     .fine_start_first       (fine_start_first),
     .fine_start_last        (fine_start_last),
     .fine_start_shift       (fine_start_shift),
-    .coarse_pass_done       (coarse_pass_done),
     .coarse_block_done      (coarse_block_done),
-    .fine_pass_done         (fine_pass_done),
     .fine_block_done        (fine_block_done),
     .window_ready           (window_ready),
     .window_centre          (window_centre),
@@ -455,12 +473,12 @@ module ddmc
     .next_period            (next_period),
     .period_accepted        (period_accepted),
     .busy_bank_event        (busy_bank_event),
-    .pass_figure_valid      (pass_figure_valid),
-    .pass_figure            (pass_figure),
-    .block_figure_valid     (block_figure_valid),
-    .block_figure           (block_figure),
+    .coarse_pass_cycles     (coarse_pass_cycles),
+    .fine_pass_cycles       (fine_pass_cycles),
+    .coarse_block_cycles    (coarse_block_cycles),
+    .fine_block_cycles      (fine_block_cycles),
     .handoff_figure_valid   (handoff_figure_valid),
-    .handoff_figure         (handoff_figure)
+    .handoff_cycles         (handoff_cycles)
   );
 
   // Correlator arrays. Their busy outputs are left open because the
@@ -795,12 +813,16 @@ module ddmc
     .peak_sum               (peak_sum),
     .peak_count             (peak_count),
     .window_status          (window_status),
-    .pass_figure_valid      (pass_figure_valid),
-    .pass_figure            (pass_figure),
-    .block_figure_valid     (block_figure_valid),
-    .block_figure           (block_figure),
+    .coarse_pass_done       (coarse_pass_done),
+    .coarse_block_done      (coarse_block_done),
+    .fine_pass_done         (fine_pass_done),
+    .fine_block_done        (fine_block_done),
+    .coarse_pass_figure     (coarse_pass_cycles),
+    .fine_pass_figure       (fine_pass_cycles),
+    .coarse_block_figure    (coarse_block_cycles),
+    .fine_block_figure      (fine_block_cycles),
     .handoff_figure_valid   (handoff_figure_valid),
-    .handoff_figure         (handoff_figure)
+    .handoff_figure         (handoff_cycles)
   );
 
   // Scan chains are stitched in the layout; until then they stay open.

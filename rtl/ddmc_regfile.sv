@@ -66,16 +66,59 @@ module ddmc_regfile
   input  logic [15:0] peak_count,
   input  logic [31:0] window_status,
 
-  // cycle figures
-  input  logic        pass_figure_valid,
-  input  logic [15:0] pass_figure,
-  input  logic        block_figure_valid,
-  input  logic [16:0] block_figure,
+  // cycle figures of each array, valid with the last writes
+  input  logic        coarse_pass_done,
+  input  logic        coarse_block_done,
+  input  logic        fine_pass_done,
+  input  logic        fine_block_done,
+  input  logic [15:0] coarse_pass_figure,
+  input  logic [15:0] fine_pass_figure,
+  input  logic [16:0] coarse_block_figure,
+  input  logic [16:0] fine_block_figure,
   input  logic        handoff_figure_valid,
   input  logic [15:0] handoff_figure
 );
 
   localparam int IRQ_BITS = 5;
+
+  // saturating counts, restarting from 0 at a clear
+  function automatic logic [7:0] count8(input logic [7:0] value, input logic event_in, input logic restart);
+    logic [7:0] incremented;
+    incremented = (&value) ? value : value + 8'd1;
+    if (restart) begin
+      count8 = 8'(event_in);
+    end else begin
+      count8 = event_in ? incremented : value;
+    end
+  endfunction
+
+  function automatic logic [15:0] count16(input logic [15:0] value, input logic event_in, input logic restart);
+    logic [15:0] incremented;
+    incremented = (&value) ? value : value + 16'd1;
+    if (restart) begin
+      count16 = 16'(event_in);
+    end else begin
+      count16 = event_in ? incremented : value;
+    end
+  endfunction
+
+  // The largest of the held figure and up to two new ones; the three
+  // compares run side by side to keep the path short.
+  function automatic logic [16:0] largest(input logic [16:0] held, input logic coarse_valid,
+                                          input logic [16:0] coarse, input logic fine_valid,
+                                          input logic [16:0] fine);
+    logic coarse_wins;
+    logic fine_wins;
+    coarse_wins = coarse_valid & (coarse > held) & (~fine_valid | (coarse >= fine));
+    fine_wins = fine_valid & (fine > held) & (~coarse_valid | (fine > coarse));
+    if (coarse_wins) begin
+      largest = coarse;
+    end else if (fine_wins) begin
+      largest = fine;
+    end else begin
+      largest = held;
+    end
+  endfunction
 
   // word addresses
   localparam logic [9:0] ADDRESS_ID = 10'h000;
@@ -107,6 +150,7 @@ module ddmc_regfile
   logic                write_phase;
   logic [9:0]          address;
   logic                clear;
+  logic                clear_pending;
   logic                settings_write;
 
   logic                pending;
@@ -119,6 +163,7 @@ module ddmc_regfile
 
   logic [15:0]         periods_accepted;
   logic [15:0]         maps_sent;
+  logic [15:0]         maps_sent_next;
   logic [7:0]          overruns;
   logic [7:0]          busy_banks;
   logic [7:0]          early_epochs;
@@ -158,6 +203,18 @@ module ddmc_regfile
 
   // data phase writes
   assign clear = write_phase & (address == ADDRESS_CTRL) & ahb_hwdata[8];
+
+  // CLEAR is registered and carried out one cycle late, so ahb_hwdata
+  // reaches only this flip-flop. Reads mask the counters and figures in the
+  // cycle between, and their contents at the late clear are dropped, so
+  // the registers read exactly as if cleared at once.
+  always_ff @(posedge clk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= clear;
+    end
+  end
   assign settings_write = write_phase
                         & ((address == ADDRESS_PRN) | (address == ADDRESS_DELAY)
                          | (address == ADDRESS_DOPPLER) | (address == ADDRESS_IF)
@@ -229,42 +286,33 @@ module ddmc_regfile
   always_ff @(posedge clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       periods_accepted <= 16'd0;
-      maps_sent <= 16'd0;
-      overruns <= 8'd0;
-      busy_banks <= 8'd0;
-      early_epochs <= 8'd0;
-      sample_resets <= 8'd0;
-      epoch_words <= 16'd0;
-    end else if (clear) begin
-      periods_accepted <= 16'd0;
-      maps_sent <= 16'd0;
       overruns <= 8'd0;
       busy_banks <= 8'd0;
       early_epochs <= 8'd0;
       sample_resets <= 8'd0;
       epoch_words <= 16'd0;
     end else begin
-      if (period_accepted & ~&periods_accepted) begin
-        periods_accepted <= periods_accepted + 16'd1;
-      end
-      if (map_sent_event & ~&maps_sent) begin
-        maps_sent <= maps_sent + 16'd1;
-      end
-      if (overrun_event & ~&overruns) begin
-        overruns <= overruns + 8'd1;
-      end
-      if (busy_bank_event & ~&busy_banks) begin
-        busy_banks <= busy_banks + 8'd1;
-      end
-      if (early_event & ~&early_epochs) begin
-        early_epochs <= early_epochs + 8'd1;
-      end
-      if (sample_reset_event & ~&sample_resets) begin
-        sample_resets <= sample_resets + 8'd1;
-      end
-      if (epoch_word_event & ~&epoch_words) begin
-        epoch_words <= epoch_words + 16'd1;
-      end
+      periods_accepted <= count16(periods_accepted, period_accepted, clear_pending);
+      overruns <= count8(overruns, overrun_event, clear_pending);
+      busy_banks <= count8(busy_banks, busy_bank_event, clear_pending);
+      early_epochs <= count8(early_epochs, early_event, clear_pending);
+      sample_resets <= count8(sample_resets, sample_reset_event, clear_pending);
+      epoch_words <= count16(epoch_words, epoch_word_event, clear_pending);
+    end
+  end
+
+  // The map stream's event follows map_ready from the port, so the next
+  // count is prepared a cycle ahead and the event only selects it.
+  always_ff @(posedge clk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      maps_sent <= 16'd0;
+      maps_sent_next <= 16'd1;
+    end else if (clear_pending) begin
+      maps_sent <= 16'(map_sent_event);
+      maps_sent_next <= map_sent_event ? 16'd2 : 16'd1;
+    end else if (map_sent_event) begin
+      maps_sent <= maps_sent_next;
+      maps_sent_next <= count16(maps_sent_next, 1'b1, 1'b0);
     end
   end
 
@@ -284,24 +332,21 @@ module ddmc_regfile
       pass_cycles <= 16'd0;
       block_cycles <= 17'd0;
       handoff_cycles <= 16'd0;
-    end else if (clear) begin
-      pass_cycles <= 16'd0;
-      block_cycles <= 17'd0;
-      handoff_cycles <= 16'd0;
     end else begin
-      if (pass_figure_valid & (pass_figure > pass_cycles)) begin
-        pass_cycles <= pass_figure;
-      end
-      if (block_figure_valid & (block_figure > block_cycles)) begin
-        block_cycles <= block_figure;
-      end
-      if (handoff_figure_valid & (handoff_figure > handoff_cycles)) begin
-        handoff_cycles <= handoff_figure;
-      end
+      pass_cycles <= 16'(largest(clear_pending ? 17'd0 : 17'(pass_cycles), coarse_pass_done,
+                                 17'(coarse_pass_figure), fine_pass_done, 17'(fine_pass_figure)));
+      block_cycles <= largest(clear_pending ? 17'd0 : block_cycles, coarse_block_done,
+                              coarse_block_figure, fine_block_done, fine_block_figure);
+      handoff_cycles <= 16'(largest(clear_pending ? 17'd0 : 17'(handoff_cycles), handoff_figure_valid,
+                                    17'(handoff_figure), 1'b0, 17'd0));
     end
   end
 
   // read data, loaded in the first data-phase cycle
+  function automatic logic [31:0] cleared(input logic [31:0] value);
+    cleared = clear_pending ? 32'd0 : value;
+  endfunction
+
   always_comb begin
     case (address)
       ADDRESS_ID: read_value = ID_VALUE;
@@ -317,15 +362,15 @@ module ddmc_regfile
       ADDRESS_IRQ_STATUS: read_value = {27'd0, irq_status};
       ADDRESS_STATUS: read_value = {next_period, 8'd0, fine_table_busy, coarse_table_busy, sample_in_reset,
                                     pending, stream_busy, fine_busy, coarse_busy, filling};
-      ADDRESS_PERIODS: read_value = {maps_sent, periods_accepted};
-      ADDRESS_DROPS: read_value = {sample_resets, early_epochs, busy_banks, overruns};
-      ADDRESS_EPOCH: read_value = {epoch_words, 9'd0, last_fraction, last_offset};
+      ADDRESS_PERIODS: read_value = cleared({maps_sent, periods_accepted});
+      ADDRESS_DROPS: read_value = cleared({sample_resets, early_epochs, busy_banks, overruns});
+      ADDRESS_EPOCH: read_value = {clear_pending ? 16'd0 : epoch_words, 9'd0, last_fraction, last_offset};
       ADDRESS_PEAK: read_value = {peak_count, 3'd0, peak_upper, 1'b0, peak_doppler, 3'd0, peak_delay};
       ADDRESS_PEAK_SUM: read_value = peak_sum;
       ADDRESS_WINDOW: read_value = window_status;
-      ADDRESS_PASS_CYCLES: read_value = {16'd0, pass_cycles};
-      ADDRESS_BLOCK_CYCLES: read_value = {15'd0, block_cycles};
-      ADDRESS_HANDOFF_CYCLES: read_value = {16'd0, handoff_cycles};
+      ADDRESS_PASS_CYCLES: read_value = cleared({16'd0, pass_cycles});
+      ADDRESS_BLOCK_CYCLES: read_value = cleared({15'd0, block_cycles});
+      ADDRESS_HANDOFF_CYCLES: read_value = cleared({16'd0, handoff_cycles});
       default: read_value = 32'd0;
     endcase
   end
