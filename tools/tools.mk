@@ -1,0 +1,19 @@
+# Tool commands and their common options, for the Makefile
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# placement and routing, one Tcl script a stage
+PNR := laypnr -exit
+
+# pictures and other open-tool steps
+OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+KLAYOUT := klayout -zz
+
+# equivalence
+EQUIV := eqcheck
+EQUIV_REF := gatesyn ref
+
+# simulation
+SIM := poppy sim
