@@ -1,0 +1,70 @@
+# Shared by every layout stage: views, corners, saving
+
+source [file dirname [info script]]/settings.tcl
+set build $::env(FLOW_BUILD)
+set views $build/views
+set_thread_count $common(threads)
+
+proc read_views {} {
+    global common views
+    read_lef $common(platform)/lef/sky130_fd_sc_hd.tlef
+    read_lef $common(platform)/lef/sky130_fd_sc_hd_merged.lef
+    foreach master $common(sram_masters) {
+        read_lef $views/$master.lef
+    }
+
+    # The SRAMs have a typical view only; both corners take it, and the
+    # SDC derates it by 10%.
+    define_corners slow fast
+    read_liberty -corner slow $common(libs)/$common(slow_lib)
+    read_liberty -corner fast $common(libs)/$common(fast_lib)
+    foreach master $common(sram_masters) {
+        read_liberty -corner slow $views/${master}_TT_1p8V_25C.lib
+        read_liberty -corner fast $views/${master}_TT_1p8V_25C.lib
+    }
+}
+
+proc read_constraints {} {
+    global common
+    read_sdc constraints/ddmc_func.sdc
+    source $common(platform)/setRC.tcl
+    set_dont_use $common(dont_use)
+}
+
+proc open_stage {name} {
+    global build
+    read_views
+    read_db $build/$name.odb
+    read_constraints
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+    write_verilog $build/$name.v
+}
+
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+    string compare [$a getName] [$b getName]
+}
+
+# the SRAM behind a wrapper instance, by the wrapper's name
+proc macro_named {wrapper master} {
+    foreach inst [macros_of $master] {
+        if {[regexp "^[string map {. \\.} $wrapper](\\.|/)u_macro\$" [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "no $master found under $wrapper"
+}

@@ -1,0 +1,17 @@
+# First global placement, before the chains are stitched
+
+source [file dirname [info script]]/common.tcl
+open_stage 4_scan_swap
+
+set_routing_layers -signal $common(signal_layers) -clock $common(clock_layers)
+
+# Tie cells beside some cells break the n-well rule npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $detail(tie_padding) -right $detail(tie_padding)
+
+global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+save_stage 5_global_place

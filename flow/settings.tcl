@@ -1,0 +1,73 @@
+# Layout settings, by stage
+
+# common
+set common(threads) 8
+set common(platform) $::env(FLOW_HOME)/platforms/sky130hd
+set common(libs) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set common(slow_lib) sky130_fd_sc_hd__ss_100C_1v60.lib
+set common(fast_lib) sky130_fd_sc_hd__ff_n40C_1v95.lib
+set common(sram_masters) {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set common(site) unithd
+set common(signal_layers) met1-met4
+set common(clock_layers) met3-met4
+set common(dont_use) {
+    sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+    sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+    sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+}
+set common(power_net) VDD
+set common(ground_net) VSS
+
+# floorplan
+set floorplan(utilization) 0.58
+set floorplan(max_aspect) 1.4
+set floorplan(max_die_um2) 7000000
+set floorplan(core_margin) 10.0
+set floorplan(sample_master) sky130_sram_2kbyte_1rw1r_32x512_8
+set floorplan(map_master) sky130_sram_1kbyte_1rw1r_32x256_8
+set floorplan(north_row) {u_sample_ram_0 u_sample_ram_2 u_sample_ram_4}
+set floorplan(south_row) {u_sample_ram_1 u_sample_ram_3 u_sample_ram_5}
+set floorplan(map_column) {u_coarse_map_0 u_coarse_map_1 u_fine_map_0 u_fine_map_1}
+set floorplan(west_channel) 40.0
+set floorplan(row_channel) 40.0
+set floorplan(bus_channel) 90.0
+set floorplan(map_channel) 50.0
+set floorplan(east_strip) 100.0
+set floorplan(edge_gap) 30.0
+set floorplan(track_grid) 6.9
+set floorplan(track_offset) 0.8
+set floorplan(halo) 6.0
+set floorplan(pin_layer_horizontal) met3
+set floorplan(pin_layer_vertical) met2
+
+# grid
+set grid(rail_width) 0.48
+set grid(met4_width) 1.6
+set grid(met4_pitch) 54.4
+set grid(met5_width) 1.6
+set grid(met5_pitch) 27.2
+
+# taps
+set taps(master) sky130_fd_sc_hd__tapvpwrvgnd_1
+set taps(distance) 14
+
+# scan
+set scan(chains) 24
+set scan(excluded) *sync_stage*
+set scan(enable) scan_en
+set scan(input) scan_in
+set scan(output) scan_out
+set scan(band) 10.0
+set scan(max_length) 620
+set scan(twins) {
+    dfxtp sdfxtp dfrtp sdfrtp dfstp sdfstp dfrbp sdfrbp dfxbp sdfxbp
+    dfsbp sdfsbp dfbbp sdfbbp dfbbn sdfbbn dfrtn sdfrtn
+}
+
+# global placement
+set place(density) 0.62
+set place(seed) 1
+
+# detailed placement
+set detail(max_fanout) 24
+set detail(tie_padding) 1

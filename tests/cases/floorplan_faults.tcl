@@ -1,0 +1,18 @@
+# Three faults for the floorplan check: a mirrored map SRAM, a stream pin
+# on the west edge and a chain cut at one flop
+
+set faulty [ord::get_db_block]
+set sram [$faulty findInst u_fine_map_1.u_macro]
+$sram setPlacementStatus PLACED
+$sram setOrient MY
+
+set die [$faulty getDieArea]
+place_pin -pin_name map_valid -layer met3 -location [list 0 [expr {[$die yMax] / 2000.0}]] -force_to_die_boundary
+
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$faulty getInsts]] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        [$inst findITerm SCD] disconnect
+        puts "fault case: chain cut at [$inst getName]"
+        break
+    }
+}
