@@ -42,7 +42,7 @@ delay bin ``j``), so any L from 4 to 12 fits.
    * - coarse accumulators (I and Q)
      - 18 bits, signed
    * - fine accumulators (I and Q)
-     - 24 bits, signed
+     - 25 bits, signed
    * - fine replica
      - 8 bits, signed
    * - map bins
@@ -51,7 +51,7 @@ delay bin ``j``), so any L from 4 to 12 fits.
 The widths follow from the largest sums. A mixed sample is at most 6 in
 magnitude, so a coarse sum over 16,368 samples stays below 98,208, within 18
 bits. A fine product is at most 6 x 128 = 768, so a fine sum stays below
-12.6 million, within 24 bits.
+12.6 million, within 25 bits.
 
 Samples and block framing
 -------------------------
@@ -434,7 +434,7 @@ polynomial in Farrow form, scaled by 6:
 
 ``>>>`` is an arithmetic shift, rounding toward minus infinity. ``y`` is
 six times the interpolated replica in 1/16 units, between -128 and 127. Each
-cell adds ``I * y`` and ``Q * y`` to its 24-bit accumulators.
+cell adds ``I * y`` and ``Q * y`` to its 25-bit accumulators.
 
 So the replica of column ``c`` is the code at phase
 ``Y_g + (n - 2 - tau_c/256) R``, which is
@@ -619,7 +619,9 @@ Clocks and scan
      - 25 MHz
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) sit
-on the coarse array, the fine array and each power unit. Every flip-flop but
+on the coarse array, the fine array and each power unit. Each code table has
+one more, open only while the table refills, so the 1,023 chip flip-flops
+are clocked only then. Every flip-flop but
 the synchronizer stages is a scan flip-flop. Chain 0 holds the ``smp_clk``
 flip-flops and chains 1 to 23 the ``clk`` flip-flops, balanced and stitched
 by location after global placement. No chain mixes clocks. While
@@ -710,7 +712,7 @@ Array contract
 ~~~~~~~~~~~~~~
 
 Both arrays have the same ports, the accumulator width ``W`` being 18 for
-the coarse and 24 for the fine array.
+the coarse and 25 for the fine array.
 
 .. list-table::
    :header-rows: 1

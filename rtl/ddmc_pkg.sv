@@ -40,7 +40,7 @@ package ddmc_pkg;
 
   // accumulator and map widths
   localparam int COARSE_ACCUMULATOR_BITS = 18;
-  localparam int FINE_ACCUMULATOR_BITS = 24;
+  localparam int FINE_ACCUMULATOR_BITS = 25;
   localparam int REPLICA_BITS = 8;
   localparam int MAP_BITS = 32;
 
