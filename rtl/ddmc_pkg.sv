@@ -1,7 +1,7 @@
 package ddmc_pkg;
 
   // array size
-  localparam int LAG_COLUMNS = 10;
+  localparam int LAG_COLUMNS = 12;
   localparam int DOPPLER_ROWS = 4;
   localparam int DELAY_BINS = 2 * LAG_COLUMNS;
   localparam int DOPPLER_BINS = 8;
