@@ -14,7 +14,7 @@ RTL := rtl/ddmc_pkg.sv $(filter-out rtl/ddmc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 SDC := constraints/ddmc_func.sdc constraints/ddmc_shift.sdc
 VIEWS := $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all synth floorplan grid taps scan place picture check-floorplan test-check-floorplan early FORCE
+.PHONY: all synth floorplan grid taps scan place cts global-route route finish picture check-floorplan test-check-floorplan early FORCE
 all: place
 
 $(FLOW_BUILD):
@@ -58,12 +58,20 @@ $(eval $(call stage,4_scan_swap,scan_swap,$(FLOW_BUILD)/3_taps.odb,common scan))
 $(eval $(call stage,5_global_place,global_place,$(FLOW_BUILD)/4_scan_swap.odb,common place detail))
 $(eval $(call stage,6_scan_stitch,scan_stitch,$(FLOW_BUILD)/5_global_place.odb,common floorplan scan place detail))
 $(eval $(call stage,7_detail_place,detail_place,$(FLOW_BUILD)/6_scan_stitch.odb,common detail))
+$(eval $(call stage,8_clock_tree,clock_tree,$(FLOW_BUILD)/7_detail_place.odb,common detail cts))
+$(eval $(call stage,9_global_route,global_route,$(FLOW_BUILD)/8_clock_tree.odb,common detail cts route))
+$(eval $(call stage,10_detail_route,detail_route,$(FLOW_BUILD)/9_global_route.odb,common))
+$(eval $(call stage,11_finish,finish,$(FLOW_BUILD)/10_detail_route.odb,common finish))
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 grid: $(FLOW_BUILD)/2_grid.odb
 taps: $(FLOW_BUILD)/3_taps.odb
 scan: $(FLOW_BUILD)/6_scan_stitch.odb
 place: $(FLOW_BUILD)/7_detail_place.odb
+cts: $(FLOW_BUILD)/8_clock_tree.odb
+global-route: $(FLOW_BUILD)/9_global_route.odb
+route: $(FLOW_BUILD)/10_detail_route.odb
+finish: $(FLOW_BUILD)/11_finish.odb
 
 # layout picture
 picture: $(FLOW_BUILD)/7_detail_place.odb
@@ -84,3 +92,28 @@ test-check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
 	grep -q '^FAIL coverage' $(FLOW_BUILD)/check_floorplan_faults.log
 	grep -q '^FLOORPLAN CHECK FAIL' $(FLOW_BUILD)/check_floorplan_faults.log
 	@echo "floorplan check caught every fault of tests/cases/floorplan_faults.tcl"
+
+# equivalence of the last netlist with the RTL, scan held off
+EQ_NETLIST ?= $(FLOW_BUILD)/ddmc.v
+EQ_DIR = $(realpath $(FLOW_BUILD))/eqcheck
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIBS = $(wildcard $(FLOW_BUILD)/views/*.lib)
+
+.PHONY: eqcheck
+eqcheck: $(NETLIST) $(EQ_NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(EQUIV_REF) --top ddmc --lib $(SLOW_LIB) $(addprefix --lib ,$(SRAM_LIBS)) --remove-port scan_out \
+	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL)
+	tclsh flow/strip_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v scan_out
+	cp -r $(FLOW_BUILD)/synth/stages $(EQ_DIR)/in/stages
+	cp $(SRAM_LIBS) $(EQ_DIR)/in/
+	sed "s|@LIBERTY@|$(SLOW_LIB)', $(foreach lib,$(notdir $(SRAM_LIBS)),'in/$(lib)',) '|; s|, ''||" tools/eqcheck.yml.in > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIV) --config job.yaml
+
+# stream out
+GDS := $(FLOW_BUILD)/ddmc.gds
+$(GDS): $(FLOW_BUILD)/11_finish.odb flow/gds.py
+	$(KLAYOUT) -r flow/gds.py -rd build=$(FLOW_BUILD) -rd platform=$(FLOW_HOME)/platforms/sky130hd -rd pdk=$(PDK_ROOT)
+
+.PHONY: gds
+gds: $(GDS)

@@ -24,18 +24,24 @@ proc read_views {} {
     }
 }
 
-proc read_constraints {} {
+# Behind the clock tree the port budgets count from the tree's mean
+# arrival, which the constraints find only once clock_tree_built is set.
+proc read_constraints {{tree 0}} {
     global common
+    set ::clock_tree_built $tree
     read_sdc constraints/ddmc_func.sdc
+    if {$tree} {
+        set_propagated_clock [all_clocks]
+    }
     source $common(platform)/setRC.tcl
     set_dont_use $common(dont_use)
 }
 
-proc open_stage {name} {
+proc open_stage {name {tree 0}} {
     global build
     read_views
     read_db $build/$name.odb
-    read_constraints
+    read_constraints $tree
 }
 
 proc save_stage {name} {

@@ -91,17 +91,18 @@ foreach net_name [list $power $ground] {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met5"} continue
+            if {[$wire xMin] != [$die xMin] || [$wire xMax] != [$die xMax]} continue
             set y [expr {([$wire yMin] + [$wire yMax]) / 2000.0}]
-            if {[$wire xMin] == [$die xMin]} {
-                lappend ends [format {["met5", %.2f, %.3f]} [expr {[$wire xMin] / 1000.0 + 1.0}] $y]
-            }
-            if {[$wire xMax] == [$die xMax]} {
-                lappend ends [format {["met5", %.2f, %.3f]} [expr {[$wire xMax] / 1000.0 - 1.0}] $y]
-            }
+            lappend ends [list $y [format {    ["met5", %.2f, %.3f], ["met5", %.2f, %.3f],} \
+                [expr {[$wire xMin] / 1000.0 + 1.0}] $y [expr {[$wire xMax] / 1000.0 - 1.0}] $y]]
         }
     }
-    puts $points "sources.$net_name = \[[join $ends {, }]\]"
-    puts "grid: $net_name fed at [llength $ends] strap ends"
+    puts $points "sources.$net_name = \["
+    foreach end [lsort -decreasing -real -index 0 $ends] {
+        puts $points [lindex $end 1]
+    }
+    puts $points "\]"
+    puts "grid: $net_name fed at both ends of [llength $ends] met5 straps"
 }
 close $points
 

@@ -28,11 +28,11 @@ set floorplan(map_master) sky130_sram_1kbyte_1rw1r_32x256_8
 set floorplan(north_row) {u_sample_ram_0 u_sample_ram_2 u_sample_ram_4}
 set floorplan(south_row) {u_sample_ram_1 u_sample_ram_3 u_sample_ram_5}
 set floorplan(map_column) {u_coarse_map_0 u_coarse_map_1 u_fine_map_0 u_fine_map_1}
-set floorplan(west_channel) 40.0
-set floorplan(row_channel) 40.0
-set floorplan(bus_channel) 90.0
-set floorplan(map_channel) 50.0
-set floorplan(east_strip) 100.0
+set floorplan(west_channel) 25.0
+set floorplan(row_channel) 25.0
+set floorplan(bus_channel) 55.0
+set floorplan(map_channel) 25.0
+set floorplan(east_strip) 45.0
 set floorplan(edge_gap) 30.0
 set floorplan(track_grid) 6.9
 set floorplan(track_offset) 0.8
@@ -71,3 +71,17 @@ set place(seed) 1
 # detailed placement
 set detail(max_fanout) 24
 set detail(tie_padding) 1
+
+# clock tree
+set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
+set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set cts(max_skew) 0.25
+set cts(hold_margin) 0.05
+
+# global route
+set route(adjustments) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set route(diode) sky130_fd_sc_hd__diode_2
+set route(antenna_margin) 30
+
+# detailed route and finish
+set finish(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
