@@ -1,0 +1,237 @@
+Test plan
+=========
+
+The top-level testbench (``ddmc_tb``) runs the design and the reference model
+(``ddmc_model``) side by side on the same stimulus. At every falling edge of
+``clk`` it compares all seven functional outputs (``ahb_hreadyout``,
+``ahb_hresp``, ``ahb_hrdata``, ``irq``, ``map_valid``, ``map_data``,
+``map_last``) between the two, whether or not they are marked valid. The
+model is written from the specification alone, as behavioural SystemVerilog,
+and is cycle-exact at these ports. The scan outputs are not compared, and
+``scan_in`` is random while ``scan_en`` is 0.
+
+On top of the comparison the bench checks the maps against its own
+arithmetic. A front end generates 2-bit samples of up to four reflections of
+known PRN, delay and Doppler in Gaussian noise, and places code epochs in
+time. For every map received from the design the bench checks that the
+strongest coarse pair holds the reflection's delay and Doppler bin, that the
+fine maximum lies within 1.6 bins of the reflection, that the window centre
+follows from the header's pair, and the framing, header fields and
+``map_last`` position. Register read-backs and counters are checked against
+what the bench itself did. A run prints ``BENCH PASS`` last only when no check
+failed and at least one was made; a watchdog ends a run at 25 ms of simulated
+time.
+
+Register reads are aimed at the cycles in which registers change. The bench
+takes each change cycle from the model's schedule (block ends, acceptances,
+epoch words, refills, stream ends, sample resets) and reads the register so
+that the samples fall on the cycle before and after, or two cycles before
+and on it. A change one cycle early or late in the design is therefore seen
+over a few events. Random reads, writes that must be ignored (narrow writes,
+read-only and unmapped addresses, ``MARGIN``), idle transfers and transfers
+to other slaves with wait states run in the background.
+
+Clocks follow the sign-off period for ``clk`` and 61.094 ns for ``smp_clk``
+with a random phase. The two clocks never have edges at the same instant,
+and asynchronous resets are placed off every edge.
+
+Runs
+----
+
+Times are for Verilator 5.046 on the RTL at L = 10, one run at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 52 12
+
+   * - run
+     - plusargs
+     - covers
+     - findings
+   * - workload
+     - ``+test=workload +seed=1``
+     - Three periods of N = 2 back to back, epochs 16,368, 16,367 and 16,369
+       samples apart, formatter ready three cycles in four. Prints
+       ``FIGURE pass_cycles``, ``block_cycles`` and ``handoff_cycles`` and
+       checks them against the specification (16,424, 65,699 and 7), then
+       ``CTRL.CLEAR``, ``IRQ_STATUS`` write-one-to-clear and ``irq``. Power
+       activity run.
+     - R4, cycle budgets
+   * - window
+     - ``+test=window +seed=2``
+     - A reflection at d + 0.90, 0.95, 1.00, 1.05 and 1.10 chips around the
+       boundary of coarse bins 9 and 10, which is also the pass boundary.
+       The fine maximum must stay at least three bins from each edge. PRN
+       and delay are written at random cycles while the arrays work on the
+       block before (table refills in both arrays), and one delay write has
+       its data phase in the cycle of the period's copy.
+     - R5, R7, R8, case 4
+   * - tracker
+     - ``+test=tracker +seed=3``
+     - Two reflections per map: the stronger one on the pass-boundary pair
+       in Doppler bin 4 and a weaker one later in delay in bin 3, then the
+       halves swapped, then both in bin 6. An alternating input with no
+       carrier offset must give a coarse row of zeros. ``INTEGRATION.N`` = 0,
+       one epoch while ``ENABLE`` is 0, and ``ENABLE`` cleared while a block
+       fills.
+     - R5
+   * - settings
+     - ``+test=settings +seed=4``
+     - A period of N = 3 with PRN 5. PRN 12, delay and Doppler are written
+       after its first block and N = 1 after its second block. The period
+       ends after three blocks with PRN 5, and the next period carries the
+       new settings. ``STATUS.PENDING`` and ``STATUS.PERIOD`` are checked.
+     - case 2
+   * - stall
+     - ``+test=stall +seed=5``
+     - ``map_ready`` held low across three period starts: two first blocks
+       are dropped and ``BUSY_BANKS`` is 2, no map is cut short and the map
+       word holds while not accepted. An epoch 20,000 cycles after the one
+       before restarts the filling block (``EARLY`` is 1).
+     - cases 3 and 5
+   * - saturation
+     - ``+test=saturation +seed=6``
+     - Full-scale negative code with no carrier, N = 4, scale 0. The coarse
+       map saturates from its third block, the flag is in the header and
+       ``IRQ_STATUS.SATURATED`` is set. I and Q reach -32,768, so P is 2^31.
+     - R10
+   * - reset_core
+     - ``+test=reset_core +seed=7``
+     - ``ahb_hresetn`` alone at its minimum length in each of the four
+       cycles of a word handoff with the toggle at 0 and at 1, then in the
+       middle of a map with a block in the fine array and another filling.
+       After every reset, writes with address phases in the first, second
+       and third cycle and their read-back. The next whole block is mapped.
+     - R2, R3
+   * - reset_sample
+     - ``+test=reset_sample +seed=8``
+     - ``smp_rst_n`` alone at its minimum length, at the same points. The
+       map being sent and the block in the fine array are finished, and
+       the first block after the reset is whole.
+     - R2, R3
+   * - reset_both
+     - ``+test=reset_both +seed=9``
+     - Both resets from the same instant, each at its minimum length, at
+       the same points.
+     - R2, R3
+
+Every run also compares all outputs in every cycle against the model, so
+each run covers the schedule, the settings copies, the buffer rules, the map
+arithmetic and the stream for its own stimulus.
+
+Cases that are not run
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - reason
+   * - R10 strong reflection with N = 16
+     - A period of 16 blocks takes about 1.8 million cycles, about 7 s in
+       Verilator, which does not fit the 25 s budget beside the other runs.
+       The full-scale case with N = 4 covers the saturating add and the
+       flag.
+   * - ``OVERRUNS``
+     - Not reachable by stimulus. An epoch before the filling block's last
+       word restarts it, so blocks are at least 16,352 samples apart, and a
+       buffer is free again long before then. The counter is compared, and
+       reads 0, in every run.
+   * - Window sweep at 0.02-chip steps
+     - The sweep runs at 0.05-chip steps (five blocks) to fit the budget.
+
+Revision B cases
+----------------
+
+These wait for the ECO, whose patch adds the margin to the model and the
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - finding
+     - case
+   * - R5
+     - Specular and glistening pairs on each side of every row and pass
+       boundary, with the Doppler halves swapped, at each margin setting.
+   * - R6
+     - A later pair exactly at ``v + (v >> k)`` (kept) and one above it
+       (taken), for k = 3, 4 and 5 and for a margin of 0.
+   * - case 1
+     - Margin 1/8: Doppler bin 2's best pair at delay 4 with sum 8,000 and
+       bin 5's at delay 9 with sum 8,100. The fold keeps delay 4.
+   * - case 4
+     - With a margin, a reflection at 10.25 chips keeps pair (9, 10); the
+       window is centred at d + 0.875 and the fine maximum stays three bins
+       inside the edges.
+   * - ``MARGIN``
+     - Reads back as written, is copied with the period's settings and sets
+       ``PENDING``.
+
+Points the model settles
+------------------------
+
+Where the specification leaves a cycle or a value open, the model takes the
+reading below. Each agrees with the RTL in every run above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - point
+     - reading
+   * - read data
+     - ``ahb_hrdata`` in the second data-phase cycle holds the register
+       values of the first data-phase cycle.
+   * - first sample after a sample reset
+     - The synchronizer output rises at an edge; the pin register captures
+       its first sample at the next edge, and that sample goes to slot 0.
+   * - held word
+     - Not cleared by ``smp_rst_n``. Core-side synchronizer stages are never
+       reset.
+   * - ``RESETS``
+     - Counts a rise of the synchronized reset state only while the core
+       datapath is out of reset, so a sample reset that starts inside a
+       core reset is not counted.
+   * - ignored writes
+     - Narrow writes and writes to ``MARGIN`` in revision A do not set
+       ``PENDING``.
+   * - busy bits
+     - ``STATUS`` coarse and fine busy include the start cycle S, as the
+       array contract states. Stream busy runs from U+1 to the last accepted
+       word, since U is a cycle in which the unit is idle.
+   * - table refills
+     - The fine array's advance refill is decided in the first cycle in
+       which it is idle, no block waits, and the block held by the coarse
+       array (from the cycle after acceptance) has another PRN; the table
+       is busy from the next cycle for 1,024 cycles. A block that waits
+       with the wrong PRN starts a refill the same way.
+   * - buffer release
+     - A buffer is free again from the cycle after the fine array's last map
+       write of its block.
+   * - ``PEAK`` count
+     - Counts with ``PEAK`` from cycle W+5.
+   * - epoch count
+     - The epoch-word counter in ``EPOCH`` counts every epoch word,
+       including one that restarts a block or finds no free buffer.
+   * - ``ENABLE``
+     - Qualifies the registered epoch in its own cycle; an epoch already
+       waiting for its word is kept.
+
+Observations on the specification
+---------------------------------
+
+The fine accumulators are 24 bits, but a fine sum reaches 6 x 128 x 16,368
+(12.6 million), more than the 8,388,607 that 24 signed bits hold. A
+full-scale input with the carrier on the bin (I = 6 per sample, replica 96)
+gives 9.4 million, so the fine accumulators wrap. The model wraps them at 24
+bits, as the specification's width states, and the saturation run shows the
+wrapped fine map.
+
+With the window centred at d + 0.875 when the upper bin is larger, a clean
+reflection just past the middle of the pair (d + 0.50 to d + 0.55) has its
+fine maximum two to three bins from the lower edge at L = 10. The sweep of
+finding R8 (d + 0.90 to d + 1.10) is clear of this; the tracker run places
+reflections at d + 0.5 and checks only the position of the maximum there.
