@@ -73,9 +73,10 @@ global-route: $(FLOW_BUILD)/9_global_route.odb
 route: $(FLOW_BUILD)/10_detail_route.odb
 finish: $(FLOW_BUILD)/11_finish.odb
 
-# layout picture
-picture: $(FLOW_BUILD)/7_detail_place.odb
-	DEF=$(FLOW_BUILD)/7_detail_place.def IMAGE=$(FLOW_BUILD)/7_detail_place.png $(OPENROAD) flow/picture.tcl
+# layout picture of a stage
+PICTURE_STAGE ?= 7_detail_place
+picture: $(FLOW_BUILD)/$(PICTURE_STAGE).odb
+	DEF=$(FLOW_BUILD)/$(PICTURE_STAGE).def IMAGE=$(FLOW_BUILD)/$(PICTURE_STAGE).png $(OPENROAD) flow/picture.tcl
 
 # floorplan and scan targets on the placed layout
 PLACED_DEF := $(FLOW_BUILD)/7_detail_place.def

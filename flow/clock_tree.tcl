@@ -20,7 +20,7 @@ report_clock_skew -digits 3
 report_clock_latency -digits 3
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $detail(tie_padding) -right $detail(tie_padding)
-repair_design
+repair_nets
 repair_timing -setup -hold -hold_margin $cts(hold_margin)
 detailed_placement
 check_placement -verbose

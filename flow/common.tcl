@@ -51,6 +51,17 @@ proc save_stage {name} {
     write_verilog $build/$name.v
 }
 
+# Slew, load and fan-out repair. Sign-off holds every net to its limits,
+# those that scan_en holds constant in each mode too, so scan_en is let
+# free for the repair and held low again after it.
+proc repair_nets {} {
+    global detail scan
+    set_max_fanout $detail(max_fanout) [current_design]
+    unset_case_analysis [get_ports $scan(enable)]
+    repair_design -case_ports -slew_margin $detail(slew_margin)
+    set_case_analysis 0 [get_ports $scan(enable)]
+}
+
 proc macros_of {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -9,4 +9,4 @@ foreach master $common(sram_masters) {
 read_def $::env(DEF)
 
 # cells and signal wires, without the grid
-save_image -width 1200 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(IMAGE)
+save_image -width $picture(width) -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(IMAGE)

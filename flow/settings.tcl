@@ -71,6 +71,7 @@ set place(seed) 1
 # detailed placement
 set detail(max_fanout) 24
 set detail(tie_padding) 1
+set detail(slew_margin) 25
 
 # clock tree
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
@@ -85,3 +86,6 @@ set route(antenna_margin) 30
 
 # detailed route and finish
 set finish(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# picture
+set picture(width) 640

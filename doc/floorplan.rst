@@ -1,0 +1,195 @@
+FIREBRAT-DDMC floorplan
+=======================
+
+The block is a rectangle with the six sample SRAMs in two rows along the
+north and south edges, the four map SRAMs in a column at the east edge, and
+the correlator logic in the centre. The layout scripts in ``flow/`` place
+every macro and pin by query from the numbers below, so a change of the
+synthesized area moves the outline and the rows with it.
+
+Outline
+-------
+
+The starting utilization is 58%, counted as the synthesized cell area plus
+the SRAM area over the core area. The width is set by the SRAMs and their
+channels, and the height then follows from the area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesized cells (59,803 instances)
+     - 571,708 um2
+   * - SRAMs, 6 x 683.1 x 416.54 um plus 4 x 479.78 x 397.5 um
+     - 2,470,081 um2
+   * - core area at 58%, (571,708 + 2,470,081) / 0.58
+     - 5,244,464 um2
+   * - core width, from the rows and the column below
+     - 2704.3 um
+   * - core height, area over width, rounded up to whole 2.72 um rows
+     - 1939.4 um
+   * - core to die margin (whole sites and rows)
+     - 10.12 um east and west, 10.88 um north and south
+   * - die
+     - 2724.6 x 1961.1 um, 5.343 mm2, aspect 1.389
+
+The die stays within the 7 mm2 and the 1.4 aspect ratio of the
+specification. The width is the south row plus the map column:
+
+  25 (west channel) + 3 x 683.1 + 25 (row channel) + 55 (bus channel)
+  + 25 (map channel) + 479.78 + 45 (east strip) = 2704.1 um,
+
+rounded up to whole 0.46 um sites. With the synthesized area of 0.572 mm2
+(less than the 0.94 mm2 of the plan), the plan's channels of 40 to 110 um
+would have given an aspect ratio of 1.54, so each channel was cut to what
+its pins need. The aspect ratio is at most 1.4 only for a core height of
+1,930 um or more; if the cell area grows, the height grows and the ratio
+falls.
+
+SRAM rows and column
+--------------------
+
+Every SRAM is at R0 or MX. Their supply bars run upright on met4 at the west
+and east sides, and the met5 straps of the grid cross both bars of every
+SRAM. A rotated SRAM would have its bars parallel to met5 and lose them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - SRAMs, west to east or north to south
+     - orientation
+     - why
+   * - north row
+     - ``u_sample_ram_0``, ``_2``, ``_4``
+     - R0
+     - port 0 (address, data) on the south face, toward the arrays
+   * - south row
+     - ``u_sample_ram_1``, ``_3``, ``_5``
+     - MX
+     - mirrored, so port 0 faces north toward the arrays
+   * - east column
+     - ``u_coarse_map_0``, ``_1``, ``u_fine_map_0``, ``_1``
+     - R0
+     - read data (dout1) north, write data (din0) south, control west
+
+Buffer b uses sample SRAMs 2b and 2b+1, so each buffer is one column of
+the two rows. Both arrays read every buffer in turn, and the fill writes
+come from the buffer manager at the west end, so no buffer is favoured.
+The coarse pair of map SRAMs faces the coarse array in the north half of
+the centre and the fine pair the fine array in the south half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - width
+     - what passes
+   * - west of the rows
+     - 25 um
+     - address and control pins on the west face of SRAMs 0 and 1
+   * - between SRAMs of a row
+     - 25 um
+     - address and control pins on the west face of the next SRAM
+   * - bus channel, south row between SRAMs 3 and 5
+     - 55 um
+     - the 90 AHB, interrupt and clock pins, one met2 track each
+   * - map channel, west of the column
+     - 25 um
+     - write-port control on the map SRAMs' west faces
+   * - east strip
+     - 45 um
+     - read-port address pins on the map SRAMs' east faces
+   * - above and below each map SRAM
+     - 70 um
+     - read register at dout1, adder and write register at din0, stream
+   * - north and south edge gaps
+     - 31 and 36 um
+     - ties and clock of the unused port 1 of the sample SRAMs
+
+An SRAM's top edge lies 0.8 um above a multiple of 6.9 um, where the router
+reaches its met4 pins. So the north row's top edge is at 1919.0 um and the
+south row's at 463.1 um, and each map SRAM's top edge is rounded down to
+such a line. The edge gaps stay over 14 um, so their rows still get well
+taps.
+
+Keep-outs
+---------
+
+Rows are cut 6 um around every SRAM, so no cell stands against a macro
+edge. The channels between the sample SRAMs, west of each row and west of
+the map column carry soft placement blockages: global placement keeps logic
+out of them and so keeps their mouths free for routing, while legalization
+may still use them. The channels of the map column carry no blockage,
+because the map SRAMs' read and write registers belong there.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - where
+   * - south
+     - ``clk``, ``ahb_*``, ``irq``
+     - inside the bus channel
+   * - west
+     - ``smp_clk``, ``smp_rst_n``, ``smp_data``, ``nav_epoch``
+     - middle third of the centre, beside the ingest
+   * - east
+     - ``map_*``
+     - in the channel between the coarse and the fine map pair
+   * - north
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - each chain's pair above its first flop, ``scan_en`` in the middle
+
+Pins are on met2 (north and south) and met3 (east and west). Signals route
+on met1 to met4.
+
+Power grid
+----------
+
+The rails are met1 at the row pitch. met4 straps of 1.6 um at a 54.4 um
+pitch run upright between the SRAMs, and met5 straps of 1.6 um at a
+27.2 um pitch run across the whole die, the SRAMs included. The grid is fed
+at both ends of every met5 strap, where the chip's rails meet the block,
+and sign-off is given those 76 points a net as its sources. After the grid
+is built, the script checks that each of the 40 supply bars of the ten
+SRAMs has vias to met5 (15 on each bar of a sample SRAM).
+
+Scan
+----
+
+Every flip-flop except the six synchronizer stages is swapped for its scan
+twin after the floorplan. After a first global placement the flops are
+stitched by location into 24 chains. Chain 0 holds the 70 ``smp_clk``
+flops. The ``clk`` flops are cut into 23 strips of equal count from west to
+east, and each strip is stitched in 10 um bands from north to south,
+snaking east and west, so neighbours in a chain are neighbours on the die.
+
+Results at placement
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - instances as placed (cells, scan, repair buffers, SRAMs)
+     - 68,534
+   * - well taps
+     - 35,519
+   * - scan flops, in chains of
+     - 12,185; 70 (chain 0), 526 to 527 (chains 1 to 23)
+   * - area as placed, taps included
+     - 3,206,460 um2, 61% of the core
+
+The check in ``flow/check_floorplan.tcl`` (``make check-floorplan``) holds
+the placed layout to these targets: outline, starting utilization,
+orientations, keep-outs and channel blockages, pin edges, routing layers,
+the SRAM supply vias and the chains. ``make test-check-floorplan`` runs it
+on a copy with a mirrored SRAM, a stream pin on the west edge and a cut
+chain, and passes only if each is reported.
