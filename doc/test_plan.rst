@@ -38,7 +38,9 @@ and asynchronous resets are placed off every edge.
 Runs
 ----
 
-Times are for Verilator 5.046 on the RTL at L = 10, one run at a time.
+The nine runs take about 22 s together in Verilator 5.046 on the RTL at
+L = 12, one after another on a loaded machine, and 30 s under the sign-off
+bench check. Every run also passed with seeds 2 to 6.
 
 .. list-table::
    :header-rows: 1
@@ -53,14 +55,15 @@ Times are for Verilator 5.046 on the RTL at L = 10, one run at a time.
      - Three periods of N = 2 back to back, epochs 16,368, 16,367 and 16,369
        samples apart, formatter ready three cycles in four. Prints
        ``FIGURE pass_cycles``, ``block_cycles`` and ``handoff_cycles`` and
-       checks them against the specification (16,424, 65,699 and 7), then
+       checks them against the specification (16,384 + 4L, 65,539 + 16L and
+       7, that is 16,432, 65,731 and 7 at L = 12), then
        ``CTRL.CLEAR``, ``IRQ_STATUS`` write-one-to-clear and ``irq``. Power
        activity run.
      - R4, cycle budgets
    * - window
      - ``+test=window +seed=2``
      - A reflection at d + 0.90, 0.95, 1.00, 1.05 and 1.10 chips around the
-       boundary of coarse bins 9 and 10, which is also the pass boundary.
+       boundary of coarse bins L - 1 and L, which is also the pass boundary.
        The fine maximum must stay at least three bins from each edge. PRN
        and delay are written at random cycles while the arrays work on the
        block before (table refills in both arrays), and one delay write has
@@ -140,6 +143,11 @@ Cases that are not run
        reads 0, in every run.
    * - Window sweep at 0.02-chip steps
      - The sweep runs at 0.05-chip steps (five blocks) to fit the budget.
+   * - Register changes one cycle off
+     - Reads sample a changing register on one of two cycle parities and
+       pick one register per change, so a register that changes one cycle
+       early or late in a single event class (``WINDOW`` one cycle late, for
+       example) is seen only with some probability per event.
 
 Revision B cases
 ----------------
@@ -223,15 +231,9 @@ reading below. Each agrees with the RTL in every run above.
 Observations on the specification
 ---------------------------------
 
-The fine accumulators are 24 bits, but a fine sum reaches 6 x 128 x 16,368
-(12.6 million), more than the 8,388,607 that 24 signed bits hold. A
-full-scale input with the carrier on the bin (I = 6 per sample, replica 96)
-gives 9.4 million, so the fine accumulators wrap. The model wraps them at 24
-bits, as the specification's width states, and the saturation run shows the
-wrapped fine map.
-
 With the window centred at d + 0.875 when the upper bin is larger, a clean
 reflection just past the middle of the pair (d + 0.50 to d + 0.55) has its
-fine maximum two to three bins from the lower edge at L = 10. The sweep of
-finding R8 (d + 0.90 to d + 1.10) is clear of this; the tracker run places
-reflections at d + 0.5 and checks only the position of the maximum there.
+fine maximum at bin L - 7.5 to L - 6.5. At L = 12 that is 4.5 to 5.5 bins
+from the lower edge, clear of the three-bin margin; at L = 10 it would be
+2.5 to 3.5 bins, inside it. The sweep of finding R8 (d + 0.90 to d + 1.10)
+is clear at either size.

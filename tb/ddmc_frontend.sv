@@ -131,15 +131,14 @@ module ddmc_frontend
     endcase
   endfunction
 
-  // samples, driven after the edge and captured at the next one
-  always @(posedge smp_clk) begin
-    #1ns;
-    smp_data <= next_sample($realtime + sample_period_ns - 1.0);
+  // samples, driven at the falling edge and captured at the next rising one
+  always @(negedge smp_clk) begin
+    smp_data <= next_sample($realtime + sample_period_ns / 2.0);
     samples_sent++;
   end
 
   // epochs, each in the clock cycle nearest its planned time; called by the
-  // testbench one nanosecond after every clock edge
+  // testbench at every falling edge of clk
   function automatic void epoch_step();
     nav_epoch = 1'b0;
     if (epoch_plan.size() > 0 && epoch_plan[0] <= $realtime + clock_period_ns / 2.0) begin

@@ -226,6 +226,10 @@ module ddmc_tb;
                     : data_phase.kind == BUS_OTHER ? other_waits == 0
                     : ref_hreadyout;
 
+  function automatic bit bus_ready();
+    return !data_valid ? 1'b1 : data_phase.kind == BUS_OTHER ? other_waits == 0 : ref_hreadyout;
+  endfunction
+
   function automatic int bus_push(bus_kind_t kind, bit [11:0] address, bit [31:0] data,
                                   bit [2:0] size = 3'd2, longint not_before = 0);
     bus_command_t command;
@@ -362,7 +366,7 @@ module ddmc_tb;
     last_write = model.coarse_block.last_write + offset;
     if (model.coarse_holding && now == last_write - 6) begin
       aim(pick('{REG_STATUS, REG_BLOCK_CYCLES, REG_IRQ_STATUS, REG_PASS_CYCLES}), last_write + 1);
-      aim(pick('{REG_PEAK, REG_PEAK_SUM, REG_PEAK, REG_WINDOW, REG_STATUS}), last_write + 5);
+      aim(pick('{REG_PEAK, REG_PEAK_SUM, REG_WINDOW, REG_STATUS}), last_write + 5);
       aim(REG_HANDOFF_CYCLES, last_write + 8);
     end
     else if (model.coarse_holding && now == (model.coarse_block.start + offset) - 4)
@@ -404,30 +408,18 @@ module ddmc_tb;
       @(posedge clk);
   endtask
 
-  // ---------------------------------------------------------------------
-  // the clk-domain inputs, one nanosecond after each edge
-
-  always @(posedge clk) begin
-    bit ready;
-    ready = ahb_hready;
+  always @(posedge clk)
     cycle <= cycle + 1;
-    #1ns;
-    watch_step();
-    poll_step();
-    bus_step(ready);
-    frontend.epoch_step();
-    case (ready_mode)
-      READY_ALWAYS: map_ready = 1'b1;
-      READY_RANDOM: map_ready = $urandom_range(0, 3) != 0;
-      default:      map_ready = 1'b0;
-    endcase
-    scan_in = SCAN_CHAINS'({$urandom, $urandom});
-  end
 
   // ---------------------------------------------------------------------
-  // checks at the falling edge, when every output has settled
+  // Everything clocked by the bench happens at the falling edge of clk: the
+  // outputs are compared, then the inputs for the coming rising edge are
+  // driven, then the transfers that this edge completes are taken.
+  bit ready_before = 1;
 
   always @(negedge clk) begin
+    bit ready;
+
     if (comparing) begin
       checks++;
       if (dut_hreadyout !== ref_hreadyout || dut_hresp !== ref_hresp
@@ -443,8 +435,22 @@ module ddmc_tb;
       end
     end
 
+    // inputs
+    watch_step();
+    poll_step();
+    bus_step(ready_before);
+    frontend.epoch_step();
+    case (ready_mode)
+      READY_ALWAYS: map_ready = 1'b1;
+      READY_RANDOM: map_ready = $urandom_range(0, 3) != 0;
+      default:      map_ready = 1'b0;
+    endcase
+    scan_in = SCAN_CHAINS'({$urandom, $urandom});
+    ready = bus_ready();
+    ready_before = ready;
+
     // bus data phases
-    if (data_valid && ahb_hready && ahb_hresetn)
+    if (data_valid && ready && ahb_hresetn)
       bus_result[data_phase.tag] = data_phase.kind == BUS_READ ? dut_hrdata : data_phase.data;
 
     // map words: framing, and held while not accepted
@@ -821,8 +827,8 @@ module ddmc_tb;
     check(maps_checked == 6 && fine_peaks_checked == 3, "maps not all checked");
   endtask
 
-  // A reflection swept across the boundary of coarse bins 9 and 10, which is
-  // also the boundary of the two delay passes, one block per point. Delay
+  // A reflection swept across the boundary of coarse bins L-1 and L, which
+  // is also the boundary of the two delay passes, one block per point. Delay
   // and PRN are written at random cycles while the arrays work on the block
   // before; the last block also has a write in the cycle of its copy.
   task automatic test_window();
@@ -832,7 +838,7 @@ module ddmc_tb;
     real       taus [5];
     bit [31:0] value;
     real       hertz;
-    points = '{9.90, 9.95, 10.00, 10.05, 10.10};
+    points = '{L - 0.10, L - 0.05, L + 0.00, L + 0.05, L + 0.10};
     prns = '{3, 19, 3, 19, 3};
     hertz = doppler_bin_hertz(2500.0, 2);
     for (int k = 0; k < 5; k++) begin
@@ -889,20 +895,20 @@ module ddmc_tb;
     scene_t  scene;
     bit [31:0]        value;
     delay_chips = 500.25;
-    scene = scene_one(11, delay_chips + 9.5 - L, doppler_bin_hertz(0.0, 4), 0.5);
-    scene = scene_add(scene, 11, delay_chips + 11.5 - L, doppler_bin_hertz(0.0, 3), 0.3);
+    scene = scene_one(11, delay_chips - 0.5, doppler_bin_hertz(0.0, 4), 0.5);
+    scene = scene_add(scene, 11, delay_chips + 1.5, doppler_bin_hertz(0.0, 3), 0.3);
     frontend.scene_plan.push_back(scene);
     frontend.scene_plan.push_back(scene);
-    scene = scene_one(11, delay_chips + 9.5 - L, doppler_bin_hertz(0.0, 3), 0.5);
-    frontend.scene_plan.push_back(scene_add(scene, 11, delay_chips + 11.5 - L, doppler_bin_hertz(0.0, 4), 0.3));
+    scene = scene_one(11, delay_chips - 0.5, doppler_bin_hertz(0.0, 3), 0.5);
+    frontend.scene_plan.push_back(scene_add(scene, 11, delay_chips + 1.5, doppler_bin_hertz(0.0, 4), 0.3));
     scene = scene_one(11, delay_chips + 4.5 - L, doppler_bin_hertz(0.0, 6), 0.5);
     frontend.scene_plan.push_back(scene_add(scene, 11, delay_chips + 14.5 - L, doppler_bin_hertz(0.0, 6), 0.35));
     scene.source = SOURCE_ALTERNATE;
     frontend.scene_plan.push_back(scene);
     frontend.scene_plan.push_back(scene);
 
-    expect_period(0, delay_chips + 9.5 - L, 4, phase_of_chips(delay_chips), 0, 0);
-    expect_period(1, delay_chips + 9.5 - L, 3, phase_of_chips(delay_chips), 0, 0);
+    expect_period(0, delay_chips - 0.5, 4, phase_of_chips(delay_chips), 0, 0);
+    expect_period(1, delay_chips - 0.5, 3, phase_of_chips(delay_chips), 0, 0);
     expect_period(2, delay_chips + 4.5 - L, 6, phase_of_chips(delay_chips), 0, 0);
     expect_period(3, 0.0, 0, phase_of_chips(delay_chips), 0, 0, 0);
     expected[3].zero_row = 1;
