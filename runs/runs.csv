@@ -1,0 +1,5 @@
+run,flow commit,RTL commit,stage reached,WNS ns (setup),TNS ns,hold ns,global route overflow,router DRC,area um2,timed by
+r01_first_placement,657079c,e2c2b51,detailed placement,0.169,0.000,0.110,-,-,3206460,router estimate (slow setup / fast hold)
+r02_first_route,657079c,e2c2b51,fillers and GDS,0.627,0.000,0.037,0,0,3229234,sign-off slack (extracted)
+r03_port_buffers,b361a04 less the scan_en repair,e2c2b51,fillers and GDS,0.400,0.000,0.109,0,0,-,sign-off slack (extracted)
+r04_scan_enable_slew,b361a04,e2c2b51,fillers and GDS,0.435,0.000,0.110,0,0,3240491,sign-off slack (extracted)
