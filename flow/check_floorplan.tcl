@@ -217,6 +217,75 @@ foreach net_name [list $common(power_net) $common(ground_net)] pin_name {vccd1 v
 }
 result supplies [expr {$bars == 40 && $bare == 0}] "$bars SRAM supply bars on met4, $bare without a via to met5"
 
+# a buffer, inverter or delay cell: one input, one output, no clock
+proc repeater {inst} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1 && [[$inst getMaster] findMTerm CLK] eq "NULL"}
+}
+
+# registers whose D a net reaches, through repeaters
+proc data_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            } elseif {[repeater $inst]} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# read registers at the map SRAMs
+# Read data arrives after the falling edge, so each dout1 bit goes straight
+# into a register beside the macro: across the face from its pin, within
+# the reach, and not past the SRAM's ends.
+set farthest 0.0
+set farthest_path 0.0
+set strays 0
+set unread 0
+foreach inst $macros {
+    if {![string match *map* [$inst getName]]} continue
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set found 0
+        foreach load [data_loads [$iterm getNet]] {
+            set box [$load getBBox]
+            set across [um [expr {abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]
+            set along [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)}]]
+            set farthest [expr {max($farthest, $across)}]
+            set farthest_path [expr {max($farthest_path, $across + $along)}]
+            if {[$box xMin] < [$macro_box xMin] || [$box xMax] > [$macro_box xMax]} {
+                incr strays
+            }
+            set found 1
+        }
+        if {!$found} {
+            incr unread
+        }
+    }
+}
+result read_regs [expr {$unread == 0 && $strays == 0 && $farthest <= $check(read_register_reach)}] \
+    [format "map SRAM read registers at most %.0f um across from their dout1 pins (limit %.0f) and %.0f um away along wires, %d past the SRAM ends, %d pins without one" \
+        $farthest $check(read_register_reach) $farthest_path $strays $unread]
+
 # scan chains
 proc clock_source {iterm} {
     global clock_of_net

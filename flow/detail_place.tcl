@@ -20,6 +20,16 @@ improve_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+
+# Every output comes straight from a register: an AHB path from input to
+# output would need 4.7 + 4.7 + 0.283 ns, more than the period.
+set through [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -unconstrained -group_path_count 10]
+puts "ports: [llength $through] paths from an input port to an output port"
+if {[llength $through]} {
+    report_checks -from [all_inputs -no_clocks] -to [all_outputs] -unconstrained -group_path_count 10
+    error "detail place: paths join input and output ports"
+}
+
 report_design_area
 report_cell_usage
 report_worst_slack -max -digits 3

@@ -154,6 +154,48 @@ foreach entry [lrange $south_channels 0 end-1] {
 channel [lindex $north_channels end] $north_bottom $map_left $north_top -soft
 channel [lindex $south_channels end 0] $south_bottom $map_left $south_top -soft
 
+# read registers beside the SRAMs
+# Read data arrives after the falling edge, so each output register is
+# held in a band along the face that carries the SRAM's used read data,
+# just beyond the keep-out.
+proc read_registers {macro} {
+    set registers {}
+    set pins {}
+    foreach iterm [$macro getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D"} {
+                lappend registers [$load getInst]
+                lappend pins [$iterm getBBox]
+            }
+        }
+    }
+    list $registers $pins
+}
+set band [expr {round($floorplan(register_band) * 1000)}]
+set halo_dbu [expr {round($floorplan(halo) * 1000)}]
+foreach macro [concat {*}[lmap master $common(sram_masters) { macros_of $master }]] {
+    lassign [read_registers $macro] registers pins
+    if {![llength $registers]} {
+        error "floorplan: no read register found at [$macro getName]"
+    }
+    set box [$macro getBBox]
+    set low [tcl::mathfunc::min {*}[lmap pin $pins { $pin xMin }]]
+    set high [tcl::mathfunc::max {*}[lmap pin $pins { $pin xMax }]]
+    set north [expr {[[lindex $pins 0] yMin] > ([$box yMin] + [$box yMax]) / 2}]
+    if {$north} {
+        set y0 [expr {[$box yMax] + $halo_dbu}]
+    } else {
+        set y0 [expr {[$box yMin] - $halo_dbu - $band}]
+    }
+    set region [odb::dbRegion_create $block "[$macro getName]_read"]
+    odb::dbBox_create $region [expr {max($low - $band, [$box xMin])}] $y0 [expr {min($high + $band, [$box xMax])}] [expr {$y0 + $band}]
+    foreach register $registers {
+        $region addInst $register
+    }
+    puts [format "floorplan: %d read registers of %s on its %s face" [llength $registers] [$macro getName] [expr {$north ? "north" : "south"}]]
+}
+
 # pins by edge
 proc ports_like {patterns} {
     set names {}

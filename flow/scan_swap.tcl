@@ -26,7 +26,8 @@ foreach master_name $master_names {
 }
 
 # Each flop is rebuilt under its own name on the twin master, with its
-# pins as before; SCE goes to scan_en now, SCD is tied in the chains later.
+# pins and placement region as before; SCE goes to scan_en now, and SCD
+# is tied in the chains later.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -44,8 +45,12 @@ foreach inst [$block getInsts] {
             lappend pins [[$iterm getMTerm] getName] $net
         }
     }
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $twin_of($master_name) $name]
+    if {$region ne "NULL"} {
+        $region addInst $scan_inst
+    }
     foreach {pin net} $pins {
         [$scan_inst findITerm $pin] connect $net
     }

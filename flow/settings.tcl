@@ -37,6 +37,7 @@ set floorplan(edge_gap) 30.0
 set floorplan(track_grid) 6.9
 set floorplan(track_offset) 0.8
 set floorplan(halo) 6.0
+set floorplan(register_band) 20.0
 set floorplan(pin_layer_horizontal) met3
 set floorplan(pin_layer_vertical) met2
 
@@ -86,6 +87,9 @@ set route(antenna_margin) 30
 
 # detailed route and finish
 set finish(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# floorplan check
+set check(read_register_reach) 30
 
 # picture
 set picture(width) 640
