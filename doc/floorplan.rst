@@ -124,6 +124,20 @@ out of them and so keeps their mouths free for routing, while legalization
 may still use them. The channels of the map column carry no blockage,
 because the map SRAMs' read and write registers belong there.
 
+Read registers
+--------------
+
+An SRAM's read data arrives after the falling edge of the clock, so each
+data output goes straight into a register. Left to itself, the placer put
+these registers up to 780 um from their pins, beside the logic that reads
+them. The floorplan therefore holds the 32 registers of each SRAM in a
+20 um band along the face that carries its used read data (dout0 of a
+sample SRAM, dout1 of a map SRAM), just beyond the 6 um keep-out and no
+longer than the run of the data pins plus 20 um. The registers are found
+by tracing each data pin to the register it loads, and the scan swap keeps
+them in their band. At placement they lie at most 24 um across from their
+pins.
+
 Pins
 ----
 
@@ -190,6 +204,8 @@ Results at placement
 The check in ``flow/check_floorplan.tcl`` (``make check-floorplan``) holds
 the placed layout to these targets: outline, starting utilization,
 orientations, keep-outs and channel blockages, pin edges, routing layers,
-the SRAM supply vias and the chains. ``make test-check-floorplan`` runs it
+the SRAM supply vias, the reach of every map SRAM's read registers and the
+chains. The placement stage also stops if any timing path joins an input
+port to an output port. ``make test-check-floorplan`` runs it
 on a copy with a mirrored SRAM, a stream pin on the west edge and a cut
 chain, and passes only if each is reported.

@@ -72,7 +72,7 @@ set place(seed) 1
 # detailed placement
 set detail(max_fanout) 24
 set detail(tie_padding) 1
-set detail(slew_margin) 25
+set detail(slew_margin) 30
 
 # clock tree
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
