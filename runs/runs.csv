@@ -3,3 +3,5 @@ r01_first_placement,657079c,e2c2b51,detailed placement,0.169,0.000,0.110,-,-,320
 r02_first_route,657079c,e2c2b51,fillers and GDS,0.627,0.000,0.037,0,0,3229234,sign-off slack (extracted)
 r03_port_buffers,b361a04 less the scan_en repair,e2c2b51,fillers and GDS,0.400,0.000,0.109,0,0,-,sign-off slack (extracted)
 r04_scan_enable_slew,b361a04,e2c2b51,fillers and GDS,0.435,0.000,0.110,0,0,3240491,sign-off slack (extracted)
+r05_read_register_bands,6b98821,e2c2b51,fillers and GDS,0.777,0.000,0.095,0,0,3244050,sign-off slack (extracted)
+r06_slew_margin,b90ad35,e2c2b51,fillers and GDS,0.713,0.000,0.091,0,0,3244645,sign-off slack (extracted)
