@@ -118,3 +118,7 @@ $(GDS): $(FLOW_BUILD)/11_finish.odb flow/gds.py
 
 .PHONY: gds
 gds: $(GDS)
+
+# constraints and taps of the placed layout, before routing
+early: $(FLOW_BUILD)/7_detail_place.odb
+	signoff run signoff/ddmc.toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/early
