@@ -192,14 +192,15 @@ Results at placement
 
    * - quantity
      - value
-   * - instances as placed (cells, scan, repair buffers, SRAMs)
-     - 68,724
+   * - standard cells as placed (scan flops and repair buffers
+       included, taps and SRAMs apart)
+     - 68,893
    * - well taps
      - 35,519
    * - scan flops, in chains of
      - 12,185; 70 (chain 0), 526 to 527 (chains 1 to 23)
    * - area as placed, taps included
-     - 3,207,244 um2, 61% of the core
+     - 3,207,083 um2, 61% of the core
 
 The check in ``flow/check_floorplan.tcl`` (``make check-floorplan``) holds
 the placed layout to these targets: outline, starting utilization,
