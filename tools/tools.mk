@@ -14,6 +14,7 @@ KLAYOUT := klayout -zz
 # equivalence
 EQUIV := eqcheck
 EQUIV_REF := gatesyn ref
+EQUIV_JOB := tools/eqcheck.yml.in
 
 # simulation
 SIM := poppy sim
