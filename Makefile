@@ -96,19 +96,19 @@ test-check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
 
 # equivalence of the last netlist with the RTL, scan held off
 EQ_NETLIST ?= $(FLOW_BUILD)/ddmc.v
-EQ_DIR = $(realpath $(FLOW_BUILD))/eqcheck
+EQ_DIR = $(realpath $(FLOW_BUILD))/equivalence
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIBS = $(wildcard $(FLOW_BUILD)/views/*.lib)
 
-.PHONY: eqcheck
-eqcheck: $(NETLIST) $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(NETLIST) $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(EQUIV_REF) --top ddmc --lib $(SLOW_LIB) $(addprefix --lib ,$(SRAM_LIBS)) --remove-port scan_out \
 	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL)
 	tclsh flow/strip_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v scan_out
 	cp -r $(FLOW_BUILD)/synth/stages $(EQ_DIR)/in/stages
 	cp $(SRAM_LIBS) $(EQ_DIR)/in/
-	sed "s|@LIBERTY@|$(SLOW_LIB)', $(foreach lib,$(notdir $(SRAM_LIBS)),'in/$(lib)',) '|; s|, ''||" tools/eqcheck.yml.in > $(EQ_DIR)/job.yaml
+	sed "s|@LIBERTY@|$(SLOW_LIB)', $(foreach lib,$(notdir $(SRAM_LIBS)),'in/$(lib)',) '|; s|, ''||" $(EQUIV_JOB) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQUIV) --config job.yaml
 
 # stream out
