@@ -74,10 +74,14 @@ word is copied into a held-word register and a word toggle flips. Nothing
 else crosses between the clocks in this direction, and nothing crosses from
 ``clk`` to ``smp_clk``.
 
-In the core domain the toggle passes a two-stage synchronizer. A word is
-received in the cycle in which the synchronized toggle differs from the
-toggle reference register; the held word is then copied into the core
-domain and the reference takes the synchronized value. The held word is
+In the core domain the toggle passes a two-stage synchronizer and one more
+register. A word is received in the cycle in which that register differs
+from the toggle reference register; the held word is then copied into the
+core domain and the reference takes the register's value. The extra stage
+matters at a sample reset, which clears a toggle of 1 in the same instant as
+it asserts the reset state. The reset state crosses in two stages, so the
+core domain sees the reset no later than the toggle's fall, and the fall is
+never taken for a word. The held word is
 stable for 16 sample periods (about 100 core cycles), so it is safe to copy
 once the toggle has crossed.
 
@@ -90,17 +94,20 @@ saturating at 255). In the cycle in which the registered epoch is 1, with
 ``c`` the count in that cycle, the epoch's position in the word being packed
 is
 
-  ``p = min(c * 632, 65535)``, offset ``o = p[15:12]``, fraction ``f = p[11:9]``
+  ``p = min(c * 632 + 948, 65535)``, offset ``o = p[15:12]``, fraction
+  ``f = p[11:9]``
 
 where 632 is 4096 x 16.368 / 106 rounded down, so ``p`` is in 1/4096 of a
-sample. The epoch belongs to the next word received after that cycle, called the
+sample. The 948 (1.5 cycles) takes out the receiver's own latency: a word's
+last sample leaves the pin register in the same sample edge that flips the
+toggle, the toggle is received 2.5 core cycles later on average, and the
+registered epoch lags the strobe by one cycle. The epoch belongs to the next word received after that cycle, called the
 epoch word. In a cycle that both receives a word and sees an epoch, the word
 is handled with the epoch state from before, and the new epoch then waits
 for the next word with ``c = 0``. The count is 0 after reset.
-The fraction is in eighths of a sample. A fixed latency of about two cycles
-between the packer and the receiver is not corrected; it shifts every epoch
-by the same fraction of a sample, which calibration of the predicted delay
-absorbs.
+The fraction is in eighths of a sample. The front end's own latency from
+its converter to the pin is not known to the block and is absorbed by the
+calibration of the predicted delay.
 
 A second epoch before the epoch word arrives replaces the first. Epochs are
 ignored, and a waiting epoch is forgotten, while the core domain sees the

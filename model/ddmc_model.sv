@@ -161,6 +161,7 @@ module ddmc_model
 
   logic toggle_sync_1 = 1'b0;
   logic toggle_sync_2 = 1'b0;
+  logic toggle_delayed = 1'b0;
   logic toggle_reference = 1'b0;
   logic reset_sync_1 = 1'b1;
   logic reset_sync_2 = 1'b1;
@@ -169,7 +170,8 @@ module ddmc_model
   always @(posedge clk) begin
     toggle_sync_1 <= toggle;
     toggle_sync_2 <= toggle_sync_1;
-    toggle_reference <= toggle_sync_2;
+    toggle_delayed <= toggle_sync_2;
+    toggle_reference <= toggle_delayed;
     reset_sync_1 <= ~smp_sync_out;
     reset_sync_2 <= reset_sync_1;
     reset_previous <= reset_sync_2;
@@ -771,7 +773,7 @@ module ddmc_model
 
     if (!core_in_reset) begin
       seen = reset_sync_2;
-      received = !seen && (toggle_sync_2 != toggle_reference);
+      received = !seen && (toggle_delayed != toggle_reference);
       word = held_word;
       count = received ? 0 : since_word;
       epoch_now = epoch_pin && enable && !seen;
@@ -995,7 +997,7 @@ module ddmc_model
           epoch_waiting = 0;
         end
         if (epoch_now) begin
-          position = longint'(count) * 632 > 65535 ? 32'd65535 : 32'(count * 632);
+          position = longint'(count) * 632 + 948 > 65535 ? 32'd65535 : 32'(count * 632 + 948);
           epoch_waiting = 1;
           waiting_offset = int'(position[15:12]);
           waiting_fraction = int'(position[11:9]);

@@ -44,8 +44,11 @@ module ddmc_buffer_manager
 );
 
   localparam logic [16:0] EPOCH_STEP = 17'(EPOCH_SAMPLES_PER_CYCLE_Q12);
+  localparam logic [15:0] EPOCH_START = 16'(EPOCH_LATENCY_Q12);
+  localparam logic [15:0] EPOCH_AFTER_WORD = 16'(EPOCH_LATENCY_Q12 + EPOCH_SAMPLES_PER_CYCLE_Q12);
 
   logic        toggle_synced;
+  logic        toggle_delayed;
   logic        toggle_reference;
   logic        sample_reset_synced;
   logic        sample_in_reset_previous;
@@ -94,15 +97,23 @@ module ddmc_buffer_manager
 
   assign sample_in_reset = ~sample_reset_synced;
 
-  // The reference always takes the synchronized toggle, which is the same
-  // as following it while either domain is in reset and updating it when a
-  // word is received. It has no reset, so a core reset cannot make a word.
+  // The toggle takes one stage more than the reset state. A sample reset
+  // clears a toggle of 1 at the same instant as it asserts the reset state,
+  // and the two synchronizers may resolve a cycle apart, so the reset must
+  // be seen no later than the toggle's fall or that fall reads as a word.
   always_ff @(posedge clk) begin
-    toggle_reference <= toggle_synced;
+    toggle_delayed <= toggle_synced;
+  end
+
+  // The reference always takes the toggle, which is the same as following
+  // it while either domain is in reset and updating it when a word is
+  // received. It has no reset, so a core reset cannot make a word.
+  always_ff @(posedge clk) begin
+    toggle_reference <= toggle_delayed;
     sample_in_reset_previous <= sample_in_reset;
   end
 
-  assign received = (toggle_synced ^ toggle_reference) & ~sample_in_reset;
+  assign received = (toggle_delayed ^ toggle_reference) & ~sample_in_reset;
 
   always_ff @(posedge clk) begin
     if (received) begin
@@ -123,9 +134,9 @@ module ddmc_buffer_manager
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      position_count <= 16'd0;
+      position_count <= EPOCH_START;
     end else if (received) begin
-      position_count <= EPOCH_STEP[15:0];
+      position_count <= EPOCH_AFTER_WORD;
     end else if (position_next[16]) begin
       position_count <= 16'hFFFF;
     end else begin
@@ -133,7 +144,7 @@ module ddmc_buffer_manager
     end
   end
 
-  assign placement = received ? 7'd0 : position_count[15:9];
+  assign placement = received ? EPOCH_START[15:9] : position_count[15:9];
 
   // pending epoch
   assign epoch_accepted = epoch_pin & enable & ~sample_in_reset;

@@ -35,8 +35,10 @@ package ddmc_pkg;
   localparam int unsigned COARSE_DOPPLER_STEP = 32'd131210;
   localparam int unsigned FINE_DOPPLER_STEP = 32'd26242;
 
-  // epoch placement, samples per core cycle in Q12
+  // epoch placement, in 1/4096 sample: per core cycle, and the receiver's
+  // own latency of 1.5 cycles
   localparam int unsigned EPOCH_SAMPLES_PER_CYCLE_Q12 = 632;
+  localparam int unsigned EPOCH_LATENCY_Q12 = 948;
 
   // accumulator and map widths
   localparam int COARSE_ACCUMULATOR_BITS = 18;

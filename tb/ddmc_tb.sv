@@ -376,10 +376,10 @@ module ddmc_tb;
         aim(pick('{REG_STATUS, REG_BLOCK_CYCLES, REG_IRQ_STATUS}), (model.fine_block.start + offset) + 4 * (16384 + 4 * L) + 5);
       else
         aim(REG_STATUS, (model.fine_block.start + offset) + 4 * (16384 + 4 * L) + 6);
-    else if (model.toggle_sync_1 != model.toggle_sync_2 && model.filling >= 0
+    else if (model.toggle_sync_2 != model.toggle_delayed && model.filling >= 0
              && model.buffer_words[model.filling] == (model.buffer_offset[model.filling] + 16367) >> 4)
       aim(pick('{REG_STATUS, REG_PERIODS, REG_DROPS}), now + 3);
-    else if (model.toggle_sync_1 != model.toggle_sync_2 && model.epoch_waiting)
+    else if (model.toggle_sync_2 != model.toggle_delayed && model.epoch_waiting)
       aim(pick('{REG_EPOCH, REG_STATUS, REG_DROPS}), now + 2);
     else if (model.smp_sync_out == model.reset_sync_1)
       aim(pick('{REG_STATUS, REG_STATUS, REG_DROPS, REG_IRQ_STATUS}), now + 2);
@@ -872,7 +872,7 @@ module ddmc_tb;
         if (model.filling >= 0) begin
           last = (model.buffer_offset[model.filling] + 16367) >> 4;
           armed = model.buffer_words[model.filling] == last
-                  && model.toggle_sync_1 != model.toggle_sync_2 && !model.coarse_holding;
+                  && model.toggle_sync_2 != model.toggle_delayed && !model.coarse_holding;
         end
       end
       void'(bus_push(BUS_WRITE, REG_DELAY, 32'h1234_5678, 3'd2, cycle + 1));
