@@ -122,3 +122,16 @@ gds: $(GDS)
 # constraints and taps of the placed layout, before routing
 early: $(FLOW_BUILD)/7_detail_place.odb
 	signoff run signoff/ddmc.toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/early
+
+# feed points of the power grid
+# The grid stage writes them for the die it built; the sign-off
+# configuration includes a committed copy, which must be the same.
+SOURCES := signoff/ddmc.sources.toml
+.PHONY: sources check-sources
+sources: $(FLOW_BUILD)/2_grid.odb
+	cp $(FLOW_BUILD)/power_sources.toml $(SOURCES)
+
+check-sources: $(FLOW_BUILD)/2_grid.odb
+	@cmp -s $(FLOW_BUILD)/power_sources.toml $(SOURCES) || \
+	    { echo "$(SOURCES) is not what the grid stage wrote: make sources"; exit 1; }
+	@echo "$(SOURCES) matches the grid of $(FLOW_BUILD)"

@@ -168,11 +168,51 @@ Power grid
 
 The rails are met1 at the row pitch. met4 straps of 1.6 um at a 54.4 um
 pitch run upright between the SRAMs, and met5 straps of 1.6 um at a
-27.2 um pitch run across the whole die, the SRAMs included. The grid is fed
-at both ends of every met5 strap, where the chip's rails meet the block,
-and sign-off is given those 76 points a net as its sources. After the grid
-is built, the script checks that each of the 40 supply bars of the ten
-SRAMs has vias to met5 (15 on each bar of a sample SRAM).
+27.2 um pitch run across the whole die, the SRAMs included. The met5
+straps are the block's supply pins. After the grid is built, the script
+checks that each of the 40 supply bars of the ten SRAMs has vias to met5
+(15 on each bar of a sample SRAM).
+
+Feed points
+-----------
+
+The block has no pad or bump of its own, and its met5 is taken by its own
+straps, so the chip can join the grid only where the straps end, at the
+west and east edges. We take the chip's met5 rails to be wider and sparser
+than the block's straps: they run east to west at four times the block's
+pitch (108.8 um for each net) and land on every fourth strap of each net at
+both edges. Nothing is fed from the north or south, because the SRAM rows
+along those edges leave no met4 strap there to join. Each net is then fed
+at 36 points, both ends of 18 straps (of 72 for VDD and 71 for VSS).
+
+Feeding every strap, as the first layouts did, hides the current that has
+to cross from an unfed strap to a fed one through met4. With the sparser
+feed the drop on the workload grew by about a third:
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - VDD
+     - VSS
+   * - both ends of every strap (layout of r06)
+     - 0.44%, 7.9 mV
+     - 0.45%, 8.1 mV
+   * - both ends of every fourth strap (layout of r07)
+     - 0.60%, 10.9 mV
+     - 0.62%, 11.1 mV
+
+The worst points lie at the north row's SRAMs near the middle of the die,
+the farthest from both edges. The power behind these figures (184 mW, of
+which 132 mW are the SRAMs' 8 mW each) rests on the SRAMs' estimated
+power, so the drop is an estimate. The chip's own drop up to the block's
+edges adds to the block's, and about 1.9% of the 2.5% limit is left for it.
+
+``flow/grid.tcl`` writes the feed points for the die that it has just
+built, and ``signoff/ddmc.sources.toml`` is the copy that the sign-off
+configuration includes. ``make sources`` renews the copy, and
+``make check-sources``, part of ``make check`` and ``make signoff``, fails
+when the two differ, for example after the outline has moved.
 
 Scan
 ----

@@ -82,27 +82,35 @@ if {$missing} {
 }
 
 # feed points
-# The chip's rails meet the block at the west and east ends of its met5
-# straps; sign-off feeds each net there and nowhere else.
+# The chip's met5 rails run east to west at four times the block's strap
+# pitch and end on the block's straps at its west and east edges. Sign-off
+# feeds each net at those ends and nowhere else, so the drop includes the
+# share of current that must cross from unfed straps through met4.
 set die [$block getDieArea]
 set points [open $build/power_sources.toml w]
+puts $points "# Feed points of the power grid, written by flow/grid.tcl; copy with make sources"
+puts $points "\[power\]"
 foreach net_name [list $power $ground] {
-    set ends {}
+    set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met5"} continue
             if {[$wire xMin] != [$die xMin] || [$wire xMax] != [$die xMax]} continue
-            set y [expr {([$wire yMin] + [$wire yMax]) / 2000.0}]
-            lappend ends [list $y [format {    ["met5", %.2f, %.3f], ["met5", %.2f, %.3f],} \
-                [expr {[$wire xMin] / 1000.0 + 1.0}] $y [expr {[$wire xMax] / 1000.0 - 1.0}] $y]]
+            lappend straps [expr {([$wire yMin] + [$wire yMax]) / 2}]
         }
     }
+    set straps [lsort -integer -unique $straps]
+    set west [expr {([$die xMin] + $grid(feed_inset) * 1000) / 1000.0}]
+    set east [expr {([$die xMax] - $grid(feed_inset) * 1000) / 1000.0}]
+    set fed 0
     puts $points "sources.$net_name = \["
-    foreach end [lsort -decreasing -real -index 0 $ends] {
-        puts $points [lindex $end 1]
+    for {set index 0} {$index < [llength $straps]} {incr index $grid(feed_every)} {
+        set y [expr {[lindex $straps $index] / 1000.0}]
+        puts $points [format {    ["met5", %.2f, %.3f], ["met5", %.2f, %.3f],} $west $y $east $y]
+        incr fed
     }
     puts $points "\]"
-    puts "grid: $net_name fed at both ends of [llength $ends] met5 straps"
+    puts "grid: $net_name fed at both ends of $fed of its [llength $straps] met5 straps"
 }
 close $points
 

@@ -47,6 +47,8 @@ set grid(met4_width) 1.6
 set grid(met4_pitch) 54.4
 set grid(met5_width) 1.6
 set grid(met5_pitch) 27.2
+set grid(feed_every) 4
+set grid(feed_inset) 1.0
 
 # taps
 set taps(master) sky130_fd_sc_hd__tapvpwrvgnd_1
