@@ -135,3 +135,33 @@ check-sources: $(FLOW_BUILD)/2_grid.odb
 	@cmp -s $(FLOW_BUILD)/power_sources.toml $(SOURCES) || \
 	    { echo "$(SOURCES) is not what the grid stage wrote: make sources"; exit 1; }
 	@echo "$(SOURCES) matches the grid of $(FLOW_BUILD)"
+
+# hand-off views
+# Each corner's Liberty comes from a session of its own, and from the
+# functional constraints without set_driving_cell, which would otherwise
+# be counted into every arc of the model.
+HANDOFF ?= build/handoff
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FILES := $(addprefix $(HANDOFF)/,ddmc.gds ddmc.v ddmc.lef ddmc_func.sdc ddmc_shift.sdc \
+    $(foreach corner,$(CORNERS),ddmc_$(corner).lib ddmc_$(corner).spef))
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(HANDOFF):
+	mkdir -p $@
+
+$(HANDOFF)/ddmc.gds: $(GDS) | $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/ddmc.v: $(FLOW_BUILD)/11_finish.odb | $(HANDOFF)
+	cp $(FLOW_BUILD)/ddmc.v $@
+
+$(HANDOFF)/model_func.sdc: constraints/ddmc_func.sdc | $(HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/ddmc_%.lib $(HANDOFF)/ddmc_%.spef: $(FLOW_BUILD)/11_finish.odb flow/views.tcl $(HANDOFF)/model_func.sdc
+	CORNER=$* HANDOFF=$(HANDOFF) $(PNR) flow/views.tcl > $(HANDOFF)/ddmc_$*.log 2>&1 || { tail -20 $(HANDOFF)/ddmc_$*.log; exit 1; }
+
+$(HANDOFF)/ddmc.lef $(HANDOFF)/ddmc_func.sdc $(HANDOFF)/ddmc_shift.sdc &: $(FLOW_BUILD)/11_finish.odb flow/abstract.tcl $(SDC) \
+    $(HANDOFF)/ddmc_ss_100C_1v60.spef
+	HANDOFF=$(HANDOFF) $(PNR) flow/abstract.tcl > $(HANDOFF)/abstract.log 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }

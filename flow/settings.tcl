@@ -93,5 +93,9 @@ set finish(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_s
 # floorplan check
 set check(read_register_reach) 30
 
+# hand-off views
+set handoff(rc) {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set handoff(cut_ohms) {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 # picture
 set picture(width) 640
