@@ -120,8 +120,9 @@ $(GDS): $(FLOW_BUILD)/11_finish.odb flow/gds.py
 gds: $(GDS)
 
 # constraints and taps of the placed layout, before routing
+SIGNOFF_BUILD := build/signoff
 early: $(FLOW_BUILD)/7_detail_place.odb
-	signoff run signoff/ddmc.toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/early
+	signoff run signoff/ddmc.toml --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early
 
 # feed points of the power grid
 # The grid stage writes them for the die it built; the sign-off
@@ -165,3 +166,35 @@ $(HANDOFF)/ddmc_%.lib $(HANDOFF)/ddmc_%.spef: $(FLOW_BUILD)/11_finish.odb flow/v
 $(HANDOFF)/ddmc.lef $(HANDOFF)/ddmc_func.sdc $(HANDOFF)/ddmc_shift.sdc &: $(FLOW_BUILD)/11_finish.odb flow/abstract.tcl $(SDC) \
     $(HANDOFF)/ddmc_ss_100C_1v60.spef
 	HANDOFF=$(HANDOFF) $(PNR) flow/abstract.tcl > $(HANDOFF)/abstract.log 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
+
+# sign-off groups of the landing checks
+CI_GROUPS := lock,design,bench,coverage,mutants,placement,macros,grid,routing,antenna,slack,electrical,clocks
+.PHONY: signoff-ci signoff check
+signoff-ci: $(GDS) check-sources
+	signoff run signoff/ddmc.toml --only $(CI_GROUPS) --out $(SIGNOFF_BUILD)/ci
+
+# Landing checks. Every step runs, whatever the ones before it gave.
+OWN_CHECKS := $(if $(wildcard checks.mk),own-checks)
+CHECK_STEPS := gds check-sources check-floorplan test-check-floorplan early equivalence signoff-ci $(OWN_CHECKS)
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "PASS $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$step"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The whole sign-off on a layout rebuilt from the sources, and the
+# project's own checks.
+signoff: $(GDS) check-sources
+	@status=0; \
+	signoff run signoff/ddmc.toml || status=1; \
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory own-checks || status=1;) \
+	exit $$status
+
+-include checks.mk
