@@ -18,3 +18,8 @@ EQUIV_JOB := tools/eqcheck.yml.in
 
 # simulation
 SIM := poppy sim
+SIM_TOP := --top
+SIM_THREADS := --threads 4
+
+# netlists with the kit's cell models, specify blocks left out
+SIM_GATES := -nospecify
