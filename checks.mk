@@ -35,3 +35,34 @@ test-scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT)
 	length=$$(sed -n 's/^+length0=//p' $(CHECKS)/scan_broken/lengths.txt); \
 	    grep -q "^FAIL chain  0: .* delayed by $$((length - 1)) cycles" $(CHECKS)/scan_broken/shift.log
 	@echo "scan shift caught the bypassed flop of chain 0"
+
+# four-state reset check, on the RTL and on the routed netlist
+.PHONY: reset-check reset-check-rtl reset-check-netlist test-reset-check
+RESET_RTL ?= rtl/ddmc_pkg.sv $(filter-out rtl/ddmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RESET_NETLIST ?= $(FLOW_BUILD)/ddmc.v
+RESET_OUT ?= $(CHECKS)/reset
+
+reset-check: reset-check-rtl reset-check-netlist
+
+reset-check-rtl:
+	@mkdir -p $(RESET_OUT)
+	$(SIM) $(SIM_THREADS) $(SIM_TOP) reset_check_tb $(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) \
+	    $(RESET_RTL) tests/reset_check_tb.sv > $(RESET_OUT)/rtl.log 2>&1; \
+	    status=$$?; grep -E '^unknown|RESET CHECK|^ERROR' $(RESET_OUT)/rtl.log; \
+	    test $$status -eq 0 && grep -q '^RESET CHECK PASS' $(RESET_OUT)/rtl.log
+
+reset-check-netlist: $(RESET_NETLIST)
+	@mkdir -p $(RESET_OUT)
+	$(SIM) $(SIM_THREADS) $(SIM_TOP) reset_check_tb $(SIM_GATES) $(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) \
+	    $(RESET_NETLIST) tests/reset_check_tb.sv > $(RESET_OUT)/netlist.log 2>&1; \
+	    status=$$?; grep -E '^unknown|RESET CHECK|^ERROR' $(RESET_OUT)/netlist.log; \
+	    test $$status -eq 0 && grep -q '^RESET CHECK PASS' $(RESET_OUT)/netlist.log
+
+test-reset-check:
+	rm -rf $(CHECKS)/reset_bad && mkdir -p $(CHECKS)/reset_bad
+	cp -r rtl $(CHECKS)/reset_bad/
+	patch -d $(CHECKS)/reset_bad -p1 < tests/cases/irq_status_no_reset.patch
+	! $(CHECKS_MAKE) reset-check-rtl RESET_OUT=$(CHECKS)/reset_bad \
+	    RESET_RTL="$(addprefix $(CHECKS)/reset_bad/,$(RESET_RTL))"
+	grep -q '^unknown .* irq x' $(CHECKS)/reset_bad/rtl.log
+	@echo "reset check caught the interrupt status register without its reset"
