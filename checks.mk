@@ -66,3 +66,65 @@ test-reset-check:
 	    RESET_RTL="$(addprefix $(CHECKS)/reset_bad/,$(RESET_RTL))"
 	grep -q '^unknown .* irq x' $(CHECKS)/reset_bad/rtl.log
 	@echo "reset check caught the interrupt status register without its reset"
+
+# Utilization of the placed layout, and the starting figure from synthesis
+# against the specification's 58%.
+.PHONY: utilization test-utilization
+START_UTILIZATION := 58.0
+UTILIZATION_NETLIST ?= $(FLOW_BUILD)/synth/ddmc.v
+UTILIZATION_OUT ?= $(CHECKS)/utilization
+
+utilization: $(FLOW_BUILD)/7_detail_place.def
+	@mkdir -p $(UTILIZATION_OUT)
+	PLACED=$(FLOW_BUILD)/7_detail_place.def NETLIST=$(UTILIZATION_NETLIST) VIEWS=$(FLOW_BUILD)/views \
+	    LIMIT=$(START_UTILIZATION) $(PNR) scripts/utilization.tcl > $(UTILIZATION_OUT)/utilization.log 2>&1; \
+	    status=$$?; grep -E '^(utilization|UTILIZATION)' $(UTILIZATION_OUT)/utilization.log; \
+	    test $$status -eq 0 && grep -q '^UTILIZATION PASS' $(UTILIZATION_OUT)/utilization.log
+
+# An eighth more synthesized cells must break the starting limit.
+test-utilization: $(FLOW_BUILD)/7_detail_place.def
+	@mkdir -p $(CHECKS)/utilization_bad
+	tclsh scripts/netlist_grow.tcl $(UTILIZATION_NETLIST) 8 $(CHECKS)/utilization_bad/ddmc.v
+	! $(CHECKS_MAKE) utilization UTILIZATION_NETLIST=$(CHECKS)/utilization_bad/ddmc.v \
+	    UTILIZATION_OUT=$(CHECKS)/utilization_bad
+	grep -q '^UTILIZATION FAIL: starting utilization over the limit' $(CHECKS)/utilization_bad/utilization.log
+	@echo "utilization caught the grown netlist"
+
+# clock insertion delay and skew, each mode at each corner
+.PHONY: clock-report test-clock-report
+CLOCK_DEF ?= $(FLOW_BUILD)/ddmc.def
+CLOCK_SDC ?= constraints
+CLOCK_OUT ?= $(CHECKS)/clock
+CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+corner_slow := ss_100C_1v60
+corner_typical := tt_025C_1v80
+corner_fast := ff_n40C_1v95
+rules_slow := max
+rules_typical := nom
+rules_fast := min
+CLOCK_CASES := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)-$(corner)))
+
+clock-report: $(addprefix clock-report-,$(CLOCK_CASES))
+	@cat $(addprefix $(CLOCK_OUT)/,$(addsuffix .txt,$(CLOCK_CASES))) > $(CLOCK_OUT)/report.txt
+	@echo "clock figures of $(words $(CLOCK_CASES)) cases in $(CLOCK_OUT)/report.txt"
+
+clock-report-%: $(CLOCK_DEF)
+	@mkdir -p $(CLOCK_OUT)
+	DEF=$(CLOCK_DEF) VIEWS=$(FLOW_BUILD)/views MODE=$(word 1,$(subst -, ,$*)) \
+	    SDC=$(CLOCK_SDC)/ddmc_$(word 1,$(subst -, ,$*)).sdc CORNER=$(corner_$(word 2,$(subst -, ,$*))) \
+	    LIBERTY=$(CELL_LIBS)/sky130_fd_sc_hd__$(corner_$(word 2,$(subst -, ,$*))).lib \
+	    RULES=$(RC_RULES).$(rules_$(word 2,$(subst -, ,$*))).calibre SPEF=$(CLOCK_OUT)/$*.spef \
+	    $(PNR) scripts/clock_report.tcl > $(CLOCK_OUT)/$*.log 2>&1; \
+	    status=$$?; grep -E '^(func|shift) |^FAIL|^CLOCK REPORT' $(CLOCK_OUT)/$*.log | tee $(CLOCK_OUT)/$*.txt; \
+	    test $$status -eq 0 && grep -q '^CLOCK REPORT DONE' $(CLOCK_OUT)/$*.log
+
+# The report measures no clock-path slew, so constraints that limit it
+# must stop it.
+test-clock-report: $(CLOCK_DEF)
+	@mkdir -p $(CHECKS)/clock_bad
+	cp constraints/ddmc_func.sdc $(CHECKS)/clock_bad/
+	echo 'set_max_transition 0.5 -clock_path [all_clocks]' >> $(CHECKS)/clock_bad/ddmc_func.sdc
+	! $(CHECKS_MAKE) clock-report-func-slow CLOCK_SDC=$(CHECKS)/clock_bad CLOCK_OUT=$(CHECKS)/clock_bad
+	grep -q '^CLOCK REPORT FAIL .*limit clock-path slew' $(CHECKS)/clock_bad/func-slow.log
+	@echo "clock report refused the clock-path slew limit that it cannot measure"
