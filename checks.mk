@@ -128,3 +128,47 @@ test-clock-report: $(CLOCK_DEF)
 	! $(CHECKS_MAKE) clock-report-func-slow CLOCK_SDC=$(CHECKS)/clock_bad CLOCK_OUT=$(CHECKS)/clock_bad
 	grep -q '^CLOCK REPORT FAIL .*limit clock-path slew' $(CHECKS)/clock_bad/func-slow.log
 	@echo "clock report refused the clock-path slew limit that it cannot measure"
+
+# bench figures against the goals, from the bench's own run
+.PHONY: figures test-figures
+BENCH_OUT := $(CHECKS)/bench
+FIGURES_LOGS ?= $(BENCH_OUT)/bench
+
+$(BENCH_OUT)/report.json: $(wildcard rtl/*.sv tb/*.sv model/*.sv) design.json signoff/ddmc.toml signoff/ddmc.limits.toml
+	@mkdir -p $(CHECKS)
+	signoff run signoff/ddmc.toml -j 4 --only bench --out $(BENCH_OUT) > $(CHECKS)/bench.log 2>&1 || { tail -20 $(CHECKS)/bench.log; rm -f $@; exit 1; }
+
+figures: $(if $(filter $(BENCH_OUT)/bench,$(FIGURES_LOGS)),$(BENCH_OUT)/report.json)
+	tclsh scripts/figures.tcl signoff/ddmc.limits.toml $(FIGURES_LOGS)
+
+# A handoff over its limit and a missing figure must each fail.
+test-figures: $(BENCH_OUT)/report.json
+	rm -rf $(CHECKS)/figures_bad && mkdir -p $(CHECKS)/figures_bad/over $(CHECKS)/figures_bad/missing
+	for log in $(BENCH_OUT)/bench/run.*.log; do \
+	    sed 's/^FIGURE handoff_cycles .*/FIGURE handoff_cycles 11/' "$$log" > $(CHECKS)/figures_bad/over/$$(basename "$$log"); \
+	    grep -v '^FIGURE block_cycles' "$$log" > $(CHECKS)/figures_bad/missing/$$(basename "$$log"); \
+	done
+	! $(CHECKS_MAKE) figures FIGURES_LOGS=$(CHECKS)/figures_bad/over > $(CHECKS)/figures_bad/over.log 2>&1
+	grep -q '^FAIL handoff_cycles .* 11, at most 10' $(CHECKS)/figures_bad/over.log
+	! $(CHECKS_MAKE) figures FIGURES_LOGS=$(CHECKS)/figures_bad/missing > $(CHECKS)/figures_bad/missing.log 2>&1
+	grep -q '^FAIL block_cycles .* missing' $(CHECKS)/figures_bad/missing.log
+	@echo "figures caught the handoff over its limit and the missing block figure"
+
+# every check above, one line each
+.PHONY: own-checks
+OWN_CHECK_TARGETS := scan-shift test-scan-shift reset-check test-reset-check utilization test-utilization \
+    clock-report test-clock-report figures test-figures
+
+own-checks:
+	@mkdir -p $(CHECKS); passed=0; failed=0; \
+	for check in $(OWN_CHECK_TARGETS); do \
+	    start=$$(date +%s); \
+	    if $(CHECKS_MAKE) $$check > $(CHECKS)/$$check.log 2>&1; then \
+	        result=PASS; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%s %-18s %4d s  %s\n' $$result $$check $$(($$(date +%s) - start)) $(CHECKS)/$$check.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
