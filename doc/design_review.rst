@@ -44,7 +44,9 @@ Findings on the first plan
      - serious
      - Nothing crosses into ``smp_clk``. The core side follows the
        synchronized toggle while the sample domain is in reset and while its
-       own datapath is in reset, and drops the filling block.
+       own datapath is in reset, and drops the filling block. The toggle
+       crosses one stage behind the reset state, so a sample reset that
+       clears a toggle of 1 is always seen before the toggle's fall.
      - Bench resets of each domain alone in each cycle of a word handoff,
        toggle at 0 and 1, compared with the model every cycle.
    * - R4
