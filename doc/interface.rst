@@ -203,7 +203,9 @@ Registers
      - ``STATUS``
      - RO
      - 0
-     - 0 filling, 1 coarse busy, 2 fine busy, 3 stream busy, 4 ``PENDING``,
+     - 0 filling, 1 coarse busy, 2 fine busy, 3 stream busy (from the
+       cycle after a map starts to the cycle of its last accept), 4
+       ``PENDING``,
        5 sample domain in reset, 6 coarse table refilling, 7 fine table
        refilling, 31:16 = ``PERIOD``, the number that the next accepted
        period will carry (periods accepted since reset, modulo 2^16; not
