@@ -662,6 +662,20 @@ into a register beside the macro. A read requested in cycle ``t`` is in
 that register in cycle ``t+2``. The kit's Liberty is typical only, so every
 figure on an SRAM path is an estimate.
 
+Floorplan
+---------
+
+The block is a rectangle with the six sample SRAMs in rows along the north
+and south edges, the four map SRAMs in a column at the east edge (coarse
+pair north, fine pair south), and the arrays between them, coarse in the
+north half and fine in the south half. Every SRAM is at R0 or MX, so its
+met4 supply bars stay upright under the horizontal met5 straps. Samples and
+the epoch enter on the west edge, AHB-Lite on the south, the map stream on
+the east and scan on the north. Signals route on met1 to met4 and the grid
+uses met4 and met5. The outline comes from 58% starting utilization of the
+synthesized cells and the SRAMs, and the FIREBRAT-DDMC floorplan description
+derives it with the channel widths.
+
 Units
 -----
 
