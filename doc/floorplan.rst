@@ -19,20 +19,20 @@ channels, and the height then follows from the area.
 
    * - quantity
      - value
-   * - synthesized cells (59,803 instances)
-     - 571,708 um2
+   * - synthesized cells (60,478 instances)
+     - 574,958 um2
    * - SRAMs, 6 x 683.1 x 416.54 um plus 4 x 479.78 x 397.5 um
      - 2,470,081 um2
-   * - core area at 58%, (571,708 + 2,470,081) / 0.58
-     - 5,244,464 um2
+   * - core area at 58%, (574,958 + 2,470,081) / 0.58
+     - 5,250,067 um2
    * - core width, from the rows and the column below
      - 2704.3 um
    * - core height, area over width, rounded up to whole 2.72 um rows
-     - 1939.4 um
+     - 1942.1 um
    * - core to die margin (whole sites and rows)
      - 10.12 um east and west, 10.88 um north and south
    * - die
-     - 2724.6 x 1961.1 um, 5.343 mm2, aspect 1.389
+     - 2724.6 x 1963.8 um, 5.351 mm2, aspect 1.387
 
 The die stays within the 7 mm2 and the 1.4 aspect ratio of the
 specification. The width is the south row plus the map column:
@@ -40,7 +40,7 @@ specification. The width is the south row plus the map column:
   25 (west channel) + 3 x 683.1 + 25 (row channel) + 55 (bus channel)
   + 25 (map channel) + 479.78 + 45 (east strip) = 2704.1 um,
 
-rounded up to whole 0.46 um sites. With the synthesized area of 0.572 mm2
+rounded up to whole 0.46 um sites. With the synthesized area of 0.575 mm2
 (less than the 0.94 mm2 of the plan), the plan's channels of 40 to 110 um
 would have given an aspect ratio of 1.54, so each channel was cut to what
 its pins need. The aspect ratio is at most 1.4 only for a core height of
@@ -234,13 +234,13 @@ Results at placement
      - value
    * - standard cells as placed (scan flops and repair buffers
        included, taps and SRAMs apart)
-     - 68,893
+     - 69,089
    * - well taps
-     - 35,519
+     - 35,617
    * - scan flops, in chains of
-     - 12,185; 70 (chain 0), 526 to 527 (chains 1 to 23)
+     - 12,186; 70 (chain 0), 526 to 527 (chains 1 to 23)
    * - area as placed, taps included
-     - 3,207,083 um2, 61% of the core
+     - 3,209,164 um2, 61% of the core
 
 The check in ``flow/check_floorplan.tcl`` (``make check-floorplan``) holds
 the placed layout to these targets: outline, starting utilization,
