@@ -726,12 +726,14 @@ module ddmc_tb;
   endtask
 
   task automatic write_settings(int prn, real delay_chips, real doppler_hertz, real if_hertz,
-                                int coarse_shift, int fine_shift, int blocks);
+                                int coarse_shift, int fine_shift, int blocks,
+                                bit [15:0] code_rate = 16'h0000);
     bus_write(REG_PRN, 32'(prn - 1));
     bus_write(REG_DELAY, phase_of_chips(delay_chips));
     bus_write(REG_DOPPLER, increment_of(doppler_hertz));
     bus_write(REG_IF, increment_of(if_hertz));
-    bus_write(REG_CODE_RATE, 32'h0);
+    // upper half outside the field
+    bus_write(REG_CODE_RATE, {16'hA5C3, code_rate});
     bus_write(REG_SCALE, 32'((fine_shift << 4) | coarse_shift));
     bus_write(REG_INTEGRATION, 32'(blocks));
   endtask
@@ -749,6 +751,17 @@ module ddmc_tb;
       at += (i < spacing.size() ? spacing[i] : 16368.0) * frontend.sample_period_ns;
     end
   endfunction
+
+  // Epochs 16,368 samples apart, the first in the second cycle after a
+  // word is received. Its registered epoch sees a count of 2 (p = 2212), and
+  // every later one, a whole number of words on, a count within a cycle of
+  // that, so every block starts at offset 0 and ends with word 1022.
+  task automatic plan_epochs_after_word(int count);
+    do
+      @(negedge clk);
+    while (!(model.toggle_delayed != model.toggle_reference && !model.reset_sync_2));
+    plan_epochs(count, real'(clock_period_ps) / 1000.0);
+  endtask
 
   task automatic wait_epochs(int count);
     while (frontend.epochs_sent < count)
@@ -937,9 +950,40 @@ module ddmc_tb;
     check(maps_checked == 8 && fine_peaks_checked == 3, "maps not all checked");
   endtask
 
-  // Settings copied once per period: PRN, delay and Doppler written after
-  // the first block of a three-block period, and N lowered to 1 after its
-  // second block, both reach only the next period.
+  // CTRL.CLEAR between the coarse array's last map write of a block and the
+  // fine array's first read of it. Both arrays record equal figures, so only
+  // after such a clear do the figures show the fine array's own pass, block
+  // and handoff cycles. The coarse array starts its next block after the
+  // fine array's first pass and ends it after the fine block.
+  task automatic clear_at_handoff();
+    longint last_write;
+    int     fine_blocks;
+    quiet_bus();
+    while (!(model.coarse_holding && model.now >= model.coarse_block.last_write - 20))
+      @(negedge clk);
+    check(!model.fine_holding && model.fine_queue.size() == 0, "fine array not idle at the handoff");
+    last_write = model.coarse_block.last_write + (cycle - model.now);
+    fine_blocks = model.blocks_mapped_fine;
+    void'(bus_push(BUS_WRITE, REG_CTRL, 32'h101, 3'd2, last_write + 2));
+
+    while (!(model.fine_holding && model.now >= model.fine_block.start + 16384 + 4 * L + 8))
+      @(negedge clk);
+    check(!(model.coarse_holding && model.now >= model.coarse_block.start + 16384 + 4 * L + 2),
+          "coarse array ended a pass after the clear");
+    read_expect(REG_PASS_CYCLES, 16384 + 4 * L, '1, "PASS_CYCLES of the fine array alone");
+    read_expect(REG_HANDOFF_CYCLES, 7, '1, "HANDOFF_CYCLES after a clear at the handoff");
+
+    while (model.blocks_mapped_fine == fine_blocks)
+      @(negedge clk);
+    check(model.blocks_mapped_coarse == fine_blocks + 1, "coarse array ended a block after the clear");
+    read_expect(REG_BLOCK_CYCLES, 65539 + 16 * L, '1, "BLOCK_CYCLES of the fine array alone");
+  endtask
+
+  // Settings copied once per period: PRN, delay, Doppler and code rate
+  // written after the first block of a three-block period, and N lowered to
+  // 1 after its second block, both reach only the next period. The epochs
+  // come just after a word, so every block has offset 0, and both code
+  // rates are off the nominal rate.
   task automatic test_settings();
     real              delay_a;
     real              delay_b;
@@ -951,23 +995,29 @@ module ddmc_tb;
     frontend.use_scene(scene_add(scene, 12, delay_b + 13.2 - L, doppler_bin_hertz(2000.0, 2), 0.45));
     expect_period(0, delay_a + 6.5 - L, 5, phase_of_chips(delay_a), increment_of(-1500.0), 3);
     expect_period(1, delay_b + 13.2 - L, 2, phase_of_chips(delay_b), increment_of(2000.0), 1);
-    write_settings(5, delay_a, -1500.0, IF_HERTZ, 1, 6, 3);
+    write_settings(5, delay_a, -1500.0, IF_HERTZ, 1, 6, 3, 16'hFFF9);
+    read_expect(REG_CODE_RATE, 32'h0000_FFF9, '1, "CODE_RATE of period 0");
     enable(5'h1F);
     poll_enable = 1;
-    plan_epochs(5, 3000.0);
+    plan_epochs_after_word(5);
 
     wait_epochs(2);
     repeat ($urandom_range(200, 90000)) @(posedge clk);
     bus_write(REG_PRN, 32'(12 - 1));
     bus_write(REG_DELAY, phase_of_chips(delay_b));
     bus_write(REG_DOPPLER, increment_of(2000.0));
+    bus_write(REG_CODE_RATE, 32'h0000_0003);
     read_expect(REG_STATUS, {16'd1, 16'h0010}, 32'hFFFF_0010, "STATUS pending, period 1 next");
+    read_expect(REG_CODE_RATE, 32'h0000_0003, '1, "CODE_RATE of period 1");
+    read_expect(REG_EPOCH, 32'h0000_0000, 32'h0000_000F, "EPOCH offset of a word-aligned epoch");
     wait_epochs(3);
     repeat ($urandom_range(200, 90000)) @(posedge clk);
     bus_write(REG_INTEGRATION, 32'd1);
     wait_epochs(5);
     repeat (200) @(posedge clk);
     read_expect(REG_STATUS, {16'd2, 16'h0000}, 32'hFFFF_0010, "STATUS copy taken, period 2 next");
+    clear_at_handoff();
+    poll_enable = 1;
     wait_maps(4);
     check(maps_checked == 4 && fine_peaks_checked == 2, "maps not all checked");
   endtask
@@ -1033,6 +1083,44 @@ module ddmc_tb;
     check(maps_checked == 2, "maps not all checked");
   endtask
 
+  // A core reset two cycles after a word is received, asserted in the data
+  // phase of a CODE_RATE write, which must not land. ENABLE is written in
+  // the first cycle after the release and an epoch comes before the next
+  // word, so its count runs from the end of the reset pipeline and not from
+  // that word: c = 2, p = 2212.
+  task automatic epoch_after_core_reset(real delay_chips);
+    longint at_ps;
+    real    epoch_ns;
+    int     position;
+    quiet_bus();
+    do
+      @(negedge clk);
+    while (!(model.toggle_delayed != model.toggle_reference && !model.reset_sync_2));
+    void'(bus_push(BUS_WRITE, REG_CODE_RATE, 32'h0000_1234, 3'd2, cycle + 1));
+    at_ps = now_ps() + 2 * clock_period_ps + 2 * longint'($urandom_range(1, 32'(clock_period_ps / 4 - 1)));
+    fork
+      core_reset(at_ps);
+      begin
+        wait (release_now);
+        void'(bus_push(BUS_WRITE, REG_CTRL, 32'h1, 3'd2, cycle + 1));
+        epoch_ns = $realtime + 4.5 * real'(clock_period_ps) / 1000.0;
+        check(frontend.epoch_plan.size() == 0 || frontend.epoch_plan[0] > epoch_ns + 100000.0,
+              "planned epoch too close to the one after the reset");
+        frontend.epoch_plan.push_front(epoch_ns);
+        frontend.epoch_signal.push_front(epoch_ns);
+      end
+    join
+
+    while (model.epoch_words == 0)
+      @(posedge clk);
+    position = 2 * 632 + 948;
+    read_expect(REG_EPOCH, {16'd1, 9'd0, 3'(position >> 9), 4'(position >> 12)}, '1,
+                "EPOCH of an epoch before the first word after a core reset");
+    read_expect(REG_CODE_RATE, 0, '1, "CODE_RATE after a reset in its write's data phase");
+    write_settings(9, delay_chips, 300.0, IF_HERTZ, 1, 6, 1);
+    enable(5'h1F);
+  endtask
+
   // Resets in each cycle of a word handoff, with the toggle at 0 and at 1,
   // during a block fill; then one in the middle of a map stream, with a block
   // in the fine array and another filling.
@@ -1068,6 +1156,8 @@ module ddmc_tb;
     wait_epochs(1);
     repeat (2000) @(posedge clk);
     handoff_resets(kind, delay_chips);
+    if (kind == 0)
+      epoch_after_core_reset(delay_chips);
     poll_enable = 1;
 
     // mid-traffic: a map streaming, a block in the fine array, one filling
