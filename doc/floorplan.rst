@@ -217,8 +217,12 @@ when the two differ, for example after the outline has moved.
 Scan
 ----
 
-Every flip-flop except the six synchronizer stages is swapped for its scan
-twin after the floorplan. After a first global placement the flops are
+Every flip-flop except the six synchronizer stages and the three stages of
+the core reset pipeline is swapped for its scan twin after the floorplan.
+The reset pipeline drives the asynchronous resets of 444 core registers
+(``core_rst_n``). Inside a chain it would pass the shifted data on to
+those resets and clear the chains while they shift, so it is kept out and
+holds its released value during a shift. After a first global placement the flops are
 stitched by location into 24 chains. Chain 0 holds the 70 ``smp_clk``
 flops. The ``clk`` flops are cut into 23 strips of equal count from west to
 east, and each strip is stitched in 10 um bands from north to south,
@@ -234,13 +238,13 @@ Results at placement
      - value
    * - standard cells as placed (scan flops and repair buffers
        included, taps and SRAMs apart)
-     - 69,089
+     - 69,325
    * - well taps
      - 35,617
    * - scan flops, in chains of
-     - 12,186; 70 (chain 0), 526 to 527 (chains 1 to 23)
+     - 12,183; 70 (chain 0), 526 to 527 (chains 1 to 23)
    * - area as placed, taps included
-     - 3,209,164 um2, 61% of the core
+     - 3,208,289 um2, 61% of the core
 
 The check in ``flow/check_floorplan.tcl`` (``make check-floorplan``) holds
 the placed layout to these targets: outline, starting utilization,

@@ -384,8 +384,8 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     if {$problem eq "" && [lsearch -exact $ports [$output getName]] < 0} {
         set problem "does not end at [$output getName]"
     }
-    if {$problem eq "" && [string match $scan(excluded) [$last getName]]} {
-        set problem "ends on the synchronizer stage [$last getName]"
+    if {$problem eq "" && [regexp $scan(excluded) [$last getName]]} {
+        set problem "ends on the unscanned flop [$last getName]"
     }
     set wanted [expr {$chain == 0 ? "smp_clk" : "clk"}]
     if {$problem eq "" && [dict keys $clocks] ne [list $wanted]} {

@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![info exists twin_of($master_name)]} continue
     set name [$inst getName]
-    if {[string match $scan(excluded) $name]} {
+    if {[regexp $scan(excluded) $name]} {
         lappend kept $name
         continue
     }
@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 global_connect
-puts "scan swap: $swapped flops swapped, [llength $kept] synchronizer stages kept"
+puts "scan swap: $swapped flops swapped, [llength $kept] kept out of the chains"
 foreach name [lsort $kept] {
     puts "scan swap: kept $name"
 }

@@ -56,7 +56,10 @@ set taps(distance) 14
 
 # scan
 set scan(chains) 24
-set scan(excluded) *sync_stage*
+# The core reset pipeline drives the asynchronous resets of the core's
+# control registers, so it stays out of the chains and holds its released
+# value while they shift, as the synchronizer stages do.
+set scan(excluded) {sync_stage|^core_reset_pipe}
 set scan(enable) scan_en
 set scan(input) scan_in
 set scan(output) scan_out
