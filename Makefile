@@ -121,8 +121,9 @@ gds: $(GDS)
 
 # constraints and taps of the placed layout, before routing
 SIGNOFF_BUILD := build/signoff
+SIGNOFF_CORES ?= 8
 early: $(FLOW_BUILD)/7_detail_place.odb
-	signoff run signoff/ddmc.toml --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early
+	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early
 
 # feed points of the power grid
 # The grid stage writes them for the die it built; the sign-off
@@ -171,7 +172,7 @@ $(HANDOFF)/ddmc.lef $(HANDOFF)/ddmc_func.sdc $(HANDOFF)/ddmc_shift.sdc &: $(FLOW
 CI_GROUPS := lock,design,bench,coverage,mutants,placement,macros,grid,routing,antenna,slack,electrical,clocks
 .PHONY: signoff-ci signoff check
 signoff-ci: $(GDS) check-sources
-	signoff run signoff/ddmc.toml --only $(CI_GROUPS) --out $(SIGNOFF_BUILD)/ci
+	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) --only $(CI_GROUPS) --out $(SIGNOFF_BUILD)/ci
 
 # Landing checks. Every step runs, whatever the ones before it gave.
 OWN_CHECKS := $(if $(wildcard checks.mk),own-checks)
@@ -193,7 +194,7 @@ check:
 # project's own checks.
 signoff: $(GDS) check-sources
 	@status=0; \
-	signoff run signoff/ddmc.toml || status=1; \
+	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory own-checks || status=1;) \
 	exit $$status
 
