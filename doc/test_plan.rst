@@ -38,9 +38,10 @@ and asynchronous resets are placed off every edge.
 Runs
 ----
 
-The nine runs take about 22 s together in Verilator 5.046 on the RTL at
-L = 12, one after another on a loaded machine, and 30 s under the sign-off
-bench check. Every run also passed with seeds 2 to 6.
+The nine runs take about 25 s together in Verilator 5.046 on the RTL at
+L = 12, and the sign-off bench check, build included, 30 s to 36 s
+depending on the load of the machine. Every run also passed with seeds 2
+to 6.
 
 .. list-table::
    :header-rows: 1
@@ -80,10 +81,17 @@ bench check. Every run also passed with seeds 2 to 6.
      - R5
    * - settings
      - ``+test=settings +seed=4``
-     - A period of N = 3 with PRN 5. PRN 12, delay and Doppler are written
-       after its first block and N = 1 after its second block. The period
-       ends after three blocks with PRN 5, and the next period carries the
-       new settings. ``STATUS.PENDING`` and ``STATUS.PERIOD`` are checked.
+     - A period of N = 3 with PRN 5 and ``CODE_RATE`` -7. PRN 12, delay,
+       Doppler and ``CODE_RATE`` +3 are written after its first block and
+       N = 1 after its second block. The period ends after three blocks with
+       PRN 5, and the next period carries the new settings.
+       ``STATUS.PENDING``, ``STATUS.PERIOD`` and ``CODE_RATE`` are read back.
+       Every epoch comes just after a word, so every block has offset 0 and
+       ends with word 1022. ``CTRL.CLEAR`` falls between the coarse array's
+       last map write of the last block and the fine array's first read of
+       it, and ``PASS_CYCLES``, ``HANDOFF_CYCLES`` and ``BLOCK_CYCLES`` are
+       then read before the coarse array records again, so they show the
+       fine array's own figures.
      - case 2
    * - stall
      - ``+test=stall +seed=5``
@@ -104,7 +112,12 @@ bench check. Every run also passed with seeds 2 to 6.
        cycles of a word handoff with the toggle at 0 and at 1, then in the
        middle of a map with a block in the fine array and another filling.
        After every reset, writes with address phases in the first, second
-       and third cycle and their read-back. The next whole block is mapped.
+       and third cycle and their read-back. One more reset comes two cycles
+       after a word is received, in the data phase of a ``CODE_RATE`` write,
+       which must read 0 afterwards. ``ENABLE`` is written in the first
+       cycle after it and an epoch comes before the next word, so ``EPOCH``
+       must show a count of 2 from the end of the reset pipeline (o = 0,
+       f = 4). The next whole block is mapped.
      - R2, R3
    * - reset_sample
      - ``+test=reset_sample +seed=8``
@@ -148,6 +161,41 @@ Cases that are not run
        pick one register per change, so a register that changes one cycle
        early or late in a single event class (``WINDOW`` one cycle late, for
        example) is seen only with some probability per event.
+
+Mutants that no test can catch
+------------------------------
+
+The sign-off mutant check draws mutants from the RTL and runs the bench on
+each. Three of the survivors change nothing that the ports can show, for the
+reasons below, so they have no test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - reason
+   * - ``clk0`` inverted at the write port of ``u_coarse_map_1``
+     - The port takes its inputs at the falling edge and writes at the next
+       rising edge, half a cycle before the macro would. Port 1 never reads
+       an address in the cycle in which port 0 writes it: the power unit
+       reads a bin four cycles before it writes it, and the stream reads a
+       map only once it is complete and before its bank is used again. A
+       write cut by a core reset after the falling edge does land, but the
+       next period in that bank writes every bin before anything reads it.
+   * - chip select of ``u_sample_ram_4`` always on
+     - The macro then reads in every cycle without a fill write. Writes
+       still follow the write enable, and a block reader takes a word only
+       two cycles after its own request, when the macro has read the
+       reader's address, so the words that reach the arrays are the same.
+   * - ``write_phase`` of the register file without its reset
+     - The flip-flop is reloaded at every rising edge, and only the first
+       edge inside a core reset can find an address phase. AHB-Lite masters
+       drive IDLE during reset, which lasts at least two cycles, so the flag
+       is 0 again at the last edge before the release, and every register
+       that it enables is held at its reset value until then. The reset_core
+       run cuts a ``CODE_RATE`` write with a reset and reads 0 back, which
+       checks the register but cannot show this mutant.
 
 Revision B cases
 ----------------
