@@ -27,7 +27,7 @@ foreach statement $statements {
         } elseif {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)} $master]
                   && [dict exists $pins A] && [dict exists $pins X]} {
             lappend buffers_on([dict get $pins A]) [dict get $pins X]
-        } elseif {[regexp {^sky130_fd_sc_hd__(inv|clkinv)_} $master]
+        } elseif {[regexp {^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_} $master]
                   && [dict exists $pins A] && [dict exists $pins Y]} {
             lappend buffers_on([dict get $pins A]) [dict get $pins Y]
         }
