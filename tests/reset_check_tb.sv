@@ -86,7 +86,7 @@ module reset_check_tb;
     smp_data <= 2'($urandom);
   end
 
-  // AHB-Lite master: inputs change just after the rising edge
+  // AHB-Lite master, its outputs set by nonblocking assignment at the rising edge
   task automatic bus_write(input logic [11:0] address, input logic [31:0] data);
     ahb_hsel <= 1'b1;
     ahb_htrans <= 2'b10;
