@@ -81,3 +81,14 @@ reason = "The sample domain's reset state passes two stages in clk."
 scheme = "reset"
 from = ["smp_rst_n"]
 reason = "The sample reset is asserted asynchronously and released through the two-stage reset synchronizer in smp_clk."
+
+# netlist structure
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "Every register access completes with OKAY, so the slave's response is tied low, as AHB-Lite allows for a slave that never signals an error."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "Registers are whole words, so the byte address bits are not decoded, and NONSEQ and SEQ transfers are served alike, so only htrans[1] is read."
