@@ -45,5 +45,11 @@ row to the die (2724.6 x 1963.8 um).
 The drop stays well inside the 2.5% limit, so the grid was left as it is.
 The worst points are the north row's SRAMs near the middle of the die,
 farthest from both edges. The SRAMs' power is the 8 mW estimate of each,
-so the drop is an estimate too. Current density was not checked. Only the
-power and ir groups were run on this layout.
+so the drop is an estimate too. Current density was not checked.
+
+``make check`` then ran on this layout from an empty build folder in 14
+minutes 35 seconds, and passed 6 of its 8 steps. The sign-off groups of
+CI failed on mutants (83.3%, 25 of 30 caught, against 85%), which the
+bench of 19f7845 has since raised, and the own checks failed on the scan
+shift (17 of 24 chains), which r08 mends. Slack from those groups was
++0.173 ns for setup and +0.104 ns for hold.

@@ -5,3 +5,5 @@ r03_port_buffers,b361a04 less the scan_en repair,e2c2b51,fillers and GDS,0.400,0
 r04_scan_enable_slew,b361a04,e2c2b51,fillers and GDS,0.435,0.000,0.110,0,0,3240491,sign-off slack (extracted)
 r05_read_register_bands,6b98821,e2c2b51,fillers and GDS,0.777,0.000,0.095,0,0,3244050,sign-off slack (extracted)
 r06_slew_margin,b90ad35,e2c2b51,fillers and GDS,0.713,0.000,0.091,0,0,3244645,sign-off slack (extracted)
+r07_feed_points,239041d,59d17a4,fillers and GDS,0.173,0.000,0.104,0,0,3233837,sign-off slack (extracted)
+r08_signoff,2ca5d0d,59d17a4,fillers and GDS,0.085,0.000,0.099,0,0,3235979,sign-off slack (extracted)
