@@ -168,6 +168,10 @@ $(HANDOFF)/ddmc.lef $(HANDOFF)/ddmc_func.sdc $(HANDOFF)/ddmc_shift.sdc &: $(FLOW
     $(HANDOFF)/ddmc_ss_100C_1v60.spef
 	HANDOFF=$(HANDOFF) $(PNR) flow/abstract.tcl > $(HANDOFF)/abstract.log 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
 
+# layout picture for the documents, from the final DEF
+doc/layout.png: $(FLOW_BUILD)/11_finish.odb flow/picture.tcl
+	DEF=$(FLOW_BUILD)/ddmc.def IMAGE=$@ $(OPENROAD) flow/picture.tcl
+
 # sign-off groups of the landing checks
 CI_GROUPS := lock,design,bench,coverage,mutants,placement,macros,grid,routing,antenna,slack,electrical,clocks
 .PHONY: signoff-ci signoff check

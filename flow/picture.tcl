@@ -8,5 +8,10 @@ foreach master $common(sram_masters) {
 }
 read_def $::env(DEF)
 
-# cells and signal wires, without the grid
-save_image -width $picture(width) -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(IMAGE)
+# The grid and the signal wires are left out: with the signal wires an
+# 800 pixel picture takes over 300 kB and shows little more than a fog.
+set hidden {}
+foreach nets $picture(hidden_nets) {
+    lappend hidden -display_option [list Nets/$nets false]
+}
+save_image -width $picture(width) {*}$hidden $::env(IMAGE)

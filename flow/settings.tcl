@@ -101,4 +101,5 @@ set handoff(rc) {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 set handoff(cut_ohms) {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # picture
-set picture(width) 640
+set picture(width) 800
+set picture(hidden_nets) {Power Ground Signal}
