@@ -111,6 +111,9 @@ equivalence: $(NETLIST) $(EQ_NETLIST)
 	sed "s|@LIBERTY@|$(SLOW_LIB)', $(foreach lib,$(notdir $(SRAM_LIBS)),'in/$(lib)',) '|; s|, ''||" $(EQUIV_JOB) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQUIV) --config job.yaml
 
+# the final DEF and netlist, written by the last stage
+$(FLOW_BUILD)/ddmc.def $(FLOW_BUILD)/ddmc.v: $(FLOW_BUILD)/11_finish.odb ;
+
 # stream out
 GDS := $(FLOW_BUILD)/ddmc.gds
 $(GDS): $(FLOW_BUILD)/11_finish.odb flow/gds.py
