@@ -628,8 +628,10 @@ Clocks and scan
 Clock gates (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) sit
 on the coarse array, the fine array and each power unit. Each code table has
 one more, open only while the table refills, so the 1,023 chip flip-flops
-are clocked only then. Every flip-flop but
-the synchronizer stages is a scan flip-flop. Chain 0 holds the ``smp_clk``
+are clocked only then. Every flip-flop is a scan flip-flop except the
+synchronizer stages and the three stages of the core reset pipeline. Those
+three drive the asynchronous resets of the core, so inside a chain every 0
+shifted through them would reset the core in the middle of a shift. Chain 0 holds the ``smp_clk``
 flip-flops and chains 1 to 23 the ``clk`` flip-flops, balanced and stitched
 by location after global placement. No chain mixes clocks. While
 ``scan_en`` is high every SRAM's chip selects are off.

@@ -7,3 +7,4 @@ r05_read_register_bands,6b98821,e2c2b51,fillers and GDS,0.777,0.000,0.095,0,0,32
 r06_slew_margin,b90ad35,e2c2b51,fillers and GDS,0.713,0.000,0.091,0,0,3244645,sign-off slack (extracted)
 r07_feed_points,239041d,59d17a4,fillers and GDS,0.173,0.000,0.104,0,0,3233837,sign-off slack (extracted)
 r08_signoff,2ca5d0d,59d17a4,fillers and GDS,0.085,0.000,0.099,0,0,3235979,sign-off slack (extracted)
+r09_slew_after_hold,2a1073d plus a second slew repair at global route (not kept),59d17a4,fillers and GDS,0.084,0.000,0.094,0,0,-,sign-off slack and electrical (extracted)
