@@ -664,6 +664,14 @@ into a register beside the macro. A read requested in cycle ``t`` is in
 that register in cycle ``t+2``. The kit's Liberty is typical only, so every
 figure on an SRAM path is an estimate.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 59d17a4, at L = 12, with the outline that the
+floorplan description derives from 58% starting utilization (2724.6 by
+1963.8 um, 5.351 mm2, aspect ratio 1.387). From then on an RTL change names
+in its commit the report, review finding or failing test that calls for it.
+
 Floorplan
 ---------
 
