@@ -76,10 +76,12 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 8.0
 top_layer = "met4"
 top_supply_layer = "met5"
 
-# Outline
+# Outline, fixed at RTL freeze: 2724.58 by 1963.84 um from 58% starting
+# utilization, inside the 7 mm2 ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 5350000
+max = 5351000
 
 [[goal]]
 figure = "die_aspect_ratio"
