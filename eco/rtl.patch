@@ -1,0 +1,268 @@
+diff -ruN a/rtl/ddmc.sv b/rtl/ddmc.sv
+--- a/rtl/ddmc.sv
++++ b/rtl/ddmc.sv
+@@ -52,6 +52,8 @@
+   logic [3:0]  scale_coarse;
+   logic [3:0]  scale_fine;
+   logic [4:0]  integration;
++  logic [1:0]  margin;
++  logic [1:0]  coarse_margin;
+   logic        coarse_busy;
+   logic        fine_busy;
+   logic        coarse_table_refilling;
+@@ -414,6 +416,7 @@
+     .scale_coarse           (scale_coarse),
+     .scale_fine             (scale_fine),
+     .integration            (integration),
++    .margin                 (margin),
+     .ready_valid            (ready_valid),
+     .ready_buffer           (ready_buffer),
+     .ready_offset           (ready_offset),
+@@ -454,6 +457,7 @@
+     .fine_start_first       (fine_start_first),
+     .fine_start_last        (fine_start_last),
+     .fine_start_shift       (fine_start_shift),
++    .coarse_margin          (coarse_margin),
+     .coarse_block_done      (coarse_block_done),
+     .fine_block_done        (fine_block_done),
+     .window_ready           (window_ready),
+@@ -688,6 +692,7 @@
+     .write_doppler  (coarse_write_doppler),
+     .write_delay    (coarse_write_delay),
+     .write_value    (coarse_write_value),
++    .margin         (coarse_margin),
+     .result_valid   (result_valid),
+     .result_delay   (result_delay),
+     .result_doppler (result_doppler),
+@@ -786,6 +791,7 @@
+     .scale_coarse           (scale_coarse),
+     .scale_fine             (scale_fine),
+     .integration            (integration),
++    .margin                 (margin),
+     .filling                (filling),
+     .coarse_busy            (coarse_busy),
+     .fine_busy              (fine_busy),
+diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
+--- a/rtl/ddmc_peak_tracker.sv
++++ b/rtl/ddmc_peak_tracker.sv
+@@ -2,7 +2,9 @@
+ // with the last value of its Doppler bin, each Doppler bin keeps a running
+ // maximum of its pairs, and a Doppler bin's maximum is folded into the
+ // block's best once its last pair is in. Doppler bins m and m + 4 never run
+-// at once, so the per-row registers are shared between them.
++// at once, so the per-row registers are shared between them. A margin makes
++// a later pair beat the held one only above a threshold, which is kept
++// beside each held sum so that the loop compares against a register.
+ module ddmc_peak_tracker
+   import ddmc_pkg::*;
+ (
+@@ -15,6 +17,9 @@
+   input  logic [4:0]  write_delay,
+   input  logic [31:0] write_value,
+ 
++  // MARGIN.K of the block's period
++  input  logic [1:0]  margin,
++
+   // best pair of the block, held until the next block's first fold
+   output logic        result_valid,
+   output logic [4:0]  result_delay,
+@@ -25,6 +30,21 @@
+ 
+   localparam logic [4:0] LAST_DELAY = 5'(DELAY_BINS - 1);
+ 
++  // v + (v >> k) for k = 3, 4, 5, or v alone for K = 0. A 33-bit sum plus
++  // an eighth of it stays below 2^34, so 34 bits never wrap.
++  function automatic logic [33:0] threshold(input logic [32:0] sum, input logic [1:0] k);
++    logic [32:0] part;
++    case (k)
++      2'd1: part = sum >> 3;
++      2'd2: part = sum >> 4;
++      2'd3: part = sum >> 5;
++      default: part = 33'd0;
++    endcase
++    threshold = 34'(sum) + 34'(part);
++  endfunction
++
++  logic [1:0]  block_margin;
++
+   logic        input_valid;
+   logic [2:0]  input_doppler;
+   logic [4:0]  input_delay;
+@@ -40,7 +60,10 @@
+   logic        pair_upper;
+   logic [32:0] pair_sum;
+ 
++  logic [33:0] pair_threshold;
++
+   logic [32:0] row_sum [DOPPLER_ROWS];
++  logic [33:0] row_threshold [DOPPLER_ROWS];
+   logic [4:0]  row_delay [DOPPLER_ROWS];
+   logic        row_upper [DOPPLER_ROWS];
+   logic        row_take;
+@@ -48,8 +71,10 @@
+   logic        fold_valid;
+   logic [2:0]  fold_doppler;
+   logic [32:0] fold_sum;
++  logic [33:0] fold_threshold;
+   logic [4:0]  fold_delay;
+   logic        fold_take;
++  logic [33:0] result_threshold;
+ 
+   // input register
+   always_ff @(posedge clk or negedge core_rst_n) begin
+@@ -66,6 +91,14 @@
+     input_value <= write_value;
+   end
+ 
++  // The margin is taken with every write and held after the block's last
++  // one, because the next period's copy can arrive before the last fold.
++  always_ff @(posedge clk) begin
++    if (write_valid) begin
++      block_margin <= margin;
++    end
++  end
++
+   // pair sum with the bin one delay lower
+   assign lower_value = last_value[input_doppler[1:0]];
+ 
+@@ -91,12 +124,17 @@
+     pair_sum <= 33'(input_value) + 33'(lower_value);
+   end
+ 
++  // Threshold of the new pair. It depends on the pair alone, so its adder
++  // runs beside the loop and not in it.
++  assign pair_threshold = threshold(pair_sum, block_margin);
++
+   // running maximum of the Doppler bin; this compare and select is the loop
+-  assign row_take = (pair_delay == 5'd0) | (pair_sum > row_sum[pair_doppler[1:0]]);
++  assign row_take = (pair_delay == 5'd0) | (34'(pair_sum) > row_threshold[pair_doppler[1:0]]);
+ 
+   always_ff @(posedge clk) begin
+     if (pair_valid & row_take) begin
+       row_sum[pair_doppler[1:0]] <= pair_sum;
++      row_threshold[pair_doppler[1:0]] <= pair_threshold;
+       row_delay[pair_doppler[1:0]] <= pair_delay;
+       row_upper[pair_doppler[1:0]] <= pair_upper;
+     end
+@@ -114,16 +152,21 @@
+     fold_doppler <= pair_doppler;
+   end
+ 
+-  // fold into the block's best, in Doppler order
++  // Fold into the block's best, in Doppler order. Of two delays the later
++  // one needs the margin, and equal delays take the larger sum. With K = 0
++  // this is the larger sum, ties going to the earlier delay.
+   assign fold_sum = row_sum[fold_doppler[1:0]];
++  assign fold_threshold = row_threshold[fold_doppler[1:0]];
+   assign fold_delay = row_delay[fold_doppler[1:0]];
+   assign fold_take = (fold_doppler == 3'd0)
+-                   | (fold_sum > result_sum)
+-                   | ((fold_sum == result_sum) & (fold_delay < result_delay));
++                   | ((fold_delay == result_delay) & (fold_sum > result_sum))
++                   | ((fold_delay > result_delay) & (34'(fold_sum) > result_threshold))
++                   | ((fold_delay < result_delay) & (34'(result_sum) <= fold_threshold));
+ 
+   always_ff @(posedge clk) begin
+     if (fold_valid & fold_take) begin
+       result_sum <= fold_sum;
++      result_threshold <= fold_threshold;
+       result_delay <= fold_delay;
+       result_doppler <= fold_doppler;
+       result_upper <= row_upper[fold_doppler[1:0]];
+diff -ruN a/rtl/ddmc_pkg.sv b/rtl/ddmc_pkg.sv
+--- a/rtl/ddmc_pkg.sv
++++ b/rtl/ddmc_pkg.sv
+@@ -47,6 +47,6 @@
+   localparam int MAP_BITS = 32;
+ 
+   // revision
+-  localparam logic [7:0] REVISION = 8'h0A;
++  localparam logic [7:0] REVISION = 8'h0B;
+ 
+ endpackage
+diff -ruN a/rtl/ddmc_regfile.sv b/rtl/ddmc_regfile.sv
+--- a/rtl/ddmc_regfile.sv
++++ b/rtl/ddmc_regfile.sv
+@@ -32,6 +32,7 @@
+   output logic [3:0]  scale_coarse,
+   output logic [3:0]  scale_fine,
+   output logic [4:0]  integration,
++  output logic [1:0]  margin,
+ 
+   // status
+   input  logic        filling,
+@@ -130,6 +131,7 @@
+   localparam logic [9:0] ADDRESS_CODE_RATE = 10'h006;
+   localparam logic [9:0] ADDRESS_SCALE = 10'h007;
+   localparam logic [9:0] ADDRESS_INTEGRATION = 10'h008;
++  localparam logic [9:0] ADDRESS_MARGIN = 10'h009;
+   localparam logic [9:0] ADDRESS_IRQ_ENABLE = 10'h00A;
+   localparam logic [9:0] ADDRESS_IRQ_STATUS = 10'h00B;
+   localparam logic [9:0] ADDRESS_STATUS = 10'h00C;
+@@ -219,7 +221,7 @@
+                         & ((address == ADDRESS_PRN) | (address == ADDRESS_DELAY)
+                          | (address == ADDRESS_DOPPLER) | (address == ADDRESS_IF)
+                          | (address == ADDRESS_CODE_RATE) | (address == ADDRESS_SCALE)
+-                         | (address == ADDRESS_INTEGRATION));
++                         | (address == ADDRESS_INTEGRATION) | (address == ADDRESS_MARGIN));
+ 
+   always_ff @(posedge clk or negedge ahb_hresetn) begin
+     if (!ahb_hresetn) begin
+@@ -232,6 +234,7 @@
+       scale_coarse <= 4'd0;
+       scale_fine <= 4'd0;
+       integration <= 5'd1;
++      margin <= 2'd0;
+       irq_enable <= '0;
+     end else if (write_phase) begin
+       case (address)
+@@ -246,6 +249,7 @@
+           scale_fine <= ahb_hwdata[7:4];
+         end
+         ADDRESS_INTEGRATION: integration <= ahb_hwdata[4:0];
++        ADDRESS_MARGIN: margin <= ahb_hwdata[1:0];
+         ADDRESS_IRQ_ENABLE: irq_enable <= ahb_hwdata[IRQ_BITS-1:0];
+         default: ;
+       endcase
+@@ -358,6 +362,7 @@
+       ADDRESS_CODE_RATE: read_value = {16'd0, code_rate};
+       ADDRESS_SCALE: read_value = {24'd0, scale_fine, scale_coarse};
+       ADDRESS_INTEGRATION: read_value = {27'd0, integration};
++      ADDRESS_MARGIN: read_value = {30'd0, margin};
+       ADDRESS_IRQ_ENABLE: read_value = {27'd0, irq_enable};
+       ADDRESS_IRQ_STATUS: read_value = {27'd0, irq_status};
+       ADDRESS_STATUS: read_value = {next_period, 8'd0, fine_table_busy, coarse_table_busy, sample_in_reset,
+diff -ruN a/rtl/ddmc_sequencer.sv b/rtl/ddmc_sequencer.sv
+--- a/rtl/ddmc_sequencer.sv
++++ b/rtl/ddmc_sequencer.sv
+@@ -20,6 +20,7 @@
+   input  logic [3:0]           scale_coarse,
+   input  logic [3:0]           scale_fine,
+   input  logic [4:0]           integration,
++  input  logic [1:0]           margin,
+ 
+   // buffer manager
+   input  logic                 ready_valid,
+@@ -68,6 +69,7 @@
+   output logic                 fine_start_first,
+   output logic                 fine_start_last,
+   output logic [3:0]           fine_start_shift,
++  output logic [1:0]           coarse_margin,
+ 
+   // last map writes of a block
+   input  logic                 coarse_block_done,
+@@ -236,6 +238,14 @@
+     end
+   end
+ 
++  // The block in the coarse array always belongs to the newest period, so
++  // one copy of the margin serves the tracker without a bank index.
++  always_ff @(posedge clk) begin
++    if (period_accepted) begin
++      coarse_margin <= margin;
++    end
++  end
++
+   // coarse block. A refill pulse in the cycle after acceptance keeps the
+   // table busy for the 1,023 cycles after it, so the start waits for both.
+   assign coarse_start = coarse_pending & ~coarse_refill & ~coarse_table_busy;
