@@ -609,6 +609,17 @@ wins only if its sum exceeds the other's by the margin, and with equal
 delays the plain rule holds. With ``K = 0`` both rules are exactly
 revision A's. Revision A reads ``MARGIN`` as 0 and ignores writes to it.
 
+In the tracker each Doppler row keeps ``row_threshold`` beside ``row_sum``.
+It is 34 bits wide, because a 33-bit sum plus an eighth of it stays below
+2^34, and is computed from the registered pair sum by a shift and an adder
+ahead of the row registers. It is loaded with the sum whenever a pair is
+taken, so the loop compares the new sum against a register. The block's
+best keeps its own ``result_threshold``, loaded from the row's in the fold.
+``K`` reaches the tracker from a copy taken when a period is accepted
+(``coarse_margin`` in the sequencer) and is held for the block's last
+fold in ``block_margin``, because the next period can be accepted before
+that fold.
+
 Clocks and scan
 ---------------
 
