@@ -135,6 +135,50 @@ Every run also compares all outputs in every cycle against the model, so
 each run covers the schedule, the settings copies, the buffer rules, the map
 arithmetic and the stream for its own stimulus.
 
+Runs outside the sign-off bench
+-------------------------------
+
+Two more runs do not fit the sign-off bench beside the nine above. In
+Verilator they take 8.8 s and 5.8 s, which would bring the set to about
+38 s against its budget of 25 s. ``make -f bench.mk bench-extra`` runs them
+on the simulator of the make include, in about 4 s each. Each run also has
+a bad input (``+bad_input``) with which it must fail, and
+``make -f bench.mk test-bench-extra`` checks that it does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 52 12
+
+   * - run
+     - plusargs
+     - covers
+     - findings
+   * - strong
+     - ``+test=strong +seed=10``
+     - A reflection of amplitude 1.2 in unit noise over a period of
+       N = 16, with coarse scale shift 0 and fine scale shift 9. The first
+       block's ``PEAK_SUM`` must be below 2^30, so no single block is at
+       full scale and any clipping comes from the accumulation. The coarse
+       map must carry the flag and clipped bins, each within one Doppler
+       bin and 1.5 delay bins of the reflection, ``IRQ_STATUS.SATURATED``
+       must be set, and the fine map must have neither. The saturated bins
+       and the flag are compared with the model in every cycle of the
+       stream. With ``+bad_input`` the coarse shift is 1, the scaling that
+       the specification gives for N = 16, and the run must fail on the
+       missing flag.
+     - R10
+   * - sweep
+     - ``+test=sweep +seed=11``
+     - A reflection at d + 0.90 to d + 1.10 chips in 0.02-chip steps, where
+       d + 1 is coarse bin L, one block a point, with the delay written
+       while the arrays work on the block before. The fine maximum must lie
+       within 1.6 bins of the reflection and at least three bins from each
+       edge (bins 3 to 2L - 4, that is 3 to 20 at L = 12). The runs so far
+       put it at bins 6 to 15. With ``+bad_input`` the reflection lies
+       0.4 chip later than the checks assume, and the run must fail on the
+       fine maximum.
+     - R8
+
 Cases that are not run
 ----------------------
 
@@ -144,18 +188,21 @@ Cases that are not run
 
    * - case
      - reason
-   * - R10 strong reflection with N = 16
-     - A period of 16 blocks takes about 1.8 million cycles, about 7 s in
+   * - R10 strong reflection with N = 16, in the sign-off bench
+     - A period of 16 blocks takes about 1.8 million cycles, 8.8 s in
        Verilator, which does not fit the 25 s budget beside the other runs.
-       The full-scale case with N = 4 covers the saturating add and the
-       flag.
+       The strong run of ``bench.mk`` covers it outside sign-off, and the
+       full-scale case with N = 4 covers the saturating add and the flag
+       inside it.
    * - ``OVERRUNS``
      - Not reachable by stimulus. An epoch before the filling block's last
        word restarts it, so blocks are at least 16,352 samples apart, and a
        buffer is free again long before then. The counter is compared, and
        reads 0, in every run.
-   * - Window sweep at 0.02-chip steps
-     - The sweep runs at 0.05-chip steps (five blocks) to fit the budget.
+   * - Window sweep at 0.02-chip steps, in the sign-off bench
+     - The window run sweeps at 0.05-chip steps (five blocks) to fit the
+       budget. The eleven points at 0.02-chip steps are the sweep run of
+       ``bench.mk``, outside sign-off.
    * - Register changes one cycle off
      - Reads sample a changing register on one of two cycle parities and
        pick one register per change, so a register that changes one cycle

@@ -9,12 +9,15 @@ module ddmc_tb;
 
   localparam int SCAN_CHAINS = ddmc_pkg::SCAN_CHAINS;
   localparam real IF_HERTZ = 4.092e6;
+  localparam real STRONG_AMPLITUDE = 1.2;
+  localparam int  STRONG_FINE_SHIFT = 9;
 
   // ---------------------------------------------------------------------
   // run options
 
   string  test_name;
   int     seed;
+  bit     bad_input;
   real    period_ns;
   longint clock_period_ps;
   longint clock_start_ps;
@@ -139,6 +142,7 @@ module ddmc_tb;
     end else begin
       $display("%0d checks, %0d errors", checks, errors);
       $display("BENCH FAIL");
+      $error("bench failed");
     end
     $finish;
   endtask
@@ -502,6 +506,7 @@ module ddmc_tb;
     bit        peak;
     bit        zero_row;
     bit        saturated;
+    bit        clip_near;
     bit        margin;
   } expectation_t;
 
@@ -520,6 +525,7 @@ module ddmc_tb;
     e.peak = peak;
     e.zero_row = 0;
     e.saturated = 0;
+    e.clip_near = 0;
     e.margin = 0;
     expected[period] = e;
   endfunction
@@ -555,6 +561,21 @@ module ddmc_tb;
                       map.header[3][0], clipped));
     if (clipped > 0)
       check(map.header[3][0], $sformatf("period %0d map has clipped bins but no flag", map.period));
+
+    // clipped bins only at the reflection, and a fine map below full scale
+    if (e.clip_near && !map.fine) begin
+      position = chip_difference(e.tau, real'(e.delay_reg) / CHIP_Q22) + L;
+      for (int mm = 0; mm < 8; mm++)
+        for (int j = 0; j < BINS; j++)
+          if (map.power[mm][j] == 32'hFFFF_FFFF)
+            check(mm >= e.doppler - 1 && mm <= e.doppler + 1 && j > position - 1.5 && j < position + 1.5,
+                  $sformatf("period %0d coarse bin %0d/%0d clipped, reflection at bin %.3f Doppler %0d",
+                            map.period, mm, j, position, e.doppler));
+    end
+    if (e.clip_near && map.fine)
+      check(!map.header[3][0] && clipped == 0,
+            $sformatf("period %0d fine map flag %b with %0d clipped bins", map.period,
+                      map.header[3][0], clipped));
 
     if (!map.fine) begin
       check(map.header[1] == e.delay_reg,
@@ -592,10 +613,13 @@ module ddmc_tb;
         check(delay > position - 1.6 && delay < position + 1.6 && doppler >= 3 && doppler <= 5,
               $sformatf("period %0d fine peak at %0d/%0d, reflection at fine bin %.2f",
                         map.period, delay, doppler, position));
-        if (e.margin)
+        if (e.margin) begin
+          $display("period %0d fine maximum at delay bin %0d, reflection at fine bin %.2f",
+                   map.period, delay, position);
           check(delay >= 3 && delay <= BINS - 4,
                 $sformatf("period %0d fine peak at delay bin %0d, within three bins of an edge",
                           map.period, delay));
+        end
         fine_peaks_checked++;
       end
     end
@@ -1083,6 +1107,83 @@ module ddmc_tb;
     check(maps_checked == 2, "maps not all checked");
   endtask
 
+  // A strong reflection over a period of 16 blocks at a coarse scale shift
+  // of 0. No single block reaches full scale, but the strongest bins clip
+  // within the period. The fine map stays below full scale.
+  task automatic test_strong();
+    real       delay_chips;
+    real       tau;
+    bit [31:0] value;
+    delay_chips = 402.6;
+    tau = delay_chips + 7.3 - L;
+    frontend.use_scene(scene_one(17, tau, doppler_bin_hertz(-1200.0, 3), STRONG_AMPLITUDE));
+    expect_period(0, tau, 3, phase_of_chips(delay_chips), increment_of(-1200.0), 16);
+    expected[0].saturated = 1;
+    expected[0].clip_near = 1;
+
+    // +bad_input sets the coarse shift that the specification gives for
+    // N = 16, with which the sums must not clip
+    write_settings(17, delay_chips, -1200.0, IF_HERTZ, bad_input ? 1 : 0, STRONG_FINE_SHIFT, 16);
+    enable(5'h1F);
+    poll_enable = 1;
+    plan_epochs(17, 3000.0);
+
+    while (model.blocks_mapped_coarse < 1)
+      @(posedge clk);
+    repeat (10) @(posedge clk);
+    bus_read(REG_PEAK_SUM, value);
+    $display("PEAK_SUM of the first block %h", value);
+    check(value < 32'h4000_0000, $sformatf("PEAK_SUM of the first block %h, at full scale", value));
+    wait_maps(2);
+    quiet_bus();
+    begin
+      int clipped;
+      clipped = 0;
+      for (int m = 0; m < 8; m++)
+        for (int j = 0; j < BINS; j++)
+          clipped += int'(maps[0].power[m][j] == 32'hFFFF_FFFF);
+      $display("coarse map flag %b with %0d clipped bins", maps[0].header[3][0], clipped);
+    end
+    read_expect(REG_IRQ_STATUS, 32'h0B, 32'h0B, "IRQ_STATUS saturated");
+    read_expect(REG_PEAK, {16'd16, 16'd0}, 32'hFFFF_0000, "PEAK block count");
+    check(maps_checked == 2 && fine_peaks_checked == 1, "maps not all checked");
+  endtask
+
+  // A reflection swept from d + 0.90 to d + 1.10 chips in steps of 0.02
+  // chip, d + 1 being coarse bin L, one block per point. The fine maximum
+  // must stay at least three bins from each edge.
+  task automatic test_sweep();
+    localparam int POINTS = 11;
+    real taus [POINTS];
+    real delays [POINTS];
+    real hertz;
+    real shift;
+    hertz = doppler_bin_hertz(-500.0, 5);
+
+    // with +bad_input the reflection lies 0.4 chip later than expected
+    shift = bad_input ? 0.4 : 0.0;
+    for (int k = 0; k < POINTS; k++) begin
+      delays[k] = 40.0 + real'($urandom_range(0, 900000)) / 1000.0;
+      taus[k] = delays[k] - 0.10 + 0.02 * k;
+      frontend.scene_plan.push_back(scene_one(14, taus[k] + shift, hertz, 0.6));
+      expect_period(k, taus[k], 5, phase_of_chips(delays[k]), increment_of(-500.0), 1);
+      expected[k].margin = 1;
+    end
+    frontend.scene_plan.push_back(scene_one(14, taus[POINTS - 1] + shift, hertz, 0.6));
+    write_settings(14, delays[0], -500.0, IF_HERTZ, 1, 6, 1);
+    enable(5'h1F);
+    poll_enable = 1;
+    plan_epochs(POINTS + 1, 3000.0);
+
+    for (int k = 1; k < POINTS; k++) begin
+      wait_epochs(k + 1);
+      repeat ($urandom_range(500, 95000)) @(posedge clk);
+      bus_write(REG_DELAY, phase_of_chips(delays[k]));
+    end
+    wait_maps(2 * POINTS);
+    check(maps_checked == 2 * POINTS && fine_peaks_checked == POINTS, "maps not all checked");
+  endtask
+
   // A core reset two cycles after a word is received, asserted in the data
   // phase of a CODE_RATE write, which must not land. ENABLE is written in
   // the first cycle after the release and an epoch comes before the next
@@ -1200,6 +1301,7 @@ module ddmc_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 9.4339;
+    bad_input = $test$plusargs("bad_input");
     void'($urandom(seed));
     clock_period_ps = 2 * longint'(period_ns * 500.0 + 0.5);
     clock_start_ps = 2 * longint'($urandom_range(1000, 4000)) + 1;
@@ -1219,6 +1321,8 @@ module ddmc_tb;
       "reset_core":   test_resets(0);
       "reset_sample": test_resets(1);
       "reset_both":   test_resets(2);
+      "strong":       test_strong();
+      "sweep":        test_sweep();
       default:        check(0, {"unknown test ", test_name});
     endcase
     finish_run();
