@@ -66,7 +66,7 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
    // best pair of the block, held until the next block's first fold
    output logic        result_valid,
    output logic [4:0]  result_delay,
-@@ -25,6 +30,21 @@
+@@ -25,6 +30,19 @@
  
    localparam logic [4:0] LAST_DELAY = 5'(DELAY_BINS - 1);
  
@@ -83,12 +83,10 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
 +    threshold = 34'(sum) + 34'(part);
 +  endfunction
 +
-+  logic [1:0]  block_margin;
-+
    logic        input_valid;
    logic [2:0]  input_doppler;
    logic [4:0]  input_delay;
-@@ -40,7 +60,10 @@
+@@ -40,7 +58,10 @@
    logic        pair_upper;
    logic [32:0] pair_sum;
  
@@ -99,7 +97,7 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
    logic [4:0]  row_delay [DOPPLER_ROWS];
    logic        row_upper [DOPPLER_ROWS];
    logic        row_take;
-@@ -48,8 +71,10 @@
+@@ -48,8 +69,10 @@
    logic        fold_valid;
    logic [2:0]  fold_doppler;
    logic [32:0] fold_sum;
@@ -110,28 +108,15 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
  
    // input register
    always_ff @(posedge clk or negedge core_rst_n) begin
-@@ -66,6 +91,14 @@
-     input_value <= write_value;
-   end
- 
-+  // The margin is taken with every write and held after the block's last
-+  // one, because the next period's copy can arrive before the last fold.
-+  always_ff @(posedge clk) begin
-+    if (write_valid) begin
-+      block_margin <= margin;
-+    end
-+  end
-+
-   // pair sum with the bin one delay lower
-   assign lower_value = last_value[input_doppler[1:0]];
- 
-@@ -91,12 +124,17 @@
+@@ -91,12 +114,19 @@
      pair_sum <= 33'(input_value) + 33'(lower_value);
    end
  
 +  // Threshold of the new pair. It depends on the pair alone, so its adder
-+  // runs beside the loop and not in it.
-+  assign pair_threshold = threshold(pair_sum, block_margin);
++  // runs beside the loop and not in it. The next period's margin can arrive
++  // two cycles after a block's last write, in time for that write's pair
++  // only, and the threshold of a pair at the last delay is never compared.
++  assign pair_threshold = threshold(pair_sum, margin);
 +
    // running maximum of the Doppler bin; this compare and select is the loop
 -  assign row_take = (pair_delay == 5'd0) | (pair_sum > row_sum[pair_doppler[1:0]]);
@@ -144,7 +129,7 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
        row_delay[pair_doppler[1:0]] <= pair_delay;
        row_upper[pair_doppler[1:0]] <= pair_upper;
      end
-@@ -114,16 +152,21 @@
+@@ -114,16 +144,21 @@
      fold_doppler <= pair_doppler;
    end
  
