@@ -616,9 +616,9 @@ ahead of the row registers. It is loaded with the sum whenever a pair is
 taken, so the loop compares the new sum against a register. The block's
 best keeps its own ``result_threshold``, loaded from the row's in the fold.
 ``K`` reaches the tracker from a copy taken when a period is accepted
-(``coarse_margin`` in the sequencer) and is held for the block's last
-fold in ``block_margin``, because the next period can be accepted before
-that fold.
+(``coarse_margin`` in the sequencer). The next period's copy can arrive two
+cycles after a block's last map write. Only the threshold of that write's
+pair sees it, and a threshold at the last delay is never compared.
 
 Clocks and scan
 ---------------
