@@ -60,9 +60,11 @@ foreach {line master_name} [regexp -all -inline -line {^\s*(sky130_\w+)\s+\S+\s*
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set start [expr {($synthesized + $macro_area) / $core_area}]
-result utilization [expr {abs($start - $floorplan(utilization)) <= 0.005}] \
-    [format "starting %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f%%" \
-        [expr {100 * $start}] $synthesized $macro_area $core_area [expr {100 * $floorplan(utilization)}]]
+result utilization [expr {[format %.1f [expr {100 * $start}]] <= [format %.1f [expr {100 * $floorplan(max_utilization)}]]}] \
+    [format "starting %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), at most %.1f%%" \
+        [expr {100 * $start}] $synthesized $macro_area $core_area [expr {100 * $floorplan(max_utilization)}]]
+result fixed_outline [expr {abs($die_width - $floorplan(die_width)) < 0.001 && abs($die_height - $floorplan(die_height)) < 0.001}] \
+    [format "die %.2f x %.2f um against the fixed %.2f x %.2f um" $die_width $die_height $floorplan(die_width) $floorplan(die_height)]
 
 # macro orientation and places
 set expected {}

@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, SRAM rows and column, pins
+# Floorplan: the fixed outline, SRAM rows and column, pins
 
 source [file dirname [info script]]/common.tcl
 read_views
@@ -19,7 +19,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
 
 # macro sizes
 set sample_master [[ord::get_db] findMaster $floorplan(sample_master)]
@@ -29,21 +28,16 @@ set sample_height [expr {[$sample_master getHeight] / 1000.0}]
 set map_width [expr {[$map_master getWidth] / 1000.0}]
 set map_height [expr {[$map_master getHeight] / 1000.0}]
 
-# The width is set by the SRAM rows, the map column and their channels;
-# the height then follows from the area at the starting utilization.
-set north_width [expr {$floorplan(west_channel) + 3 * $sample_width + 2 * $floorplan(row_channel)}]
-set south_width [expr {$floorplan(west_channel) + 3 * $sample_width + $floorplan(row_channel) + $floorplan(bus_channel)}]
-set row_width [expr {max($north_width, $south_width)}]
+# The outline was fixed at the RTL freeze, from the synthesized area at
+# 58% starting utilization; a later netlist must fit it, never move it.
 set site_width 0.46
 set row_height 2.72
-set core_width [expr {$row_width + $floorplan(map_channel) + $map_width + $floorplan(east_strip)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-
 set margin_x [expr {ceil($floorplan(core_margin) / $site_width) * $site_width}]
 set margin_y [expr {ceil($floorplan(core_margin) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width $floorplan(die_width)
+set die_height $floorplan(die_height)
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 set die_area [expr {$die_width * $die_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um (%.3f mm2, aspect %.3f), utilization %.1f%%" \
@@ -54,6 +48,9 @@ if {$aspect > $floorplan(max_aspect)} {
 }
 if {$die_area > $floorplan(max_die_um2)} {
     error "floorplan: die of $die_area um2 over $floorplan(max_die_um2)"
+}
+if {($cell_area + $macro_area) / ($core_width * $core_height) > $floorplan(max_utilization)} {
+    error "floorplan: the netlist fills more than $floorplan(max_utilization) of the fixed core"
 }
 
 initialize_floorplan -site $common(site) \

@@ -1,5 +1,6 @@
-# Three faults for the floorplan check: a mirrored map SRAM, a stream pin
-# on the west edge and a chain cut at one flop
+# Faults for the floorplan check: a mirrored map SRAM, a stream pin
+# on the west edge, a chain cut at one flop and a narrower die; the make
+# rule adds a netlist grown past the starting utilization
 
 set faulty [ord::get_db_block]
 set sram [$faulty findInst u_fine_map_1.u_macro]
@@ -16,3 +17,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         break
     }
 }
+
+# A die 10 um narrower than the fixed outline
+set outline [$faulty getDieArea]
+$faulty setDieArea [odb::new_Rect [$outline xMin] [$outline yMin] [expr {[$outline xMax] - 10000}] [$outline yMax]]
