@@ -19,7 +19,9 @@ set common(power_net) VDD
 set common(ground_net) VSS
 
 # floorplan
-set floorplan(utilization) 0.58
+set floorplan(die_width) 2724.58
+set floorplan(die_height) 1963.84
+set floorplan(max_utilization) 0.58
 set floorplan(max_aspect) 1.4
 set floorplan(max_die_um2) 7000000
 set floorplan(core_margin) 10.0
@@ -80,9 +82,35 @@ set detail(tie_padding) 1
 set detail(slew_margin) 30
 
 # clock tree
+set cts(gate_pattern) sky130_fd_sc_hd__sdlclkp_*
+set cts(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
+set cts(root_inset) 20.0
+set cts(trunk_step) 1500.0
+set cts(region_size) 100000
+set cts(region_span) 1e9
+set cts(ungated_size) 1200
+set cts(ungated_span) 2500.0
+set cts(branch_fanout) 4
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
-set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set cts(max_skew) 0.25
+set cts(buffers) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts(cluster_size) 30
+set cts(cluster_diameter) 80
+set cts(max_skew) 0.3
+set cts(delay_cells) {
+    sky130_fd_sc_hd__clkdlybuf4s50_2 0.9
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.95
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.5
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
+    sky130_fd_sc_hd__clkdlybuf4s18_2 0.43
+    sky130_fd_sc_hd__clkdlybuf4s18_1 0.46
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.38
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.41
+    sky130_fd_sc_hd__clkbuf_16 0.21
+    sky130_fd_sc_hd__clkbuf_2 0.2
+    sky130_fd_sc_hd__clkbuf_1 0.23
+}
+set cts(balance_tolerance) 0.06
+set cts(balance_rounds) 16
 set cts(hold_margin) 0.05
 
 # global route
@@ -92,6 +120,10 @@ set route(antenna_margin) 30
 
 # detailed route and finish
 set finish(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# post-route repair
+set post(slow_spef) ss_100C_1v60.spef
+set post(fast_spef) ff_n40C_1v95.spef
 
 # floorplan check
 set check(read_register_reach) 30
