@@ -14,7 +14,7 @@ RTL := rtl/ddmc_pkg.sv $(filter-out rtl/ddmc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 SDC := constraints/ddmc_func.sdc constraints/ddmc_shift.sdc
 VIEWS := $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all synth floorplan grid taps scan place cts global-route route finish picture check-floorplan test-check-floorplan early FORCE
+.PHONY: all synth floorplan grid taps scan place cts global-route route finish post-route picture check-floorplan test-check-floorplan early FORCE
 all: place
 
 $(FLOW_BUILD):
@@ -39,6 +39,16 @@ synth: $(NETLIST)
 # the settings of some stages, one line each
 settings = echo 'source flow/settings.tcl; foreach part {$(1)} { puts [list [set part] [lsort -stride 2 [array get [set part]]]] }' | tclsh
 
+# Sign-off's parasitics of the first routed layout, for the post-route repair
+POST_ROUTE_INPUT := build/signoff/post_route_input
+export SIGNOFF_PARASITICS := $(POST_ROUTE_INPUT)/parasitics
+POST_ROUTE_SPEF := $(SIGNOFF_PARASITICS)/ss_100C_1v60.spef $(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef
+$(POST_ROUTE_SPEF) &: $(FLOW_BUILD)/11_finish.odb
+	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) --only electrical -D layout=$(FLOW_BUILD)/11_finish.def \
+	    --out $(POST_ROUTE_INPUT) > $(POST_ROUTE_INPUT).log 2>&1 || true
+	@test -s $(SIGNOFF_PARASITICS)/ss_100C_1v60.spef && test -s $(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef || \
+	    { tail -20 $(POST_ROUTE_INPUT).log; exit 1; }
+
 # layout stages: $(call stage,NAME,SCRIPT,INPUTS,SETTINGS)
 COMMON := flow/common.tcl $(SDC) $(VIEWS)
 
@@ -62,6 +72,7 @@ $(eval $(call stage,8_clock_tree,clock_tree,$(FLOW_BUILD)/7_detail_place.odb,com
 $(eval $(call stage,9_global_route,global_route,$(FLOW_BUILD)/8_clock_tree.odb,common detail cts route))
 $(eval $(call stage,10_detail_route,detail_route,$(FLOW_BUILD)/9_global_route.odb,common))
 $(eval $(call stage,11_finish,finish,$(FLOW_BUILD)/10_detail_route.odb,common finish))
+$(eval $(call stage,12_post_route,post_route,$(FLOW_BUILD)/11_finish.odb $(POST_ROUTE_SPEF),common detail cts finish post))
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 grid: $(FLOW_BUILD)/2_grid.odb
@@ -72,6 +83,7 @@ cts: $(FLOW_BUILD)/8_clock_tree.odb
 global-route: $(FLOW_BUILD)/9_global_route.odb
 route: $(FLOW_BUILD)/10_detail_route.odb
 finish: $(FLOW_BUILD)/11_finish.odb
+post-route: $(FLOW_BUILD)/12_post_route.odb
 
 # layout picture of a stage
 PICTURE_STAGE ?= 7_detail_place
@@ -84,13 +96,16 @@ check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
 	DEF=$(PLACED_DEF) $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
-# The same check on a layout with three faults must fail on each of them.
+# The same check on a layout with five faults must fail on each of them.
 test-check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
-	DEF=$(PLACED_DEF) CASE=tests/cases/floorplan_faults.tcl $(OPENROAD) flow/check_floorplan.tcl \
-	    > $(FLOW_BUILD)/check_floorplan_faults.log 2>&1; test $$? -eq 1
+	tclsh scripts/netlist_grow.tcl $(NETLIST) 8 $(FLOW_BUILD)/check_floorplan_grown.v
+	DEF=$(PLACED_DEF) CASE=tests/cases/floorplan_faults.tcl NETLIST=$(FLOW_BUILD)/check_floorplan_grown.v \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_faults.log 2>&1; test $$? -eq 1
 	grep -q '^FAIL orientation  u_fine_map_1' $(FLOW_BUILD)/check_floorplan_faults.log
 	grep -q '^FAIL pins .*map_valid on left' $(FLOW_BUILD)/check_floorplan_faults.log
 	grep -q '^FAIL coverage' $(FLOW_BUILD)/check_floorplan_faults.log
+	grep -q '^FAIL utilization' $(FLOW_BUILD)/check_floorplan_faults.log
+	grep -q '^FAIL fixed_outline' $(FLOW_BUILD)/check_floorplan_faults.log
 	grep -q '^FLOORPLAN CHECK FAIL' $(FLOW_BUILD)/check_floorplan_faults.log
 	@echo "floorplan check caught every fault of tests/cases/floorplan_faults.tcl"
 
@@ -112,11 +127,11 @@ equivalence: $(NETLIST) $(EQ_NETLIST)
 	cd $(EQ_DIR) && $(EQUIV) --config job.yaml
 
 # the final DEF and netlist, written by the last stage
-$(FLOW_BUILD)/ddmc.def $(FLOW_BUILD)/ddmc.v: $(FLOW_BUILD)/11_finish.odb ;
+$(FLOW_BUILD)/ddmc.def $(FLOW_BUILD)/ddmc.v: $(FLOW_BUILD)/12_post_route.odb ;
 
 # stream out
 GDS := $(FLOW_BUILD)/ddmc.gds
-$(GDS): $(FLOW_BUILD)/11_finish.odb flow/gds.py
+$(GDS): $(FLOW_BUILD)/12_post_route.odb flow/gds.py
 	$(KLAYOUT) -r flow/gds.py -rd build=$(FLOW_BUILD) -rd platform=$(FLOW_HOME)/platforms/sky130hd -rd pdk=$(PDK_ROOT)
 
 .PHONY: gds
@@ -158,21 +173,21 @@ $(HANDOFF):
 $(HANDOFF)/ddmc.gds: $(GDS) | $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/ddmc.v: $(FLOW_BUILD)/11_finish.odb | $(HANDOFF)
+$(HANDOFF)/ddmc.v: $(FLOW_BUILD)/12_post_route.odb | $(HANDOFF)
 	cp $(FLOW_BUILD)/ddmc.v $@
 
 $(HANDOFF)/model_func.sdc: constraints/ddmc_func.sdc | $(HANDOFF)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/ddmc_%.lib $(HANDOFF)/ddmc_%.spef: $(FLOW_BUILD)/11_finish.odb flow/views.tcl $(HANDOFF)/model_func.sdc
+$(HANDOFF)/ddmc_%.lib $(HANDOFF)/ddmc_%.spef: $(FLOW_BUILD)/12_post_route.odb flow/views.tcl $(HANDOFF)/model_func.sdc
 	CORNER=$* HANDOFF=$(HANDOFF) $(PNR) flow/views.tcl > $(HANDOFF)/ddmc_$*.log 2>&1 || { tail -20 $(HANDOFF)/ddmc_$*.log; exit 1; }
 
-$(HANDOFF)/ddmc.lef $(HANDOFF)/ddmc_func.sdc $(HANDOFF)/ddmc_shift.sdc &: $(FLOW_BUILD)/11_finish.odb flow/abstract.tcl $(SDC) \
+$(HANDOFF)/ddmc.lef $(HANDOFF)/ddmc_func.sdc $(HANDOFF)/ddmc_shift.sdc &: $(FLOW_BUILD)/12_post_route.odb flow/abstract.tcl $(SDC) \
     $(HANDOFF)/ddmc_ss_100C_1v60.spef
 	HANDOFF=$(HANDOFF) $(PNR) flow/abstract.tcl > $(HANDOFF)/abstract.log 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
 
 # layout picture for the documents, from the final DEF
-doc/layout.png: $(FLOW_BUILD)/11_finish.odb flow/picture.tcl
+doc/layout.png: $(FLOW_BUILD)/12_post_route.odb flow/picture.tcl
 	DEF=$(FLOW_BUILD)/ddmc.def IMAGE=$@ $(OPENROAD) flow/picture.tcl
 
 # sign-off groups of the landing checks
@@ -182,8 +197,8 @@ signoff-ci: $(GDS) check-sources
 	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) --only $(CI_GROUPS) --out $(SIGNOFF_BUILD)/ci
 
 # Landing checks. Every step runs, whatever the ones before it gave.
-OWN_CHECKS := $(if $(wildcard checks.mk),own-checks)
-CHECK_STEPS := gds check-sources check-floorplan test-check-floorplan early equivalence signoff-ci $(OWN_CHECKS)
+OWN_CHECKS := own-checks
+CHECK_STEPS := gds check-sources check-floorplan test-check-floorplan early equivalence signoff-ci bench-extra test-bench-extra $(OWN_CHECKS)
 check:
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \
@@ -202,7 +217,8 @@ check:
 signoff: $(GDS) check-sources
 	@status=0; \
 	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory own-checks || status=1;) \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
--include checks.mk
+include checks.mk
+include bench.mk

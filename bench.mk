@@ -4,7 +4,7 @@ ifndef SIM
 include tools/tools.mk
 endif
 
-BENCH_OUT ?= build/bench-extra
+BENCH_EXTRA_OUT ?= build/bench-extra
 BENCH_RTL ?= rtl/ddmc_pkg.sv $(filter-out rtl/ddmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODEL ?= model/ddmc_model.sv
 BENCH_TB ?= tb/ddmc_tb_pkg.sv tb/ddmc_frontend.sv tb/ddmc_tb.sv
@@ -15,15 +15,15 @@ BENCH_PERIOD := +period_ns=9.4339
 
 # one run: $(call bench_run,NAME,PLUSARGS); passes on exit 0 with BENCH PASS last
 define bench_run
-	@mkdir -p $(BENCH_OUT)
+	@mkdir -p $(BENCH_EXTRA_OUT)
 	@start=$$(date +%s.%N); \
 	$(SIM) $(SIM_THREADS) $(SIM_TOP) ddmc_tb -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS) $(BENCH_SRAMS) \
-	    $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_TB) $(2) $(BENCH_PERIOD) > $(BENCH_OUT)/$(1).log 2>&1; \
+	    $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_TB) $(2) $(BENCH_PERIOD) > $(BENCH_EXTRA_OUT)/$(1).log 2>&1; \
 	status=$$?; \
 	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	grep -E '^(BENCH|FIGURE|period .* fine maximum|PEAK_SUM|coarse map flag)' $(BENCH_OUT)/$(1).log; \
+	grep -E '^(BENCH|FIGURE|period .* fine maximum|PEAK_SUM|coarse map flag)' $(BENCH_EXTRA_OUT)/$(1).log; \
 	printf '%s: exit %s, %.1f s\n' $(1) $$status $$seconds; \
-	test $$status -eq 0 && test "$$(grep -v '^poppy: warning' $(BENCH_OUT)/$(1).log | tail -1)" = "BENCH PASS"
+	test $$status -eq 0 && test "$$(grep -v '^poppy: warning' $(BENCH_EXTRA_OUT)/$(1).log | tail -1)" = "BENCH PASS"
 endef
 
 # R10: 16 blocks of a strong reflection; R8: window sweep at 0.02 chip
@@ -40,8 +40,8 @@ bench-sweep:
 # the strong reflection from clipping, and the swept reflection lies 0.4 chip
 # from where the checks expect it.
 test-bench-extra:
-	! $(MAKE) --no-print-directory -f bench.mk bench-strong BENCH_OUT=$(BENCH_OUT)/bad BENCH_PERIOD="+period_ns=9.4339 +bad_input"
-	grep -q 'coarse map flag 0 with 0 clipped bins' $(BENCH_OUT)/bad/strong.log
-	! $(MAKE) --no-print-directory -f bench.mk bench-sweep BENCH_OUT=$(BENCH_OUT)/bad BENCH_PERIOD="+period_ns=9.4339 +bad_input"
-	grep -q 'fine peak at' $(BENCH_OUT)/bad/sweep.log
+	! $(MAKE) --no-print-directory -f bench.mk bench-strong BENCH_EXTRA_OUT=$(BENCH_EXTRA_OUT)/bad BENCH_PERIOD="+period_ns=9.4339 +bad_input"
+	grep -q 'coarse map flag 0 with 0 clipped bins' $(BENCH_EXTRA_OUT)/bad/strong.log
+	! $(MAKE) --no-print-directory -f bench.mk bench-sweep BENCH_EXTRA_OUT=$(BENCH_EXTRA_OUT)/bad BENCH_PERIOD="+period_ns=9.4339 +bad_input"
+	grep -q 'fine peak at' $(BENCH_EXTRA_OUT)/bad/sweep.log
 	@echo "both extra runs failed on their bad input"

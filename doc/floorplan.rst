@@ -4,35 +4,44 @@ FIREBRAT-DDMC floorplan
 The block is a rectangle with the six sample SRAMs in two rows along the
 north and south edges, the four map SRAMs in a column at the east edge, and
 the correlator logic in the centre. The layout scripts in ``flow/`` place
-every macro and pin by query from the numbers below, so a change of the
-synthesized area moves the outline and the rows with it.
+every macro and pin by query from the numbers below. The outline itself was
+fixed at the RTL freeze and no longer follows the netlist.
 
 Outline
 -------
 
-The starting utilization is 58%, counted as the synthesized cell area plus
-the SRAM area over the core area. The width is set by the SRAMs and their
-channels, and the height then follows from the area.
+The outline was derived once, at the RTL freeze, from the synthesized
+netlist of that RTL at 58% starting utilization, counted as the synthesized
+cell area plus the SRAM area over the core area. The width is set by the
+SRAMs and their channels, and the height then follows from the area. The
+die and core below are now fixed in ``flow/settings.tcl``
+(``floorplan(die_width)`` and ``floorplan(die_height)``), so a later
+netlist, the revision B netlist included, never moves the die, the rows or
+the pins.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - synthesized cells (60,478 instances)
+   * - synthesized cells at the freeze (60,478 instances)
      - 574,958 um2
    * - SRAMs, 6 x 683.1 x 416.54 um plus 4 x 479.78 x 397.5 um
      - 2,470,081 um2
    * - core area at 58%, (574,958 + 2,470,081) / 0.58
      - 5,250,067 um2
    * - core width, from the rows and the column below
-     - 2704.3 um
+     - 2704.34 um
    * - core height, area over width, rounded up to whole 2.72 um rows
-     - 1942.1 um
+     - 1942.08 um (714 rows)
    * - core to die margin (whole sites and rows)
      - 10.12 um east and west, 10.88 um north and south
    * - die
-     - 2724.6 x 1963.8 um, 5.351 mm2, aspect 1.387
+     - 2724.58 x 1963.84 um, 5.3506 mm2, aspect 1.387
+
+The floorplan stage stops if a netlist fills more than 58% of this core,
+and the floorplan check fails on a starting utilization over 58% or on a
+die other than the fixed one.
 
 The die stays within the 7 mm2 and the 1.4 aspect ratio of the
 specification. The width is the south row plus the map column:
@@ -43,9 +52,7 @@ specification. The width is the south row plus the map column:
 rounded up to whole 0.46 um sites. With the synthesized area of 0.575 mm2
 (less than the 0.94 mm2 of the plan), the plan's channels of 40 to 110 um
 would have given an aspect ratio of 1.54, so each channel was cut to what
-its pins need. The aspect ratio is at most 1.4 only for a core height of
-1,930 um or more; if the cell area grows, the height grows and the ratio
-falls.
+its pins need.
 
 SRAM rows and column
 --------------------
@@ -203,9 +210,11 @@ feed the drop on the workload grew by about a third:
      - 0.62%, 11.1 mV
 
 The worst points lie at the north row's SRAMs near the middle of the die,
-the farthest from both edges. The power behind these figures (184 mW, of
-which 132 mW are the SRAMs' 8 mW each) rests on the SRAMs' estimated
-power, so the drop is an estimate. The chip's own drop up to the block's
+the farthest from both edges. The power behind these figures (184 mW) holds
+132 mW for the ten SRAMs: about 52 mW from their own typical Liberty under
+the workload's activity, plus the 8 mW for each SRAM (80 mW) that sign-off
+adds as the specification's estimate. The drop therefore rests on estimated
+SRAM power and is an estimate. The chip's own drop up to the block's
 edges adds to the block's, and about 1.9% of the 2.5% limit is left for it.
 
 ``flow/grid.tcl`` writes the feed points for the die that it has just
@@ -252,5 +261,6 @@ orientations, keep-outs and channel blockages, pin edges, routing layers,
 the SRAM supply vias, the reach of every map SRAM's read registers and the
 chains. The placement stage also stops if any timing path joins an input
 port to an output port. ``make test-check-floorplan`` runs it
-on a copy with a mirrored SRAM, a stream pin on the west edge and a cut
-chain, and passes only if each is reported.
+on a copy with a mirrored SRAM, a stream pin on the west edge, a cut chain,
+a narrower die and a netlist grown past 58% of the core, and passes only if
+each is reported.

@@ -12,7 +12,7 @@ read_liberty $common(libs)/$common(slow_lib)
 foreach master $common(sram_masters) {
     read_liberty $views/${master}_TT_1p8V_25C.lib
 }
-read_db $build/11_finish.odb
+read_db $build/12_post_route.odb
 
 write_abstract_lef -bloat_occupied_layers $out/ddmc.lef
 

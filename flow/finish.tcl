@@ -20,5 +20,3 @@ unset_case_analysis [get_ports $scan(enable)]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 save_stage 11_finish
-write_def $build/ddmc.def
-write_verilog $build/ddmc.v

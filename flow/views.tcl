@@ -16,7 +16,7 @@ read_liberty $common(libs)/sky130_fd_sc_hd__$corner.lib
 foreach master $common(sram_masters) {
     read_liberty $views/${master}_TT_1p8V_25C.lib
 }
-read_db $build/11_finish.odb
+read_db $build/12_post_route.odb
 
 # parasitics
 # The technology LEF gives the cuts no resistance, so they get the kit's

@@ -8,9 +8,14 @@ design = "design.json"
 # its usual time.
 patience = 2
 
+# The post-route repair reads sign-off's parasitics of the layout before
+# it, which make gets with -D layout=build/flow/11_finish.def.
+[vars]
+layout = "build/flow/ddmc.def"
+
 [files]
 synth = "build/flow/synth/ddmc.v"
-def = "build/flow/ddmc.def"
+def = "$layout"
 gds = "build/flow/ddmc.gds"
 
 [[mode]]
