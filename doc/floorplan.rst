@@ -223,6 +223,43 @@ configuration includes. ``make sources`` renews the copy, and
 ``make check-sources``, part of ``make check`` and ``make signoff``, fails
 when the two differ, for example after the outline has moved.
 
+Clock tree
+----------
+
+The ``clk`` pin sits in the bus channel of the south edge. Two
+``clkbuf_16`` carry the clock from the pin to the centre of all 12,130
+register and SRAM clock pins, at about (1484, 1002) um, where the six clock
+gates stand together. Behind each gate the tree builder makes one subtree.
+The 2,377 ungated registers and the ten SRAMs' clock pins are cut by halves
+into six regions of at most 1,200 sinks and 2,500 um of span, each with a
+tap buffer at its centre and a subtree of its own, and the taps are joined
+in fours. Delay cells in front of each branch root then bring the middle
+arrival of every branch to that of the latest one. The gates stand at the
+trunk's end, not at their registers, because one buffer driving seven
+branches spread over 800 um cost 0.6 ns on that net alone. The branches
+carry their own long wires instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at the routed layout (r11)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - insertion, mean of all registers
+     - 4.05 ns
+     - 2.23 ns
+     - 1.49 ns
+   * - skew, all registers
+     - 0.23 ns
+     - 0.16 ns
+     - 0.11 ns
+
+The latest branches are the regions of ungated registers and SRAMs at the
+die's corners, up to 1.5 mm from the centre, so insertion stays above the
+3.5 ns we aimed at. ``runs/r10_clock_tree.rst`` has the steps and the
+results before and after. The tree is frozen for revision B.
+
 Scan
 ----
 
