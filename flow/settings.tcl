@@ -135,3 +135,11 @@ set handoff(cut_ohms) {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 # picture
 set picture(width) 800
 set picture(hidden_nets) {Power Ground Signal}
+
+# revision-B ECO
+set eco(threads) 4
+set eco(prefix) eco
+set eco(place_rounds) 12
+set eco(bin_size) 20.0
+set eco(bin_density) 0.8
+set eco(bin_search) 40

@@ -1,0 +1,521 @@
+# Revision-B ECO on the routed base database
+
+source [file dirname [info script]]/common.tcl
+set_thread_count $eco(threads)
+source $::env(ECO_PATCH)
+
+read_views
+read_db $::env(ECO_BASE_DB)
+read_constraints 1
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# pins of every net before the edits
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+set before [net_pins]
+
+remove_fillers
+set_routing_layers -signal $common(signal_layers) -clock $common(clock_layers)
+foreach {layer share} $route(adjustments) {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -start_incremental
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name in the base"
+    }
+    return $inst
+}
+
+proc net_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: [$inst getName]/$pin is not connected in the base"
+    }
+    return [$iterm getNet]
+}
+
+proc escape_net {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+# scan chains, traced from each scan input through buffers and inverters
+proc chain_next {net} {
+    global scan
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach bterm [$current getBTerms] {
+            if {[string match "$scan(output)\\\[*" [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[llength [$inst getITerms]] <= 6 && $pin eq "A" && [[$inst getMaster] findMTerm SCD] eq "NULL"} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+proc trace_chains {} {
+    global scan
+    set block [ord::get_db_block]
+    set chains {}
+    for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+        set net [[$block findBTerm $scan(input)\[$chain\]] getNet]
+        set flops {}
+        while 1 {
+            set next [chain_next $net]
+            if {[llength $next] != 1} {
+                error "eco: chain $chain splits or ends after [llength $flops] flops"
+            }
+            lassign [lindex $next 0] kind object
+            if {$kind eq "port"} break
+            lappend flops $object
+            set net [net_of $object Q]
+        }
+        if {$object ne "$scan(output)\[$chain\]"} {
+            error "eco: chain $chain ends at $object"
+        }
+        lappend chains $flops
+    }
+    return $chains
+}
+
+set base_chains [trace_chains]
+
+# registers renamed by synthesis
+foreach pair $patch(renames) {
+    lassign $pair old new
+    [find_inst $old] rename $new
+}
+if {[llength $patch(removed)]} {
+    error "eco: registers removed by revision B are not handled: $patch(removed)"
+}
+
+# nets at the cones' ends
+set net_map [dict create]
+dict for {name leaf} $patch(leaves) {
+    lassign $leaf kind owner pin
+    switch $kind {
+        port {
+            set net [[$block findBTerm $owner] getNet]
+        }
+        register - macro - input {
+            set net [net_of [find_inst $owner] $pin]
+        }
+        default {
+            error "eco: leaf $name of unknown kind $kind"
+        }
+    }
+    dict set net_map $name $net
+}
+
+# Every other net of the patch is new. Synthesis names such as _012345_
+# recur in the base, so they take a prefix.
+proc patch_net {name} {
+    global net_map block eco
+    if {![dict exists $net_map $name]} {
+        set db_name [escape_net $name]
+        if {[string match {_*} $name]} {
+            set db_name $eco(prefix)$db_name
+        } elseif {[$block findNet $db_name] ne "NULL"} {
+            set db_name $eco(prefix)_$db_name
+        }
+        dict set net_map $name [odb::dbNet_create $block $db_name]
+    }
+    return [dict get $net_map $name]
+}
+
+# new cells, named after their revision-B names
+set added {}
+foreach record $patch(cells) {
+    lassign $record name master_name pins
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $eco(prefix)$name]
+    dict for {pin net} $pins {
+        [$inst findITerm $pin] connect [patch_net $net]
+    }
+    lappend added $inst
+}
+
+# New registers take the scan twin of their master, as in the base.
+proc scan_twin {master_name} {
+    global scan
+    regexp {^(sky130_fd_sc_hd__)([a-z]+)_(\d+)$} $master_name -> prefix kind size
+    set twin [[ord::get_db] findMaster $prefix[dict get $scan(twins) $kind]_$size]
+    if {$twin eq "NULL"} {
+        set twin [[ord::get_db] findMaster $prefix[dict get $scan(twins) $kind]_1]
+    }
+    return $twin
+}
+set new_registers {}
+foreach record $patch(registers) {
+    lassign $record name master_name pins root
+    set inst [odb::dbInst_create $block [scan_twin $master_name] $name]
+    dict for {pin net} $pins {
+        [$inst findITerm $pin] connect [patch_net $net]
+    }
+    lappend added $inst
+    lappend new_registers [list $inst $root]
+}
+
+# changed pins of base registers
+set old_nets {}
+foreach sink $patch(sinks) {
+    lassign $sink name pin net
+    set iterm [[find_inst $name] findITerm $pin]
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [patch_net $net]
+}
+
+# Dead logic: gates and repair buffers whose outputs reach nothing any
+# more, and the antenna diodes on their nets.
+proc live_loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}
+}
+set removed {}
+set pending {}
+foreach net $old_nets {
+    lappend pending [$net getName]
+}
+while {[llength $pending]} {
+    set pending [lassign $pending name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [live_loads $net]} continue
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {[llength $drivers] != 1 || [is_sequential [lindex $drivers 0]]} continue
+    set driver [lindex $drivers 0]
+    set dead 1
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [live_loads [$iterm getNet]]} {
+            set dead 0
+        }
+    }
+    if {!$dead} continue
+    set inputs {}
+    set outputs {}
+    foreach iterm [$driver getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL" || [$pin_net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal]} {
+            lappend outputs $pin_net
+        } else {
+            lappend inputs [$pin_net getName]
+        }
+    }
+    lappend removed "[$driver getName] [[$driver getMaster] getName]"
+    odb::dbInst_destroy $driver
+    foreach output $outputs {
+        foreach iterm [$output getITerms] {
+            set diode [$iterm getInst]
+            lappend removed "[$diode getName] [[$diode getMaster] getName]"
+            odb::dbInst_destroy $diode
+        }
+        odb::dbNet_destroy $output
+    }
+    lappend pending {*}$inputs
+}
+puts "eco: [llength $added] cells added, [llength $removed] removed"
+
+# First places: each new cell at the mean of the pins it connects to,
+# repeated so that chains of new cells settle between their ends.
+proc pin_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set is_new [dict create]
+foreach inst $added {
+    dict set is_new $inst 1
+}
+set places [dict create]
+for {set round 0} {$round < $eco(place_rounds)} {incr round} {
+    foreach inst $added {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set owner [$other getInst]
+                if {$owner eq $inst} continue
+                if {[dict exists $is_new $owner]} {
+                    if {![dict exists $places $owner]} continue
+                    lassign [dict get $places $owner] x y
+                } else {
+                    lassign [pin_point $other] x y
+                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+                incr count
+            }
+        }
+        if {$count} {
+            dict set places $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+}
+
+# Each new cell then takes the nearest bin that stays under
+# eco(bin_density) with it. Around the tracker the base is near 60%, and
+# without this the legalizer packs the patch solid there and the router
+# cannot pass.
+set units [$block getDbUnitsPerMicron]
+set bin [expr {int($eco(bin_size) * $units)}]
+set core [$block getCoreArea]
+set columns [expr {([$core xMax] - [$core xMin]) / $bin}]
+set rows [expr {([$core yMax] - [$core yMin]) / $bin}]
+set free [dict create]
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+        dict set free $column,$row [expr {double($bin) * $bin * $eco(bin_density)}]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $is_new $inst] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        set margin [expr {int($floorplan(halo) * $units)}]
+        for {set column [expr {([$box xMin] - $margin - [$core xMin]) / $bin}]} \
+            {$column <= ([$box xMax] + $margin - [$core xMin]) / $bin} {incr column} {
+            for {set row [expr {([$box yMin] - $margin - [$core yMin]) / $bin}]} \
+                {$row <= ([$box yMax] + $margin - [$core yMin]) / $bin} {incr row} {
+                dict set free $column,$row 0.0
+            }
+        }
+        continue
+    }
+    set key [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin}],[expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin}]
+    if {[dict exists $free $key]} {
+        dict set free $key [expr {[dict get $free $key] - double([$box dx]) * [$box dy]}]
+    }
+}
+foreach inst $added {
+    if {![dict exists $places $inst]} {
+        error "eco: [$inst getName] connects to nothing placed"
+    }
+    lassign [dict get $places $inst] x y
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set home_column [expr {($x - [$core xMin]) / $bin}]
+    set home_row [expr {($y - [$core yMin]) / $bin}]
+    set chosen ""
+    for {set ring 0} {$ring <= $eco(bin_search) && $chosen eq ""} {incr ring} {
+        set best 1e18
+        for {set column [expr {$home_column - $ring}]} {$column <= $home_column + $ring} {incr column} {
+            for {set row [expr {$home_row - $ring}]} {$row <= $home_row + $ring} {incr row} {
+                if {max(abs($column - $home_column), abs($row - $home_row)) != $ring} continue
+                if {![dict exists $free $column,$row] || [dict get $free $column,$row] < $area} continue
+                set center_x [expr {[$core xMin] + $column * $bin + $bin / 2}]
+                set center_y [expr {[$core yMin] + $row * $bin + $bin / 2}]
+                set distance [expr {abs($center_x - $x) + abs($center_y - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set chosen [list $column $row $center_x $center_y]
+                }
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        error "eco: no room for [$inst getName] within $eco(bin_search) bins"
+    }
+    lassign $chosen column row x y
+    dict set free $column,$row [expr {[dict get $free $column,$row] - $area}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# clock root of a clock pin: the port, or the clock gate by name
+set roots [dict create]
+proc clock_root {net} {
+    global roots cts
+    if {[dict exists $roots $net]} {
+        return [dict get $roots $net]
+    }
+    set root ""
+    set current $net
+    for {set depth 0} {$depth < 32 && $root eq ""} {incr depth} {
+        foreach bterm [$current getBTerms] {
+            set root [list port [$bterm getName]]
+        }
+        if {$root ne ""} break
+        set next ""
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[string match $cts(gate_pattern) [[$driver getMaster] getName]]} {
+                set root [list gate [$driver getName]]
+            } else {
+                set next [net_of $driver A]
+            }
+        }
+        if {$next eq ""} break
+        set current $next
+    }
+    dict set roots $net $root
+    return $root
+}
+
+# Each new register joins the clock leaf and the scan chain of the nearest
+# base register of its domain, in the chain just ahead of it.
+set chain_of [dict create]
+set lengths {}
+set chain 0
+foreach flops $base_chains {
+    foreach flop $flops {
+        dict set chain_of $flop $chain
+    }
+    lappend lengths [llength $flops]
+    incr chain
+}
+set scan_registers [dict keys $chain_of]
+foreach record $new_registers {
+    lassign $record inst root
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set best 1e18
+    foreach other $scan_registers {
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance < $best && [lindex $lengths [dict get $chain_of $other]] < $scan(max_length)
+            && [clock_root [net_of $other CLK]] eq $root} {
+            set nearest $other
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "eco: no register clocked from $root for [$inst getName]"
+    }
+    [$inst findITerm CLK] connect [net_of $nearest CLK]
+    [$inst findITerm SCE] connect [net_of $nearest SCE]
+    set scan_in [$nearest findITerm SCD]
+    [$inst findITerm SCD] connect [$scan_in getNet]
+    $scan_in disconnect
+    $scan_in connect [net_of $inst Q]
+    set chain [dict get $chain_of $nearest]
+    lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+    puts "eco: [$inst getName] on [[net_of $nearest CLK] getName], scan ahead of [$nearest getName]"
+}
+
+# Only the new cells move: the rest of the base is locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set ties {}
+foreach inst $added {
+    if {[string match *conb* [[$inst getMaster] getName]]} {
+        lappend ties [$inst getName]
+    }
+}
+if {[llength $ties]} {
+    set_placement_padding -instances [get_cells $ties] -left $detail(tie_padding) -right $detail(tie_padding)
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are taken up.
+set after [net_pins]
+set changed 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+}
+puts "eco: $changed nets rerouted"
+global_route -end_incremental -guide_file $build/13_eco.guide
+
+lassign [split $common(signal_layers) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/13_eco.drc
+check_antennas -report_file $build/13_antenna.rpt
+
+filler_placement $finish(fillers)
+global_connect
+check_placement -verbose
+
+set report [open $build/eco_scan.rpt w]
+set chain 0
+foreach flops [trace_chains] {
+    set root [clock_root [net_of [lindex $flops 0] CLK]]
+    while {[lindex $root 0] eq "gate"} {
+        set root [clock_root [net_of [find_inst [lindex $root 1]] CLK]]
+    }
+    puts $report [format "scan chain %2d: %4d flops, %s, from %s to %s" $chain [llength $flops] \
+        [lindex $root 1] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    incr chain
+}
+close $report
+
+extract_parasitics -for_timing
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -through [get_pins -of_objects [get_cells $eco(prefix)*]] -digits 3
+unset_case_analysis [get_ports $scan(enable)]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 13_eco
+write_def $build/ddmc.def
+write_verilog $build/ddmc.v
