@@ -247,31 +247,212 @@ reasons below, so they have no test.
 Revision B cases
 ----------------
 
-These wait for the ECO, whose patch adds the margin to the model and the
-bench.
+The revision B patch of the bench (applied with the RTL and model patches
+to a copy of the sources) reruns the nine runs above, all at ``K = 0``,
+and adds two runs. In every coarse map of a single block the bench
+recomputes the pair that the tracker must report under the period's margin
+and compares it with the header. It also counts the maps in which the
+margin, or a threshold moved by one, would change that pair.
+
+The contests must not depend on noise, so both runs take their blocks from
+a clean source. Each sample is the sum of up to three unit reflections
+(code times the sign of the carrier, or the code alone), with a constant
+making up a weight of three, so that the sum is exactly one of the four
+sample values. Epochs fall 2.5 samples after the edge that flips the word
+toggle and a whole number of words apart, and the predicted delay is 1/256
+chip past a sample (517 + 1/256 chips). Every block then starts 1.5 samples
+before its epoch, and the epoch fraction moves no chip edge of the replica
+across a sample. The coarse maps are bit for bit the same for seeds 1 to 5
+and the run's own seed. A reflection whose chips start ``s`` samples past
+delay bin ``j`` gives the pair ``(j, j+1)`` a sum of
+``((16 - s)^2 + s^2) / 256`` of its full power, which sets the ratios below.
+
+Both runs use a 16 ns core clock. A block then takes 1.05 ms, longer than
+an epoch period, so a block can wait for the coarse array, which never
+happens at 106 MHz. Contest epochs are 19,200 samples apart, except where a
+block must follow the one before directly.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 14 22 52 12
 
-   * - finding
+   * - run
+     - plusargs
+     - covers
+     - findings
+   * - margin
+     - ``+test=margin +seed=12``
+     - ``MARGIN`` after reset, a narrow write ignored, the field width and
+       ``PENDING``. Nine contests of a specular pair against a later
+       glistening pair in another Doppler bin: across the Doppler halves
+       (bin 2 against bin 5 or 7), the halves swapped (bin 5 against bin 2)
+       and across a row boundary inside a half (bin 3 against bin 1), each
+       at margins 1/8, 1/16 and 1/32, with the specular pair kept at some
+       margins and the glistening pair taken at others. ``MARGIN``,
+       ``SCALE``, ``PRN``, ``IF`` and ``DOPPLER`` are written at a random
+       cycle while the coarse array works on the block before. Then a
+       reflection at 10.25 bins at 1/8 (case 4).
+     - R5, case 1, case 4
+   * - threshold
+     - ``+test=threshold +seed=11``
+     - Eight blocks in which the pair (11, 12) of Doppler bin 4 is compared
+       with the held pair (10, 11), across the pass boundary: once exactly
+       at ``v + (v >> k)`` (kept) and once at ``v + (v >> k) + 1``
+       (taken), for k = 3, 4, 5 and for ``K = 0`` (a tie, then one above
+       it).
+     - R6, R5
+
+Every contest checks the pair that the header reports against the pair
+that its design gives. The margin run printed these ratios of the
+glistening pair to the specular pair, where the glistening pair in bin 7 is
+(22, 23) and the row keeps (21, 22) at 1/16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - halves
+     - halves swapped
+     - row boundary
+   * - 1/8
+     - 1.0205, specular kept (case 1)
+     - 1.398, glistening taken
+     - 1.0346, specular kept
+   * - 1/16
+     - 1.41, glistening taken
+     - 1.0112, specular kept
+     - 1.120, glistening taken
+   * - 1/32
+     - 1.41, glistening taken
+     - 1.0112, specular kept
+     - 1.0158, specular kept
+
+The lags give 1.0156, 1.046, 1.0625 and 1.14 by the formula above, and the
+Doppler bins' gains differ by up to 3% (the square-wave carrier against the
+3-bit table), which accounts for the rest. The row boundary at 1/32
+therefore uses lags 7 and 6, since 8 and 7 give 0.985. The closest
+contest is the halves swapped at 1/32, 1.1% above 1.0, and every contest is
+exact and the same on every seed.
+Case 1 of the specification (sums 8,000 and 8,100) is the halves contest
+at 1/8.
+
+The threshold blocks use reflection A (weight 2, no carrier, IF and
+Doppler 0) and a far reflection B (weight 1, over 100 chips outside the
+map), whose sidelobes tune the sums. The parameters were found by a search
+over PRN, lags and coarse shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
      - case
-   * - R5
-     - Specular and glistening pairs on each side of every row and pass
-       boundary, with the Doppler halves swapped, at each margin setting.
-   * - R6
-     - A later pair exactly at ``v + (v >> k)`` (kept) and one above it
-       (taken), for k = 3, 4 and 5 and for a margin of 0.
-   * - case 1
-     - Margin 1/8: Doppler bin 2's best pair at delay 4 with sum 8,000 and
-       bin 5's at delay 9 with sum 8,100. The fold keeps delay 4.
-   * - case 4
-     - With a margin, a reflection at 10.25 chips keeps pair (9, 10); the
-       window is centred at d + 0.875 and the fine maximum stays three bins
-       inside the edges.
-   * - ``MARGIN``
-     - Reads back as written, is copied with the period's settings and sets
-       ``PENDING``.
+     - PRN
+     - lag of A
+     - lag of B
+     - shift
+     - held sum
+     - later sum
+   * - 0
+     - at (tie)
+     - 22
+     - 0
+     - 8,656
+     - 2
+     - 358,872,480
+     - 358,872,480
+   * - 0
+     - above
+     - 32
+     - 0
+     - 13,918
+     - 7
+     - 344,270
+     - 344,271
+   * - 1
+     - at
+     - 24
+     - 4
+     - 13,459
+     - 6
+     - 716,040
+     - 805,545
+   * - 1
+     - above
+     - 32
+     - 4
+     - 4,703
+     - 8
+     - 49,482
+     - 55,668
+   * - 2
+     - at
+     - 28
+     - 3
+     - 14,007
+     - 6
+     - 861,370
+     - 915,205
+   * - 2
+     - above
+     - 24
+     - 3
+     - 13,926
+     - 8
+     - 52,526
+     - 55,809
+   * - 3
+     - at
+     - 22
+     - 3
+     - 2,140
+     - 7
+     - 197,274
+     - 203,438
+   * - 3
+     - above
+     - 19
+     - 3
+     - 5,039
+     - 7
+     - 230,399
+     - 237,599
+
+Lags are in samples from delay bin 11, and the run prints each threshold
+with the later sum. The run fails unless every margin has one map kept
+exactly at the threshold and one taken one above it.
+
+The reflection at 10.25 bins (PRN 12, no carrier) gives pairs (9, 10) and
+(10, 11) in the ratio 1.1105 on every seed, so the margin of 1/8 keeps
+(9, 10) with the upper bin larger. The window is centred at d + 0.875, which
+the run checks, and the fine maximum is bin 19 of 0 to 23, three bins
+inside the edge at L = 12. The PRN matters: PRN 21, whose code has an
+autocorrelation of +63 at one chip, gives 1.15 and takes (10, 11), which
+is why an earlier noisy version of this case was not decided.
+
+Twice in the margin run a period with another margin is accepted in the
+cycle after the last map write of the block before, which the run counts
+from the model's schedule (2 of 2 needed): 1/16 to 1/32 and 1/32 to 1/8.
+Each of those blocks has its glistening pair in Doppler bin 7 at 22 3/16
+bins, where pair (22, 23) is 1.053 times (21, 22). That is the row's last
+comparison, so the new margin would change the block's result if it
+reached the tracker a cycle early.
+
+Each run has a bad input (``+bad_input``) with which it fails. In the
+threshold run reflection A moves by one sample, and no margin keeps a pair
+exactly at the threshold. In the margin run every contest takes a lag meant
+for the other outcome, which fails all nine contests, and the switch blocks
+no longer follow directly, so no acceptance is counted. Two altered copies
+of the RTL also fail: a row compare of ``>=`` in place of ``>`` fails the
+threshold run at its tie, and a tracker fed from the live ``MARGIN``
+register in place of the period's copy fails the margin run.
+
+In Verilator 5.046 the two runs took 4.9 s and 4.5 s, measured one after
+another on a loaded machine on which the nine runs took 40 s and the two
+runs of the previous version of this patch 19.9 s. The nine took 24 s on a
+quieter machine, so the whole list should take about 30 s there, which is
+an estimate. The sign-off bench check on the patched sources passed every
+run but reported 49 s of simulation for the list, with the machine's load
+at 11. ``seconds`` in the patched ``design.json`` is 35.
 
 Points the model settles
 ------------------------
