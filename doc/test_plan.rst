@@ -417,6 +417,7 @@ over PRN, lags and coarse shift:
      - 230,399
      - 237,599
 
+These parameters come from ``tests/cases/threshold_search.py``.
 Lags are in samples from delay bin 11, and the run prints each threshold
 with the later sum. The run fails unless every margin has one map kept
 exactly at the threshold and one taken one above it.
