@@ -735,10 +735,15 @@ module ddmc_tb;
   // ---------------------------------------------------------------------
   // common steps
 
+  // The sample reset is low from time 0 without an edge, so a four-state
+  // simulator clears the sample domain only at smp_clk edges inside it. It
+  // is held for two whole smp_clk cycles, its minimum length, from the
+  // clock's first edge.
   task automatic bring_up();
     repeat (3) @(posedge clk);
     comparing = 1;
-    wait_until_ps(clear_of_edges(now_ps() + 2 * longint'($urandom_range(100, 40000))));
+    wait_until_ps(clear_of_edges(sample_start_ps + 2 * sample_period_ps
+                                 + 2 * longint'($urandom_range(100, 40000))));
     smp_rst_n = 1'b1;
     repeat ($urandom_range(2, 30)) @(posedge clk);
     release_now = 1;
