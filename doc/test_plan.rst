@@ -135,6 +135,23 @@ Every run also compares all outputs in every cycle against the model, so
 each run covers the schedule, the settings copies, the buffer rules, the map
 arithmetic and the stream for its own stimulus.
 
+The four-state simulator of the make include also ran the nine runs with
+every seed from 1 to 9. The bench holds the sample reset at power-up for two
+whole ``smp_clk`` cycles from the clock's first edge. A shorter reset with no
+``smp_clk`` edge inside it, as seed 9 gave before, leaves the sample domain
+unknown in four states, because the reset is low from time 0 without an
+edge. ``word_toggle`` then stays X, the ``EPOCH`` count turns X at the first
+epoch word, and the run ends on the watchdog. Two-state simulation gives
+those flip-flops a known start value, and silicon clears them on the level
+of the reset, so neither shows it. With the longer reset 80 of the 81 runs pass. The miss is
+tracker with seed 2, whose period 0 has its fine maximum in bin 19 against a
+reflection at 17.00, outside the 1.6-bin limit. Bins 18 and 19 of that row
+differ by 0.14%, so the noise decides between them. Over seeds 1 to 12 the
+fine maximum of period 0 lies 1.5 bins before to 2.0 bins after the
+reflection, against 0.5 before to 1.0 after in periods 1 and 2, and the cause
+of that wider spread has not been found. The four-state simulator draws other
+random numbers than Verilator, in which all 81 runs pass.
+
 Runs outside the sign-off bench
 -------------------------------
 
