@@ -132,6 +132,12 @@ dict for {name leaf} $patch(leaves) {
         register - macro - input {
             set net [net_of [find_inst $owner] $pin]
         }
+        net {
+            set net [$block findNet [escape_net $owner]]
+            if {$net eq "NULL"} {
+                error "eco: no net $owner in the base"
+            }
+        }
         default {
             error "eco: leaf $name of unknown kind $kind"
         }
@@ -155,8 +161,48 @@ proc patch_net {name} {
     return [dict get $net_map $name]
 }
 
-# new cells, named after their revision-B names
 set added {}
+
+# A base net that decides all that differs behind it loses its driver and
+# is driven by the patch, straight or through an inverter; where the patch
+# has that function on a net already, the loads move there.
+set cut {}
+set inverters 0
+foreach drive $patch(drives) {
+    lassign $drive name revb_net invert
+    set net [$block findNet [escape_net $name]]
+    if {$net eq "NULL"} {
+        error "eco: no net $name in the base"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend cut [[$iterm getInst] getName]
+            $iterm disconnect
+        }
+    }
+    if {$invert} {
+        set inverter [odb::dbInst_create $block [$db findMaster $eco(inverter)] ${eco(prefix)}_inverter_$inverters]
+        incr inverters
+        [$inverter findITerm A] connect [patch_net $revb_net]
+        [$inverter findITerm Y] connect $net
+        lappend added $inverter
+    } elseif {[dict exists $net_map $revb_net]} {
+        set target [dict get $net_map $revb_net]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $target
+        }
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+            $bterm connect $target
+        }
+        odb::dbNet_destroy $net
+    } else {
+        dict set net_map $revb_net $net
+    }
+}
+
+# new cells, named after their revision-B names
 foreach record $patch(cells) {
     lassign $record name master_name pins
     set master [$db findMaster $master_name]
@@ -209,56 +255,69 @@ proc live_loads {net} {
     }
     return $count
 }
-proc is_sequential {inst} {
+proc is_dead {inst} {
     set master [$inst getMaster]
-    expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}
+    if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master getType] ne "CORE"} {
+        return 0
+    }
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        if {[$iterm getNet] ne "NULL" && [live_loads [$iterm getNet]]} {
+            return 0
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+proc driver_names {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend names [[$iterm getInst] getName]
+        }
+    }
+    return $names
+}
+set is_new [dict create]
+foreach inst $added {
+    dict set is_new $inst 1
 }
 set removed {}
-set pending {}
+set pending $cut
 foreach net $old_nets {
-    lappend pending [$net getName]
+    lappend pending {*}[driver_names $net]
 }
 while {[llength $pending]} {
     set pending [lassign $pending name]
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [live_loads $net]} continue
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers [$iterm getInst]
-        }
-    }
-    if {[llength $drivers] != 1 || [is_sequential [lindex $drivers 0]]} continue
-    set driver [lindex $drivers 0]
-    set dead 1
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [live_loads [$iterm getNet]]} {
-            set dead 0
-        }
-    }
-    if {!$dead} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $is_new $inst] || ![is_dead $inst]} continue
     set inputs {}
     set outputs {}
-    foreach iterm [$driver getITerms] {
-        set pin_net [$iterm getNet]
-        if {$pin_net eq "NULL" || [$pin_net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
         if {[$iterm isOutputSignal]} {
-            lappend outputs $pin_net
+            lappend outputs $net
         } else {
-            lappend inputs [$pin_net getName]
+            lappend inputs $net
         }
     }
-    lappend removed "[$driver getName] [[$driver getMaster] getName]"
-    odb::dbInst_destroy $driver
-    foreach output $outputs {
-        foreach iterm [$output getITerms] {
+    lappend removed "$name [[$inst getMaster] getName]"
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        lappend pending {*}[driver_names $net]
+    }
+    foreach net $outputs {
+        foreach iterm [$net getITerms] {
             set diode [$iterm getInst]
             lappend removed "[$diode getName] [[$diode getMaster] getName]"
             odb::dbInst_destroy $diode
         }
-        odb::dbNet_destroy $output
+        if {![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+        }
     }
-    lappend pending {*}$inputs
 }
 puts "eco: [llength $added] cells added, [llength $removed] removed"
 
@@ -267,10 +326,6 @@ puts "eco: [llength $added] cells added, [llength $removed] removed"
 proc pin_point {iterm} {
     set box [[$iterm getInst] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set is_new [dict create]
-foreach inst $added {
-    dict set is_new $inst 1
 }
 set places [dict create]
 for {set round 0} {$round < $eco(place_rounds)} {incr round} {
@@ -322,11 +377,41 @@ for {set column 0} {$column < $columns} {incr column} {
         dict set free $column,$row [expr {double($bin) * $bin * $eco(bin_density)}]
     }
 }
+# No new cell goes into a channel between two macros: the nets through
+# such a channel already use its tracks.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set reach [expr {int($eco(channel_reach) * $units)}]
+dict for {key capacity} $free {
+    lassign [split $key ,] column row
+    set x [expr {[$core xMin] + $column * $bin + $bin / 2}]
+    set y [expr {[$core yMin] + $row * $bin + $bin / 2}]
+    set sides [dict create]
+    foreach box $macro_boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$x >= $x_min && $x <= $x_max} {
+            if {$y_min > $y && $y_min - $y < $reach} {dict set sides north 1}
+            if {$y_max < $y && $y - $y_max < $reach} {dict set sides south 1}
+        }
+        if {$y >= $y_min && $y <= $y_max} {
+            if {$x_min > $x && $x_min - $x < $reach} {dict set sides east 1}
+            if {$x_max < $x && $x - $x_max < $reach} {dict set sides west 1}
+        }
+    }
+    if {([dict exists $sides north] && [dict exists $sides south]) || ([dict exists $sides east] && [dict exists $sides west])} {
+        dict set free $key 0.0
+    }
+}
 foreach inst [$block getInsts] {
     if {[dict exists $is_new $inst] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     if {[[$inst getMaster] isBlock]} {
-        set margin [expr {int($floorplan(halo) * $units)}]
+        set margin [expr {int($eco(macro_keepout) * $units)}]
         for {set column [expr {([$box xMin] - $margin - [$core xMin]) / $bin}]} \
             {$column <= ([$box xMax] + $margin - [$core xMin]) / $bin} {incr column} {
             for {set row [expr {([$box yMin] - $margin - [$core yMin]) / $bin}]} \
@@ -466,10 +551,61 @@ if {[llength $ties]} {
     set_placement_padding -instances [get_cells $ties] -left $detail(tie_padding) -right $detail(tie_padding)
 }
 detailed_placement
+
+# Synthesis leaves fan-out and slew to the layout, so the patch's nets
+# are repaired here, and only they: every other cell and net of the base
+# is held untouched meanwhile.
+set touched [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched $net 1
+        }
+    }
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $is_new $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+    set drives_touched 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $touched [$iterm getNet]]} {
+            set drives_touched 1
+        }
+    }
+    if {!$drives_touched} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched $net]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+set before_repair [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_nets
+repair_timing -hold -hold_margin $cts(hold_margin)
+foreach object $held {
+    $object setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new $inst]} {
+        lappend added $inst
+        dict set is_new $inst 1
+    }
+}
+puts "eco: repair added [expr {[llength [$block getInsts]] - $before_repair}] cells"
+detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Wires of every net whose pins changed or moved are taken up.
 set after [net_pins]
@@ -483,11 +619,30 @@ dict for {name pins} $after {
         incr changed
     }
 }
-puts "eco: $changed nets rerouted"
-global_route -end_incremental -guide_file $build/13_eco.guide
 
+# The tracker's corner has no tracks to spare for the patch's wires, and
+# an incremental route there leaves thousands of shorts. Every signal net
+# is therefore routed again from a whole global route; the clock tree keeps
+# its wires but for the leaves that gained a register.
+global_route -end_incremental
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+}
+puts "eco: $changed nets changed, every signal net routed again"
+global_route -guide_file $build/13_eco.guide -congestion_report_file $build/13_congestion.rpt -allow_congestion
+
+# The router gives up a call early where much is left; a further call
+# goes on from its wires.
 lassign [split $common(signal_layers) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/13_eco.drc
+for {set pass 1} {$pass <= $eco(route_passes)} {incr pass} {
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/13_eco.drc
+    set channel [open $build/13_eco.drc r]
+    set violations [regexp -all {violation type} [read $channel]]
+    close $channel
+    puts "eco: route pass $pass, $violations violations"
+    if {$violations == 0} break
+}
 check_antennas -report_file $build/13_antenna.rpt
 
 filler_placement $finish(fillers)

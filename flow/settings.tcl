@@ -141,5 +141,14 @@ set eco(threads) 4
 set eco(prefix) eco
 set eco(place_rounds) 12
 set eco(bin_size) 20.0
-set eco(bin_density) 0.8
+set eco(bin_density) 0.6
 set eco(bin_search) 40
+set eco(seed) 1
+set eco(samples) 1024
+set eco(rectify_depth) 10
+set eco(rectify_fanout) 2000
+set eco(inverter) sky130_fd_sc_hd__inv_2
+set eco(small_bits) 4
+set eco(route_passes) 3
+set eco(channel_reach) 250.0
+set eco(macro_keepout) 20.0
