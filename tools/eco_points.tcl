@@ -185,6 +185,7 @@ close $job
 # eqcheck refuses a path through a link, so it runs in the real folder.
 cd $out_dir
 set changed {}
+set samples {}
 for {set round 1} {$round <= 40} {incr round} {
     write_copy $out_dir/in/base.v $base_lines $extra_base
     write_copy $out_dir/in/revb.v $revb_lines $extra_revb
@@ -201,7 +202,9 @@ for {set round 1} {$round <= 40} {incr round} {
     }
     set diagnosis [dict get $report diagnosis]
     set failing [dict get $diagnosis failing]
-    if {$code != 2 || [dict get $diagnosis undecided] != 0 || ![llength $failing]} {
+    # Points left undecided in a round are decided in a later one: only
+    # exit 0 ends the search.
+    if {$code != 2 || ![llength $failing]} {
         puts stderr "eco points: round $round ended [dict get $report verdict]: [dict get $report why]"
         exit 1
     }
@@ -214,6 +217,9 @@ for {set round 1} {$round <= 40} {incr round} {
         hold base_lines $base_instances $name $kind
         hold revb_lines $revb_instances $name $kind
         lappend changed [list $name $kind]
+        if {[dict exists $point leaves]} {
+            lappend samples [dict get $point leaves]
+        }
     }
     puts "eco points: round $round, [llength $failing] of [dict get $diagnosis failing_found] points differ"
 }
@@ -221,6 +227,14 @@ if {$round > 40} {
     puts stderr "eco points: still not equal after 40 rounds"
     exit 1
 }
+
+# Each difference comes with the values of the registers and inputs that
+# show it, one sample a line: register pins as INSTANCE:pin, inputs by name.
+set channel [open $out_dir/samples.txt w]
+foreach sample $samples {
+    puts $channel [list $sample]
+}
+close $channel
 
 set channel [open $out_dir/changed.txt w]
 foreach point [lsort -unique $changed] {
