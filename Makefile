@@ -44,7 +44,7 @@ POST_ROUTE_INPUT := build/signoff/post_route_input
 export SIGNOFF_PARASITICS := $(POST_ROUTE_INPUT)/parasitics
 POST_ROUTE_SPEF := $(SIGNOFF_PARASITICS)/ss_100C_1v60.spef $(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef
 $(POST_ROUTE_SPEF) &: $(FLOW_BUILD)/11_finish.odb
-	mkdir -p $(dir $(POST_ROUTE_INPUT))
+	rm -rf $(POST_ROUTE_INPUT) && mkdir -p $(dir $(POST_ROUTE_INPUT))
 	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) --only electrical -D layout=$(FLOW_BUILD)/11_finish.def \
 	    --out $(POST_ROUTE_INPUT) > $(POST_ROUTE_INPUT).log 2>&1 || true
 	@test -s $(SIGNOFF_PARASITICS)/ss_100C_1v60.spef && test -s $(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef || \
