@@ -1,0 +1,115 @@
+# Revision B layout: the ECO on the routed base, its GDS, views and checks
+
+ECO_BASE ?= build/flow
+ECO_BASE_DB ?= $(ECO_BASE)/12_post_route.odb
+ECO_BASE_DEF ?= $(ECO_BASE)/ddmc.def
+REVB_FLOW ?= build/revb/flow
+REVB_HANDOFF ?= build/revb/handoff
+REVB_CHECKS ?= build/revb/checks
+ECO_CELL_LIMIT := 2.0
+
+ECO_POINTS := $(REVB_FLOW)/points/changed.txt
+ECO_PATCH := $(REVB_FLOW)/eco_patch.tcl
+ECO_DB := $(REVB_FLOW)/13_eco.odb
+REVB_DEF := $(REVB_FLOW)/ddmc.def
+REVB_GDS := $(REVB_FLOW)/ddmc.gds
+REVB_RTL = $(REVB_BUILD)/rtl/ddmc_pkg.sv $(filter-out %/ddmc_pkg.sv,$(sort $(wildcard $(REVB_BUILD)/rtl/*.sv)))
+ECO_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# The base's own targets run again on revision B's folder. The database
+# is never remade there: the ECO writes it, and the stage rules of the
+# base would rebuild it from scratch.
+REVB_MAKE = $(MAKE) --no-print-directory -f Makefile FLOW_BUILD=$(REVB_FLOW) ECO_BASE=$(ECO_BASE) \
+    -o $(REVB_FLOW)/12_post_route.odb -o $(REVB_NETLIST)
+
+.PHONY: revb revb-layout revb-gds revb-views revb-equivalence revb-cells test-revb-cells revb-checks revb-design
+
+revb: revb-gds revb-views revb-cells
+
+$(REVB_FLOW):
+	mkdir -p $@
+
+# views of the base, and the revision-B synthesis where the equivalence
+# check looks for them
+$(REVB_FLOW)/views/.copied: $(ECO_BASE_DB) | $(REVB_FLOW)
+	rm -rf $(REVB_FLOW)/views
+	cp -r $(ECO_BASE)/views $(REVB_FLOW)/views
+	ln -sfn $(abspath $(REVB_SYNTH)) $(REVB_FLOW)/synth
+	touch $@
+
+# points that differ from the base, then their cones
+$(ECO_POINTS): $(REVB_NETLIST) $(ECO_BASE)/synth/ddmc.v tools/eco_points.tcl | $(REVB_FLOW)/views/.copied
+	tclsh tools/eco_points.tcl $(ECO_BASE)/synth/ddmc.v $(REVB_NETLIST) $(REVB_FLOW)/points \
+	    $(ECO_SLOW_LIB) $(wildcard $(ECO_BASE)/views/*.lib) > $(REVB_FLOW)/points.log 2>&1 || { tail -20 $(REVB_FLOW)/points.log; exit 1; }
+	@tail -1 $(REVB_FLOW)/points.log
+
+# The patch is proved against the revision-B netlist before it goes near
+# the layout. Each difference found feeds its values back as a sample; a
+# point that still differs after two rounds is built from its whole cone.
+ECO_LIBS = $(ECO_SLOW_LIB) $(wildcard $(ECO_BASE)/views/*.lib)
+$(ECO_PATCH): $(ECO_POINTS) $(ECO_BASE)/ddmc.v flow/eco_cones.tcl flow/settings.tcl tools/eco_points.tcl
+	: > $(REVB_FLOW)/samples.txt
+	: > $(REVB_FLOW)/plain.txt
+	: > $(REVB_FLOW)/cones.log
+	@for round in 1 2 3 4 5; do \
+	    tclsh flow/eco_cones.tcl $(ECO_BASE)/synth/ddmc.v $(REVB_NETLIST) $(ECO_BASE)/ddmc.v $(ECO_POINTS) $@.new \
+	        $(REVB_FLOW)/eco_patched.v $(REVB_FLOW)/samples.txt $(REVB_FLOW)/plain.txt >> $(REVB_FLOW)/cones.log 2>&1 || \
+	        { tail -20 $(REVB_FLOW)/cones.log; exit 1; }; \
+	    tclsh tools/eco_points.tcl $(REVB_FLOW)/eco_patched.v $(REVB_NETLIST) $(REVB_FLOW)/proof $(ECO_LIBS) \
+	        > $(REVB_FLOW)/proof_$$round.log 2>&1 || { tail -20 $(REVB_FLOW)/proof_$$round.log; exit 1; }; \
+	    differ=$$(wc -l < $(REVB_FLOW)/proof/changed.txt); \
+	    echo "patch round $$round: $$(tail -1 $(REVB_FLOW)/cones.log); $$differ points differ from revision B"; \
+	    if [ $$differ -eq 0 ]; then mv $@.new $@; exit 0; fi; \
+	    cat $(REVB_FLOW)/proof/samples.txt >> $(REVB_FLOW)/samples.txt; \
+	    if [ $$round -ge 3 ]; then cat $(REVB_FLOW)/proof/changed.txt >> $(REVB_FLOW)/plain.txt; fi; \
+	done; \
+	echo "the patch still differs from revision B after 5 rounds"; exit 1
+
+# The view scripts read the last stage under the base's name, so the ECO's
+# database is linked there; GDS and views made from the one before go.
+$(ECO_DB): $(ECO_PATCH) $(ECO_BASE_DB) flow/eco.tcl $(COMMON) flow/settings.tcl
+	FLOW_BUILD=$(REVB_FLOW) ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(ECO_PATCH) $(PNR) flow/eco.tcl \
+	    > $(REVB_FLOW)/13_eco.log 2>&1 || { tail -20 $(REVB_FLOW)/13_eco.log; exit 1; }
+	ln -sfn 13_eco.odb $(REVB_FLOW)/12_post_route.odb
+	rm -rf $(REVB_GDS) $(REVB_HANDOFF)
+
+revb-layout: $(ECO_DB)
+
+revb-gds: $(ECO_DB)
+	$(REVB_MAKE) gds
+
+revb-views: revb-gds
+	$(REVB_MAKE) HANDOFF=$(REVB_HANDOFF) views
+
+# equivalence of the ECO's netlist with the revision-B RTL, scan held off
+revb-equivalence: $(ECO_DB)
+	$(REVB_MAKE) NETLIST=$(REVB_NETLIST) RTL="$(REVB_RTL)" EQ_NETLIST=$(REVB_FLOW)/ddmc.v equivalence
+
+# added and moved cells against the base's placed cells
+revb-cells: $(ECO_DB)
+	tclsh scripts/eco_cells.tcl $(ECO_BASE_DEF) $(REVB_DEF) $(ECO_CELL_LIMIT)
+
+# A copy of the ECO's layout with every 40th cell shifted by one site
+# must fail the count.
+test-revb-cells: $(ECO_DB)
+	@mkdir -p $(REVB_CHECKS)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && / PLACED \( / && !/__(tapvpwrvgnd|fill)_/ && ++count % 40 == 0 { \
+	        for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 460; break } } { print }' \
+	    $(REVB_DEF) > $(REVB_CHECKS)/moved.def
+	! tclsh scripts/eco_cells.tcl $(ECO_BASE_DEF) $(REVB_CHECKS)/moved.def $(ECO_CELL_LIMIT) > $(REVB_CHECKS)/moved.log
+	grep -q '^ECO CELLS FAIL' $(REVB_CHECKS)/moved.log
+	@echo "eco cells caught the moved cells"
+
+# the design file of revision B, with its paths into the patched copy
+$(REVB_FLOW)/design.json: $(REVB_BUILD)/.patched | $(REVB_FLOW)
+	sed -E 's#"(rtl|model|tb|tests)/#"$(REVB_BUILD)/\1/#' $(REVB_BUILD)/design.json > $@
+
+revb-design: $(REVB_FLOW)/design.json
+
+# own checks on the revision-B layout
+revb-checks: $(ECO_DB)
+	$(REVB_MAKE) CHECKS=$(REVB_CHECKS) SCAN_NETLIST=$(REVB_FLOW)/ddmc.v SCAN_REPORT=$(REVB_FLOW)/eco_scan.rpt \
+	    SCAN_OUT=$(REVB_CHECKS)/scan scan-shift
+	$(REVB_MAKE) CHECKS=$(REVB_CHECKS) RESET_NETLIST=$(REVB_FLOW)/ddmc.v RESET_OUT=$(REVB_CHECKS)/reset reset-check-netlist
+	$(REVB_MAKE) CHECKS=$(REVB_CHECKS) CLOCK_DEF=$(REVB_DEF) CLOCK_OUT=$(REVB_CHECKS)/clock clock-report
