@@ -505,6 +505,10 @@ foreach flops $base_chains {
     incr chain
 }
 set scan_registers [dict keys $chain_of]
+
+# A clock leaf takes at most eco(leaf_extra) new registers, so that its
+# slew and fan-out stay near the tree's own.
+set leaf_added [dict create]
 foreach record $new_registers {
     lassign $record inst root
     lassign [$inst getLocation] x y
@@ -514,6 +518,8 @@ foreach record $new_registers {
         lassign [$other getLocation] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {$distance < $best && [lindex $lengths [dict get $chain_of $other]] < $scan(max_length)
+            && !([dict exists $leaf_added [net_of $other CLK]]
+                 && [dict get $leaf_added [net_of $other CLK]] >= $eco(leaf_extra))
             && [clock_root [net_of $other CLK]] eq $root} {
             set nearest $other
             set best $distance
@@ -523,6 +529,7 @@ foreach record $new_registers {
         error "eco: no register clocked from $root for [$inst getName]"
     }
     [$inst findITerm CLK] connect [net_of $nearest CLK]
+    dict incr leaf_added [net_of $nearest CLK]
     [$inst findITerm SCE] connect [net_of $nearest SCE]
     set scan_in [$nearest findITerm SCD]
     [$inst findITerm SCD] connect [$scan_in getNet]

@@ -152,3 +152,4 @@ set eco(small_bits) 4
 set eco(route_passes) 3
 set eco(channel_reach) 250.0
 set eco(macro_keepout) 20.0
+set eco(leaf_extra) 2
