@@ -11,3 +11,6 @@ r09_slew_after_hold,2a1073d plus a second slew repair at global route (not kept)
 r10_designed_tree,923b948 before the fixed balance target,59d17a4,fillers and GDS,0.116,0.000,0.128,0,0,3242893,sign-off slack (extracted)
 r11_post_route_repair,6a870b2,59d17a4,fillers and GDS,0.396,0.000,0.100,0,0,3243079,sign-off slack (extracted)
 r12_ungated_without_join (not kept),6a870b2 with cts(branch_fanout) 6,59d17a4,fillers and GDS,0.228,0.000,-0.014,0,0,-,router extraction (sign-off not run); clk skew 1.02 ns
+r20_eco_a (not kept),7ce876b on a copy of the base's 11_finish,dc79ce2 with eco/rtl.patch,detailed route (not closed),-34.996,-7073.380,-1.910,15246,56404,-,router extraction (sign-off not run)
+r20_eco_b (not kept),7ce876b with eco(bin_density) 0.8,dc79ce2 with eco/rtl.patch,detailed route (not closed),-26.088,-6877.150,0.098,16307,44464,-,router extraction (sign-off not run)
+r20_eco_e,40ef384 on a copy of the base's 11_finish,dc79ce2 with eco/rtl.patch,fillers and GDS,-10.634,-2467.003,0.007,congested (GRT-0115),0,3252674,router extraction (sign-off not run); 2451 cells added (3.37%)

@@ -1,0 +1,113 @@
+Revision B ECO
+==============
+
+Revision B changes the peak tracker's rule and adds the MARGIN.K field,
+as the specification describes. The base stays frozen: its RTL, scripts
+and routed database are rebuilt by make as before, and revision B is made
+from that database by one more layout stage, ``flow/eco.tcl``. The RTL
+change is the patch ``eco/rtl.patch``, which make applies to a copy under
+``build/revb/src`` before synthesizing it with the base's script.
+
+How the patch is found
+----------------------
+
+Synthesis maps the whole design anew after an edit, so the two netlists
+cannot be compared gate by gate: a structural comparison marks about a
+third of all register inputs as changed. We compare them by function
+instead. ``tools/eco_points.tcl`` runs the equivalence checker on the base
+and revision-B netlists with the registers paired by name and lists every
+register input, macro pin and port whose function differs. For the
+current patch these are 378 points, 174 of them on new registers.
+
+``flow/eco_cones.tcl`` then builds the patch from the revision-B netlist.
+A cone ends at registers that the base already has, at ports, at macro
+outputs and at the data inputs of unchanged registers, whose nets carry
+the same function in both netlists. Inside a cone, a net of the base that
+computes the same function on 1,024 random samples, and that the routed
+layout still holds with the same driver, is used as it stands. Where one
+net of the base decides all that differs behind it, that net alone gets a
+new driver. A quarter of the samples hold small numbers on every bus, so
+that compares with addresses come out true often enough.
+
+Samples can miss a difference, so the patched base netlist is proved
+against the revision-B netlist before the layout is touched. The values of
+each difference that the proof finds become samples of the next round,
+and a point that still differs after two such rounds is built from its
+whole cone. Only a patch that proves equal goes on.
+
+Layout stage
+------------
+
+The stage reads the routed base, copies the patch's cells and nets into
+it by register name, rewires the changed register pins and sweeps the gates,
+repair buffers and antenna diodes that then drive nothing. New registers
+take the scan twin of their master. Each one joins the clock leaf and scan
+chain of the nearest base register of its own clock domain, ahead of that
+register in its chain, in a chain that stays within the 620 flops of the
+scan settings and on a leaf that takes at most two new registers. No clock
+buffer is added.
+
+New cells start at the mean of the pins they connect to, then move to the
+nearest 20 um bin that stays under 60% with them, outside the channels
+between macros. The legalizer places them with every base cell locked,
+and the patch's nets are then repaired for slew, load and hold with every
+other cell and net of the base held. The corner between the tracker and
+the map SRAMs has no tracks to spare, so every signal net is routed again
+from a whole global route, while the clock tree keeps its wires. The stage
+writes ``13_eco.odb``, ``ddmc.def``, ``ddmc.v`` and ``eco_scan.rpt``, the
+scan chain report in the scan stitch stage's format, traced from the
+layout itself.
+
+=====================  ========================================================
+make target            result
+=====================  ========================================================
+``revb-layout``        ``build/revb/flow/13_eco.odb``, DEF, netlist, scan report
+``revb-gds``           ``build/revb/flow/ddmc.gds``
+``revb-views``         hand-off views in ``build/revb/handoff``
+``revb-equivalence``   the equivalence rule on the ECO's netlist and the
+                       revision-B RTL
+``revb-cells``         cells added, moved, resized and removed, against 2%
+``test-revb-cells``    the same count on a copy with every 40th cell moved,
+                       which must fail
+``revb-checks``        scan shift, four-state reset and clock report on the
+                       revision-B layout
+``revb-design``        the revision-B design file for sign-off
+=====================  ========================================================
+
+Sign-off of revision B uses ``signoff/ddmc_revb.toml``: the same locked
+limits, the revision-B files, a ``[frozen]`` table against the base's DEF
+and a goal on the share of added and moved cells.
+
+Figures
+-------
+
+The first runs (record r20) used a frozen copy of the routed base with
+72,639 placed cells. They are not a result yet.
+
+========================================  ===================
+figure                                    run r20 e
+========================================  ===================
+cells added before repair                 1,555
+cells added by repair                     816
+cells added in all (sign-off ``frozen``)  2,451
+cells moved, resized                      0, 0
+cells removed                             387
+added and moved, of the base              3.37% (limit 2%)
+router violations, antenna violations     0, 0
+setup slack at ss (router extraction)     -10.634 ns
+hold slack (router extraction)            +0.007 ns
+========================================  ===================
+
+Open
+----
+
+* Setup misses by 10.6 ns and the cell change is 3.4%. Even before repair
+  the patch is 2.14% of the base, so both need a smaller patch: more base
+  logic kept, with new drivers on several nets at once, and repair that
+  stays within the region.
+* Sign-off's ``frozen`` placement item fails on the removed cells of the
+  replaced logic, which ``[frozen]`` does not list yet.
+* The equivalence rule against the revision-B RTL has not passed (run r20
+  ended without a proof), and sign-off's ``equiv`` has not finished.
+* The scan shift, reset and clock checks, the hand-off views and the
+  whole sign-off have not been run on revision B.
