@@ -1,5 +1,5 @@
-# Points whose logic differs between two synthesized netlists, registers
-# paired by name: tclsh eco_points.tcl BASE.v REVB.v OUT_DIR LIBERTY...
+# Points whose logic differs between two netlists, registers paired by
+# name and scan_en held low: tclsh eco_points.tcl BASE.v REVB.v OUT_DIR LIBERTY...
 #
 # eqcheck compares every register input, port and macro pin with the
 # registers as cut points, but reports at most 250 differing points a run.
@@ -173,6 +173,8 @@ puts $job "liberty_files: \[[join $names {, }]\]"
 puts $job "mode: strict"
 puts $job "clock: \['clk', 'smp_clk'\]"
 puts $job "control_rule: off"
+puts $job "constants: {scan_en: 0}"
+puts $job "ignored_cells: \['sky130_fd_sc_hd__diode_2'\]"
 puts $job "search: points"
 puts $job "max_reported_differences: 100000"
 puts $job "threads: 4"
