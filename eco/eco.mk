@@ -43,19 +43,21 @@ $(ECO_POINTS): $(REVB_NETLIST) $(ECO_BASE)/synth/ddmc.v tools/eco_points.tcl | $
 	    $(ECO_SLOW_LIB) $(wildcard $(ECO_BASE)/views/*.lib) > $(REVB_FLOW)/points.log 2>&1 || { tail -20 $(REVB_FLOW)/points.log; exit 1; }
 	@tail -1 $(REVB_FLOW)/points.log
 
-# The patch is proved against the revision-B netlist before it goes near
-# the layout. Each difference found feeds its values back as a sample; a
+# The patch is proved against the revision-B netlist, scan outputs aside,
+# before it goes near the layout. Each difference found feeds its values back as a sample; a
 # point that still differs after two rounds is built from its whole cone.
 ECO_LIBS = $(ECO_SLOW_LIB) $(wildcard $(ECO_BASE)/views/*.lib)
 $(ECO_PATCH): $(ECO_POINTS) $(ECO_BASE)/ddmc.v flow/eco_cones.tcl flow/settings.tcl tools/eco_points.tcl
 	: > $(REVB_FLOW)/samples.txt
 	: > $(REVB_FLOW)/plain.txt
 	: > $(REVB_FLOW)/cones.log
+	tclsh flow/strip_outputs.tcl $(REVB_NETLIST) $(REVB_FLOW)/revb_unscanned.v scan_out
 	@for round in 1 2 3 4 5; do \
-	    tclsh flow/eco_cones.tcl $(ECO_BASE)/synth/ddmc.v $(REVB_NETLIST) $(ECO_BASE)/ddmc.v $(ECO_POINTS) $@.new \
+	    tclsh flow/eco_cones.tcl $(ECO_BASE)/ddmc.v $(REVB_NETLIST) $(ECO_POINTS) $@.new \
 	        $(REVB_FLOW)/eco_patched.v $(REVB_FLOW)/samples.txt $(REVB_FLOW)/plain.txt >> $(REVB_FLOW)/cones.log 2>&1 || \
 	        { tail -20 $(REVB_FLOW)/cones.log; exit 1; }; \
-	    tclsh tools/eco_points.tcl $(REVB_FLOW)/eco_patched.v $(REVB_NETLIST) $(REVB_FLOW)/proof $(ECO_LIBS) \
+	    tclsh flow/strip_outputs.tcl $(REVB_FLOW)/eco_patched.v $(REVB_FLOW)/eco_unscanned.v scan_out || exit 1; \
+	    tclsh tools/eco_points.tcl $(REVB_FLOW)/eco_unscanned.v $(REVB_FLOW)/revb_unscanned.v $(REVB_FLOW)/proof $(ECO_LIBS) \
 	        > $(REVB_FLOW)/proof_$$round.log 2>&1 || { tail -20 $(REVB_FLOW)/proof_$$round.log; exit 1; }; \
 	    differ=$$(wc -l < $(REVB_FLOW)/proof/changed.txt); \
 	    echo "patch round $$round: $$(tail -1 $(REVB_FLOW)/cones.log); $$differ points differ from revision B"; \

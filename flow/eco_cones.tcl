@@ -1,17 +1,20 @@
-# Revision-B patch for the routed base, from the synthesized netlists:
-# tclsh eco_cones.tcl BASE.v REVB.v LAYOUT.v CHANGED.txt PATCH.tcl PATCHED.v [SAMPLES.txt [PLAIN.txt]]
+# Revision-B patch for the routed base, from its netlist and the revision-B
+# synthesized one:
+# tclsh eco_cones.tcl LAYOUT.v REVB.v CHANGED.txt PATCH.tcl PATCHED.v [SAMPLES.txt [PLAIN.txt]]
 #
 # New registers and the changed inputs of base registers get revision B's
 # logic. A net of the base that computes the same function on every sample
-# is used as it stands, if the layout still has it, and where one net of
-# the base decides all that differs behind it (the enable of a row of
-# registers, say), only that net gets a new driver. PATCHED.v is the base
-# netlist with the patch applied, for the proof against revision B. The
+# is used as it stands, and where one net of the base decides all that
+# differs behind it (the enable of a row of registers, say), only that net
+# gets a new driver. Both are taken from the layout's own netlist: repair
+# there clones and rebuilds gates, so a net of the synthesized base may
+# compute something else in the layout. PATCHED.v is the layout's netlist
+# with the patch applied, for the proof against revision B. The
 # samples are random but for those of SAMPLES.txt, the register and input
 # values of the differences that earlier proofs found, and the points of
 # PLAIN.txt are built from their whole cones.
 
-lassign $argv base_file revb_file layout_file changed_file patch_file patched_file samples_file plain_file
+lassign $argv layout_file revb_file changed_file patch_file patched_file samples_file plain_file
 interp recursionlimit {} 20000
 source [file dirname [info script]]/settings.tcl
 
@@ -39,8 +42,8 @@ proc read_netlist {path} {
     set text [read $channel]
     close $channel
     set netlist [dict create instances {} drivers {} loads {} inputs {} outputs {} header {}]
-    set header_end [string first "\n  wire " $text]
-    dict set netlist header [string range $text 0 $header_end]
+    regexp -indices -line {^\s*wire\s} $text header_end
+    dict set netlist header [string range $text 0 [expr {[lindex $header_end 0] - 1}]]
     foreach {all direction range names} [regexp -all -inline -line {^\s*(input|output) (\[\d+:\d+\] )?(.*);} $text] {
         foreach port [split $names ,] {
             set port [string trim $port]
@@ -123,17 +126,14 @@ proc stripped {name} {
 }
 
 set spelling [dict create]
-set base [read_netlist $base_file]
+set base [read_netlist $layout_file]
 set revb [read_netlist $revb_file]
-set layout [read_netlist $layout_file]
 set base_instances [dict get $base instances]
 set base_drivers [dict get $base drivers]
 set base_loads [dict get $base loads]
 set instances [dict get $revb instances]
 set drivers [dict get $revb drivers]
 set inputs [dict get $revb inputs]
-set layout_instances [dict get $layout instances]
-set layout_drivers [dict get $layout drivers]
 
 # cell functions from the slow corner's Liberty, one proc each
 namespace eval function {}
@@ -294,16 +294,13 @@ proc signature {side net} {
     return $value
 }
 
-# Nets of the base that the layout still has, driven by the same gate.
-# Constant samples are left out: a rare event would look like a tie.
+# Nets of the layout driven by gates. Constant samples are left out: a
+# rare event would look like a tie.
 set reusable [dict create]
 dict for {net driver} $base_drivers {
     lassign $driver name pin
     set master [lindex [dict get $base_instances $name] 0]
-    if {![is_gate $master] || ![dict exists $layout_drivers $net]} continue
-    lassign [dict get $layout_drivers $net] layout_name layout_pin
-    if {$layout_name ne $name || $layout_pin ne $pin} continue
-    if {[family [lindex [dict get $layout_instances $name] 0]] ne [family $master]} continue
+    if {![is_gate $master]} continue
     set value [signature base $net]
     if {$value == 0 || $value == $mask || [dict exists $reusable $value]} continue
     dict set reusable $value $net
@@ -462,7 +459,7 @@ proc forward {net} {
                         lappend pending $output_net
                     }
                 }
-            } elseif {[base_pin $pin] in {CLK clk0 clk1} || [string match *sdlclkp* $master]} {
+            } elseif {[base_pin $pin] in {CLK clk0 clk1 SCD SCE} || [string match *sdlclkp* $master]} {
                 return ""
             } else {
                 lappend sinks [list [expr {[is_register $master] ? "register" : "macro"}] $name $pin]
@@ -536,8 +533,6 @@ foreach sink $sinks {
     set base_name [dict get $base_registers [stripped $name]]
     dict set changed_base $base_name/$pin $sink
     dict for {candidate depth} [cone_nets base [sink_net [list register $base_name $pin]] $eco(rectify_depth)] {
-        if {![dict exists $layout_drivers $candidate]} continue
-        if {[lindex [dict get $layout_drivers $candidate] 0] ne [lindex [dict get $base_drivers $candidate] 0]} continue
         dict set candidates $candidate 1
     }
 }
@@ -778,11 +773,19 @@ foreach sink $rewired {
     lassign [dict get $patched $name] master pins
     dict set patched $name [list $master [dict replace $pins $pin [patched_net $net]]]
 }
+# a new register's clock in the layout: the port, or the clock gate's output
+proc patched_clock {net} {
+    lassign [clock_root $net] kind name
+    if {$kind eq "port"} {
+        return $name
+    }
+    return [dict get [lindex [dict get $::base_instances $name] 1] GCLK]
+}
 foreach name [concat [dict keys $cells] $new_registers] {
     lassign [dict get $instances $name] master pins
     set mapped [dict create]
     dict for {pin net} $pins {
-        dict set mapped $pin [expr {$pin eq "CLK" ? $net : [patched_net $net]}]
+        dict set mapped $pin [expr {$pin eq "CLK" ? [patched_clock $net] : [patched_net $net]}]
     }
     dict set patched [expr {$name in $new_registers ? $name : "eco$name"}] [list $master $mapped]
 }
