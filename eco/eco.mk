@@ -101,6 +101,7 @@ test-revb-cells: $(ECO_DB)
 	    $(REVB_DEF) > $(REVB_CHECKS)/moved.def
 	! tclsh scripts/eco_cells.tcl $(ECO_BASE_DEF) $(REVB_CHECKS)/moved.def $(ECO_CELL_LIMIT) > $(REVB_CHECKS)/moved.log
 	grep -q '^ECO CELLS FAIL' $(REVB_CHECKS)/moved.log
+	grep -q '^cells moved  *[1-9]' $(REVB_CHECKS)/moved.log
 	@echo "eco cells caught the moved cells"
 
 # the design file of revision B, with its paths into the patched copy
