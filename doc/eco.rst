@@ -23,14 +23,20 @@ current patch these are 378 points, 174 of them on new registers.
 A cone ends at registers that the base already has, at ports, at macro
 outputs and at the data inputs of unchanged registers, whose nets carry
 the same function in both netlists. Inside a cone, a net of the base that
-computes the same function on 1,024 random samples, and that the routed
-layout still holds with the same driver, is used as it stands. Where one
-net of the base decides all that differs behind it, that net alone gets a
-new driver. A quarter of the samples hold small numbers on every bus, so
-that compares with addresses come out true often enough.
+computes the same function on 1,024 random samples is used as it stands.
+Where one net of the base decides all that differs behind it, that net
+alone gets a new driver. A quarter of the samples hold small numbers on
+every bus, so that compares with addresses come out true often enough.
 
-Samples can miss a difference, so the patched base netlist is proved
-against the revision-B netlist before the layout is touched. The values of
+Both the reused nets and the new drivers are found in the routed base's
+own netlist, not in its synthesized one. Repair in the base flow clones
+gates and rebuilds cones, so a net of the synthesized base can compute
+something else in the layout by the same name (record r20 shows 96
+registers that failed equivalence that way).
+
+Samples can miss a difference, so the patched layout netlist is proved
+against the revision-B netlist, with scan_en held low and the scan
+outputs aside, before the layout is touched. The values of
 each difference that the proof finds become samples of the next round,
 and a point that still differs after two such rounds is built from its
 whole cone. Only a patch that proves equal goes on.
@@ -81,33 +87,37 @@ and a goal on the share of added and moved cells.
 Figures
 -------
 
-The first runs (record r20) used a frozen copy of the routed base with
-72,639 placed cells. They are not a result yet.
+The runs are recorded in r20. The last one ran through make on the base
+that make built in ``build/flow`` (71,804 placed cells without taps and
+fill). It is not a result yet: setup fails and the cell change is over
+its limit.
 
 ========================================  ===================
-figure                                    run r20 e
+figure                                    run r20, proved
 ========================================  ===================
-cells added before repair                 1,555
-cells added by repair                     816
-cells added in all (sign-off ``frozen``)  2,451
+cells of the patch                        1,443 (2.01%)
+cells added by repair                     701 buffers
+cells added in all (sign-off ``frozen``)  2,188
 cells moved, resized                      0, 0
-cells removed                             387
-added and moved, of the base              3.37% (limit 2%)
+cells removed                             468
+added and moved, of the base              3.05% (limit 2%)
+sign-off ``equiv``                        PASS
 router violations, antenna violations     0, 0
-setup slack at ss (router extraction)     -10.634 ns
-hold slack (router extraction)            +0.007 ns
+setup slack at ss (router extraction)     -13.296 ns
+hold slack (router extraction)            +0.083 ns
+scan shift, four-state reset              PASS, PASS
 ========================================  ===================
 
 Open
 ----
 
-* Setup misses by 10.6 ns and the cell change is 3.4%. Even before repair
-  the patch is 2.14% of the base, so both need a smaller patch: more base
-  logic kept, with new drivers on several nets at once, and repair that
-  stays within the region.
+* Setup misses by 13.3 ns and the cell change is 3.05%. The patch alone
+  is 2.01% of the base, so both need a smaller patch: more base logic
+  kept, with new drivers on several nets at once, and repair that stays
+  within the region.
 * Sign-off's ``frozen`` placement item fails on the removed cells of the
   replaced logic, which ``[frozen]`` does not list yet.
-* The equivalence rule against the revision-B RTL has not passed (run r20
-  ended without a proof), and sign-off's ``equiv`` has not finished.
-* The scan shift, reset and clock checks, the hand-off views and the
-  whole sign-off have not been run on revision B.
+* The make rule ``equivalence`` against the revision-B RTL ended without a
+  proof on the first layout (record r20); it has not run on the proved one.
+* The clock report, the hand-off views and the whole sign-off have not
+  been run on revision B.
