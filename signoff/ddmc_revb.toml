@@ -1,9 +1,10 @@
-include = ["signoff/ddmc.limits.toml", "signoff/ddmc.sources.toml"]
+include = ["signoff/ddmc.limits.toml", "signoff/ddmc.sources.toml", "signoff/ddmc_revb.frozen.toml"]
 design = "$revb/flow/design.json"
 
 # Revision B: the ECO of flow/eco.tcl on the routed base, against the same
 # locked limits. Its design file is the patched copy's, with the paths
-# made to point into that copy (make revb-design).
+# made to point into that copy (make revb-design). The frozen table
+# lists the removed cells by name and is written by make revb-frozen.
 
 # A flat block of about 85,000 cells and ten SRAMs: every tool gets twice
 # its usual time.
@@ -17,13 +18,6 @@ base = "build/flow"
 synth = "$revb/synth/ddmc.v"
 def = "$revb/flow/ddmc.def"
 gds = "$revb/flow/ddmc.gds"
-
-# The base's placement, pins, outline and clock tree stay as they were.
-[frozen]
-start = "$base/ddmc.def"
-keep = ["clock_tree", "placement", "outline", "pins", "pin_order"]
-except = ["u_peak_tracker.row_threshold*", "u_peak_tracker.result_threshold*", "u_regfile.margin*", "u_sequencer.coarse_margin*"]
-reason = "Revision B's 174 new registers (the row and result thresholds and the two copies of MARGIN.K) are clocked from existing leaves of the tree, so they are sinks that the base lacks; no clock buffer is added or moved."
 
 # The new cells and moved ones stay within 2% of the base's placed cells,
 # which are the placed cells now, less those added, plus those removed.
