@@ -29,6 +29,18 @@ proc net_pins {} {
 }
 set before [net_pins]
 
+# clock arrival at every clock pin of the base, on placement estimates
+proc clock_pins {} {
+    set values [dict create]
+    foreach pin [get_pins */CLK] {
+        dict set values [string map {\\ {}} [get_full_name $pin]] \
+            [list [get_property $pin slew_max] [get_property $pin arrival_max_rise]]
+    }
+    return $values
+}
+estimate_parasitics -placement
+set clock_before [clock_pins]
+
 remove_fillers
 set_routing_layers -signal $common(signal_layers) -clock $common(clock_layers)
 foreach {layer share} $route(adjustments) {
@@ -320,16 +332,62 @@ while {[llength $pending]} {
     }
 }
 puts "eco: [llength $added] cells added, [llength $removed] removed"
+set channel [open $build/eco_removed.txt w]
+puts $channel [join [lsort $removed] \n]
+close $channel
 
-# First places: each new cell at the mean of the pins it connects to,
-# repeated so that chains of new cells settle between their ends.
-proc pin_point {iterm} {
-    set box [[$iterm getInst] getBBox]
+# New registers sit beside the base register that they work with, by the
+# rules of eco(partners); one without a partner moves with the gates.
+proc center {inst} {
+    set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# A register's name without escapes and without the cell type that
+# synthesis appends.
+proc bare_name {name} {
+    regsub {\$.*$} [string map {\\ {}} $name] ""
+}
+set base_registers [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $is_new $inst] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+        dict set base_registers [bare_name [$inst getName]] $inst
+    }
+}
+proc partner_of {name} {
+    global eco base_registers
+    set name [bare_name $name]
+    foreach {pattern replacement} $eco(partners) {
+        if {![regexp $pattern $name]} continue
+        set partner [regsub $pattern $name $replacement]
+        while {![dict exists $base_registers $partner]} {
+            if {![regexp {^(.*)\[(\d+)\]$} $partner -> stem bit] || $bit == 0} {
+                return ""
+            }
+            set partner "$stem\[[expr {$bit - 1}]\]"
+        }
+        return [dict get $base_registers $partner]
+    }
+    return ""
+}
 set places [dict create]
+set fixed [dict create]
+set partners [dict create]
+foreach record $new_registers {
+    set inst [lindex $record 0]
+    set partner [partner_of [$inst getName]]
+    if {$partner ne ""} {
+        dict set places $inst [center $partner]
+        dict set fixed $inst 1
+        dict set partners $inst $partner
+    }
+}
+puts "eco: [dict size $partners] of [llength $new_registers] new registers placed beside a partner"
+
+# Gates go to the mean of the pins they connect to, repeated so that
+# chains of new cells settle between their ends.
 for {set round 0} {$round < $eco(place_rounds)} {incr round} {
     foreach inst $added {
+        if {[dict exists $fixed $inst]} continue
         set sum_x 0
         set sum_y 0
         set count 0
@@ -343,7 +401,7 @@ for {set round 0} {$round < $eco(place_rounds)} {incr round} {
                     if {![dict exists $places $owner]} continue
                     lassign [dict get $places $owner] x y
                 } else {
-                    lassign [pin_point $other] x y
+                    lassign [center $owner] x y
                 }
                 set sum_x [expr {$sum_x + $x}]
                 set sum_y [expr {$sum_y + $y}]
@@ -377,6 +435,8 @@ for {set column 0} {$column < $columns} {incr column} {
         dict set free $column,$row [expr {double($bin) * $bin * $eco(bin_density)}]
     }
 }
+set placed_already [dict create]
+
 # No new cell goes into a channel between two macros: the nets through
 # such a channel already use its tracks.
 set macro_boxes {}
@@ -426,13 +486,24 @@ foreach inst [$block getInsts] {
         dict set free $key [expr {[dict get $free $key] - double([$box dx]) * [$box dy]}]
     }
 }
-foreach inst $added {
+foreach inst [concat [dict keys $fixed] $added] {
+    if {[dict exists $placed_already $inst]} continue
+    dict set placed_already $inst 1
     if {![dict exists $places $inst]} {
         error "eco: [$inst getName] connects to nothing placed"
     }
     lassign [dict get $places $inst] x y
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[dict exists $fixed $inst]} {
+        set key [expr {($x - [$core xMin]) / $bin}],[expr {($y - [$core yMin]) / $bin}]
+        if {[dict exists $free $key]} {
+            dict set free $key [expr {[dict get $free $key] - $area}]
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        continue
+    }
     set home_column [expr {($x - [$core xMin]) / $bin}]
     set home_row [expr {($y - [$core yMin]) / $bin}]
     set chosen ""
@@ -492,8 +563,55 @@ proc clock_root {net} {
     return $root
 }
 
-# Each new register joins the clock leaf and the scan chain of the nearest
-# base register of its domain, in the chain just ahead of it.
+# Clock leaves of the base: the nets that clock base registers, each with
+# its driver and sink count.
+set leaves [dict create]
+foreach inst [dict values $base_registers] {
+    set net [net_of $inst CLK]
+    if {[dict exists $leaves $net]} continue
+    set sinks 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr sinks
+        }
+    }
+    if {$driver eq ""} continue
+    dict set leaves $net [list [center $driver] $sinks [clock_root $net]]
+}
+
+# Each new register joins the nearest leaf of its own domain, by distance
+# to the leaf's driver, whose sinks stay within eco(leaf_sinks). The limit
+# is checked below against the slew at the clock pins.
+set leaf_added [dict create]
+foreach record $new_registers {
+    lassign $record inst root
+    lassign [dict get $places $inst] x y
+    set chosen ""
+    set best 1e18
+    dict for {net leaf} $leaves {
+        lassign $leaf point sinks leaf_root
+        if {$leaf_root ne $root || $sinks >= $eco(leaf_sinks)} continue
+        lassign $point driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best} {
+            set chosen $net
+            set best $distance
+        }
+    }
+    if {$chosen eq ""} {
+        error "eco: no clock leaf of $root with room for [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $chosen
+    dict incr leaf_added $chosen
+    dict set leaves $chosen [lreplace [dict get $leaves $chosen] 1 1 [expr {[lindex [dict get $leaves $chosen] 1] + 1}]]
+}
+puts "eco: new registers on [dict size $leaf_added] clock leaves"
+
+# Each new register joins the scan chain of the nearest base register of
+# its domain, just ahead of it, in a chain with room.
 set chain_of [dict create]
 set lengths {}
 set chain 0
@@ -504,32 +622,23 @@ foreach flops $base_chains {
     lappend lengths [llength $flops]
     incr chain
 }
-set scan_registers [dict keys $chain_of]
-
-# A clock leaf takes at most eco(leaf_extra) new registers, so that its
-# slew and fan-out stay near the tree's own.
-set leaf_added [dict create]
 foreach record $new_registers {
     lassign $record inst root
-    lassign [$inst getLocation] x y
+    lassign [dict get $places $inst] x y
     set nearest ""
     set best 1e18
-    foreach other $scan_registers {
-        lassign [$other getLocation] other_x other_y
+    dict for {other chain} $chain_of {
+        lassign [center $other] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$distance < $best && [lindex $lengths [dict get $chain_of $other]] < $scan(max_length)
-            && !([dict exists $leaf_added [net_of $other CLK]]
-                 && [dict get $leaf_added [net_of $other CLK]] >= $eco(leaf_extra))
+        if {$distance < $best && [lindex $lengths $chain] < $scan(max_length)
             && [clock_root [net_of $other CLK]] eq $root} {
             set nearest $other
             set best $distance
         }
     }
     if {$nearest eq ""} {
-        error "eco: no register clocked from $root for [$inst getName]"
+        error "eco: no scan chain of $root with room for [$inst getName]"
     }
-    [$inst findITerm CLK] connect [net_of $nearest CLK]
-    dict incr leaf_added [net_of $nearest CLK]
     [$inst findITerm SCE] connect [net_of $nearest SCE]
     set scan_in [$nearest findITerm SCD]
     [$inst findITerm SCD] connect [$scan_in getNet]
@@ -537,7 +646,7 @@ foreach record $new_registers {
     $scan_in connect [net_of $inst Q]
     set chain [dict get $chain_of $nearest]
     lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
-    puts "eco: [$inst getName] on [[net_of $nearest CLK] getName], scan ahead of [$nearest getName]"
+    puts "eco: [$inst getName] on [[[$inst findITerm CLK] getNet] getName], scan ahead of [$nearest getName]"
 }
 
 # Only the new cells move: the rest of the base is locked meanwhile.
@@ -558,6 +667,77 @@ if {[llength $ties]} {
     set_placement_padding -instances [get_cells $ties] -left $detail(tie_padding) -right $detail(tie_padding)
 }
 detailed_placement
+
+# distance from each new cell to the pins it drives, in um
+proc distance {a b} {
+    lassign [center $a] a_x a_y
+    lassign [center $b] b_x b_y
+    expr {double(abs($a_x - $b_x) + abs($a_y - $b_y)) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+proc spread {label values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    if {$count == 0} {
+        puts "eco: $label, none"
+        return
+    }
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    puts [format "eco: %s, %d: mean %.1f um, 90%% %.1f um, max %.1f um" $label $count \
+        [expr {$sum / $count}] [lindex $values [expr {int(0.9 * ($count - 1))}]] [lindex $values end]]
+}
+set load_distances {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend load_distances [distance $inst [$other getInst]]
+            }
+        }
+    }
+}
+spread "new cells to their loads" $load_distances
+set partner_distances {}
+dict for {inst partner} $partners {
+    lappend partner_distances [distance $inst $partner]
+}
+spread "new registers to their partners" $partner_distances
+
+# Slew at the clock pins of each leaf that took new registers, and the
+# change of arrival at its base registers.
+estimate_parasitics -placement
+set clock_after [clock_pins]
+set worst_slew 0.0
+set worst_shift 0.0
+set most_sinks 0
+dict for {net count} $leaf_added {
+    set slew 0.0
+    set shift 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr sinks
+        set name [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [dict get $clock_after $name] pin_slew arrival
+        set slew [expr {max($slew, $pin_slew)}]
+        if {[dict exists $clock_before $name]} {
+            set shift [expr {max($shift, $arrival - [lindex [dict get $clock_before $name] 1])}]
+        }
+    }
+    puts [format "eco: leaf %s, %d sinks (%d new), clock slew %.3f ns, base arrival %+.3f ns" \
+        [$net getName] $sinks $count $slew $shift]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    set worst_shift [expr {max($worst_shift, $shift)}]
+    set most_sinks [expr {max($most_sinks, $sinks)}]
+}
+puts [format "eco: %d leaves took new registers, at most %d sinks, clock slew at most %.3f ns, base arrival later by at most %.3f ns" \
+    [dict size $leaf_added] $most_sinks $worst_slew $worst_shift]
+if {$worst_slew > $eco(leaf_slew)} {
+    error "eco: clock slew $worst_slew ns on a leaf, over eco(leaf_slew) $eco(leaf_slew) ns"
+}
 
 # Synthesis leaves fan-out and slew to the layout, so the patch's nets
 # are repaired here, and only they: every other cell and net of the base
@@ -594,6 +774,19 @@ foreach net [$block getNets] {
 set before_repair [llength [$block getInsts]]
 estimate_parasitics -placement
 repair_nets
+
+# Setup repair may resize only new cells, so the drivers of the patch's
+# nets in the base are held too from here.
+foreach inst [$block getInsts] {
+    if {![dict exists $is_new $inst] && [[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+# Buffers and rebuilt cones from setup repair crowd the tracker's corner
+# past routing (1,479 more cells left 17,000 router violations), so setup
+# repair here only sizes new cells and swaps their pins.
+repair_timing -setup -setup_margin $eco(setup_margin) -sequence {size swap} -skip_last_gasp
 repair_timing -hold -hold_margin $cts(hold_margin)
 foreach object $held {
     $object setDoNotTouch 0
@@ -671,10 +864,14 @@ close $report
 
 extract_parasitics -for_timing
 report_design_area
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+foreach corner {slow fast} {
+    puts "eco: corner $corner"
+    report_worst_slack -max -corner $corner -digits 3
+    report_worst_slack -min -corner $corner -digits 3
+}
 report_tns -digits 3
 report_checks -path_delay max -through [get_pins -of_objects [get_cells $eco(prefix)*]] -digits 3
+report_checks -path_delay max -from [get_cells u_peak_tracker.row_threshold*] -to [get_cells u_peak_tracker.row_sum*] -digits 3
 unset_case_analysis [get_ports $scan(enable)]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

@@ -139,7 +139,7 @@ set picture(hidden_nets) {Power Ground Signal}
 # revision-B ECO
 set eco(threads) 4
 set eco(prefix) eco
-set eco(place_rounds) 12
+set eco(place_rounds) 40
 set eco(bin_size) 20.0
 set eco(bin_density) 0.6
 set eco(bin_search) 40
@@ -152,4 +152,12 @@ set eco(small_bits) 4
 set eco(route_passes) 3
 set eco(channel_reach) 250.0
 set eco(macro_keepout) 20.0
-set eco(leaf_extra) 2
+set eco(leaf_sinks) 22
+set eco(leaf_slew) 0.4
+set eco(setup_margin) 0.3
+set eco(partners) {
+    {^u_peak_tracker\.row_threshold(\[\d+\]\[\d+\])$} {u_peak_tracker.row_sum\1}
+    {^u_peak_tracker\.result_threshold(\[\d+\])$} {u_peak_tracker.result_sum\1}
+    {^u_regfile\.margin(\[\d+\])$} {u_regfile.ahb_hrdata\1}
+    {^u_sequencer\.coarse_margin(\[\d+\])$} {u_peak_tracker.pair_sum\1}
+}
