@@ -47,17 +47,25 @@ Layout stage
 The stage reads the routed base, copies the patch's cells and nets into
 it by register name, rewires the changed register pins and sweeps the gates,
 repair buffers and antenna diodes that then drive nothing. New registers
-take the scan twin of their master. Each one joins the clock leaf and scan
-chain of the nearest base register of its own clock domain, ahead of that
-register in its chain, in a chain that stays within the 620 flops of the
-scan settings and on a leaf that takes at most two new registers. No clock
-buffer is added.
+take the scan twin of their master. Each one is placed beside the base
+register that it works with (``eco(partners)``: a row threshold beside
+its row sum, the result threshold beside the result sum) and joins the
+nearest clock leaf of its own domain that has fewer than
+``eco(leaf_sinks)`` sinks (22). After placement the stage reports the
+clock pin slew of each such leaf and the later arrival at its base
+registers, and stops if the slew passes ``eco(leaf_slew)`` (0.4 ns). Each
+new register joins the scan chain of the nearest base register of its
+domain, just ahead of it, in a chain that stays within the 620 flops of
+the scan settings. No clock buffer is added.
 
-New cells start at the mean of the pins they connect to, then move to the
-nearest 20 um bin that stays under 60% with them, outside the channels
-between macros. The legalizer places them with every base cell locked,
-and the patch's nets are then repaired for slew, load and hold with every
-other cell and net of the base held. The corner between the tracker and
+New gates go to the centroid of the pins they connect to, with the
+registers fixed, then to the nearest 20 um bin that stays under 60% with
+them, outside the channels between macros. The legalizer places them with every base cell locked,
+and the patch's nets are then repaired for slew and load, then for setup
+by sizing and pin swaps only, then for hold, with every other cell and
+net of the base held. The stage also writes ``eco_removed.txt``, the base
+cells that it removed, from which ``make revb-frozen`` writes sign-off's
+frozen table ``signoff/ddmc_revb.frozen.toml``. The corner between the tracker and
 the map SRAMs has no tracks to spare, so every signal net is routed again
 from a whole global route, while the clock tree keeps its wires. The stage
 writes ``13_eco.odb``, ``ddmc.def``, ``ddmc.v`` and ``eco_scan.rpt``, the
@@ -78,6 +86,7 @@ make target            result
 ``revb-checks``        scan shift, four-state reset and clock report on the
                        revision-B layout
 ``revb-design``        the revision-B design file for sign-off
+``revb-frozen``        ``signoff/ddmc_revb.frozen.toml`` from the removed cells
 =====================  ========================================================
 
 Sign-off of revision B uses ``signoff/ddmc_revb.toml``: the same locked
@@ -87,37 +96,28 @@ and a goal on the share of added and moved cells.
 Figures
 -------
 
-The runs are recorded in r20. The last one ran through make on the base
-that make built in ``build/flow`` (71,804 placed cells without taps and
-fill). It is not a result yet: setup fails and the cell change is over
-its limit.
+The runs are recorded in r20 and r21. The last proved layout that routed
+clean is r20's (71,804 placed cells of the base without taps and fill).
+The r21 runs place the new registers beside their partners and keep
+every leaf's clock slew at 0.27 ns or less, but none of them has met
+setup yet.
 
-========================================  ===================
-figure                                    run r20, proved
-========================================  ===================
-cells of the patch                        1,443 (2.01%)
-cells added by repair                     701 buffers
-cells added in all (sign-off ``frozen``)  2,188
-cells moved, resized                      0, 0
-cells removed                             468
-added and moved, of the base              3.05% (limit 2%)
-sign-off ``equiv``                        PASS
-router violations, antenna violations     0, 0
-setup slack at ss (router extraction)     -13.296 ns
-hold slack (router extraction)            +0.083 ns
-scan shift, four-state reset              PASS, PASS
-========================================  ===================
+========================================  ===================  ====================
+figure                                    r20, proved          r21, run 4
+========================================  ===================  ====================
+cells of the patch                        1,443 (2.01%)        1,443 (2.01%)
+cells added by repair                     701 buffers          746 buffers
+setup slack at placement (estimate)       -4.942 ns            -3.908 ns
+setup slack at ss (router extraction)     -13.296 ns           see r21
+hold slack (router extraction)            +0.083 ns            see r21
+sign-off ``frozen``, ``equiv``            PASS, PASS (r21)     not run
+========================================  ===================  ====================
 
 Open
 ----
 
-* Setup misses by 13.3 ns and the cell change is 3.05%. The patch alone
-  is 2.01% of the base, so both need a smaller patch: more base logic
-  kept, with new drivers on several nets at once, and repair that stays
-  within the region.
-* Sign-off's ``frozen`` placement item fails on the removed cells of the
-  replaced logic, which ``[frozen]`` does not list yet.
-* The make rule ``equivalence`` against the revision-B RTL ended without a
-  proof on the first layout (record r20); it has not run on the proved one.
+* Setup misses. A full setup repair meets it within 0.42 ns at placement
+  but adds about 2,900 cells and leaves the tracker's corner unroutable.
+* The cell change cannot meet 2%: the patch alone is 2.01% of the base.
 * The clock report, the hand-off views and the whole sign-off have not
   been run on revision B.
