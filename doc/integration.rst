@@ -2,8 +2,41 @@ Integration notes
 =================
 
 FIREBRAT-DDMC is one flat hard block for the receiver chip, with one
-instance. This page says what the chip must provide and what it gets back.
-Ports and registers are in the interface description.
+instance. It ships in two revisions built on the same frozen layout:
+revision A (the base) and revision B, which adds the peak margin by a
+functional ECO. The chip takes one of them. This page says what the chip
+must provide and what it gets back. Ports and registers are in the
+interface description.
+
+Outline and pins
+----------------
+
+The die is 2724.58 by 1963.84 um in both revisions. Signals reach the
+block on met2 (north and south edges) and met3 (east and west edges).
+Signal routing inside uses met1 to met4, and the block's grid uses met4
+and met5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - where
+   * - south
+     - ``clk``, ``ahb_*``, ``irq``
+     - the 55 um bus channel between the second and third south SRAMs
+   * - west
+     - ``smp_clk``, ``smp_rst_n``, ``smp_data[1:0]``, ``nav_epoch``
+     - the middle third of the centre's height
+   * - east
+     - ``map_valid``, ``map_ready``, ``map_data[31:0]``, ``map_last``
+     - between the coarse and the fine map SRAM pairs
+   * - north
+     - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - spread along the edge
+
+The pin order is the same in both revisions, and the LEF of each
+revision's hand-off views gives the exact shapes.
 
 Clocks
 ------
@@ -13,12 +46,52 @@ Clocks
 relation to ``clk``. In scan shift both run at 25 MHz. The block has no
 clock output and no divided clock.
 
+The clock tree is the same in both revisions, since the ECO did not touch
+it. Insertion delay is the mean arrival over every register of the clock,
+from the block's pin, with parasitics extracted at each corner (layout of
+run r11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk`` insertion (skew)
+     - 4.05 ns (0.23 ns)
+     - 2.23 ns (0.16 ns)
+     - 1.49 ns (0.11 ns)
+   * - ``smp_clk`` insertion (skew)
+     - 1.83 ns (0.10 ns)
+     - 1.02 ns (0.06 ns)
+     - 0.69 ns (0.05 ns)
+
 The block's SDC counts the port budgets from the mean arrival of each clock
 at the block's registers, so the chip's clock tree should deliver ``clk`` to
-the block's pin balanced against the AHB fabric's registers and the
-formatter's registers. The budget outside the block is 4.7 ns each way for
-AHB-Lite and ``irq``, 3.8 ns each way for the map stream, 4.2 ns for
-``nav_epoch`` and 27 ns of the sample period for ``smp_data``.
+the block's pin early by the insertion above, balanced against the AHB
+fabric's registers and the formatter's registers.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the block, each way
+   * - ``ahb_*`` and ``irq``
+     - 4.7 ns of the ``clk`` period
+   * - ``map_*``
+     - 3.8 ns of the ``clk`` period
+   * - ``nav_epoch``
+     - 4.2 ns (input)
+   * - ``smp_data``
+     - 27 ns of the ``smp_clk`` period (input)
+
+Minimum delays are zero from the mean arrival. Every output comes straight
+from a register. The block's own timing assumes a ``buf_2`` driving each
+input and 10 fF on each output.
 
 Resets
 ------
@@ -29,6 +102,17 @@ low for at least two ``clk`` cycles. ``smp_rst_n`` is the front end's reset,
 asserted at any time, at least two ``smp_clk`` cycles long, and released at
 any time, since the block synchronizes it. Either reset may be applied
 alone; the specification's section on resets says what each does.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS`` (the SRAMs' ``vccd1`` and ``vssd1``
+are joined to them). The grid's met5 straps run east to west every
+27.2 um. The block expects the chip's rails at both ends of every fourth
+strap, on the west and east edges, 36 points for each supply, as listed in
+``signoff/ddmc.sources.toml``. The block's static IR drop with those
+feeds is 0.62% of the rail, an estimate that rests on 8 mW for each SRAM.
+The chip's own drop up to these points adds to it within the 2.5% limit.
 
 Software
 --------
@@ -41,16 +125,46 @@ period. New settings take effect at the next period; ``STATUS.PENDING`` and
 ``STATUS.PERIOD`` tell which. A formatter that stalls makes the block skip
 whole periods, counted in ``DROPS.BUSY_BANKS``.
 
+Revisions
+---------
+
+Software tells the revisions apart by the revision byte of ``ID``
+(bits 15:8): 0x0A for revision A, 0x0B for revision B. In revision B,
+``MARGIN`` (0x024) is read and write and its field ``K`` (bits 1:0) sets
+the peak margin of the period's settings. In revision A it reads 0 and
+ignores writes. With ``K = 0`` revision B behaves exactly as revision A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - differs between the revisions
+   * - GDS, netlist
+     - the register file, the settings copy and the peak tracker's cells
+       and wires that the ECO added or moved (see the ECO description)
+   * - LEF
+     - no: outline, pins and obstructions are the same
+   * - Liberty
+     - only in arc values of paths through the changed logic
+   * - SPEF
+     - in the nets that the ECO added or rerouted
+   * - SDC
+     - no: both revisions use the same constraints
+
 Scan
 ----
 
 ``scan_en`` high selects shift on every scan flip-flop and turns off every
 SRAM's chip selects. There are 24 chains: chain 0 on ``smp_clk``, chains 1
-to 23 on ``clk``. Hold ``scan_en`` low in functional operation.
+to 23 on ``clk``. Hold ``scan_en`` low in functional operation. Revision B's
+new flip-flops join existing chains, so their lengths differ between the
+revisions. Each revision's scan report gives them.
 
 Hand-off views
 --------------
 
-``make views`` builds the GDS, LEF, Liberty for each corner, the netlist,
-SPEF and both SDCs under ``build/``. The SRAMs' Liberty is typical only, so
-every figure on an SRAM path is an estimate.
+``make views`` builds, for revision A under ``build/handoff``, the GDS, LEF,
+Liberty for each corner, the netlist, SPEF for each corner and both SDCs.
+``make revb-views`` builds the same for revision B under
+``build/revb/handoff``. None of them is committed. The SRAMs' Liberty is
+typical only, so every figure on an SRAM path is an estimate.

@@ -32,7 +32,10 @@ delay bin ``j``), so any L from 4 to 12 fits.
    * - Doppler rows per array
      - 4
    * - lag columns per array (L)
-     - set by trial synthesis, 4 to 12
+     - 12, set by trial synthesis (range 4 to 12)
+   * - cells
+     - about 85,000 planned; at L = 12, 60,468 synthesized and 71,794 in
+       the routed layout (well taps and fillers apart)
    * - samples per block
      - 16,368
    * - words per buffer
