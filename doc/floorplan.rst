@@ -39,6 +39,11 @@ the pins.
    * - die
      - 2724.58 x 1963.84 um, 5.3506 mm2, aspect 1.387
 
+The routed layout that ``make signoff`` built and signed off from a clean
+checkout of commit 417134a (record r13) is the frozen base of revision B.
+Its outline, pins, placement and clock tree are the start of the ECO, and
+they stay as they are.
+
 The floorplan stage stops if a netlist fills more than 58% of this core,
 and the floorplan check fails on a starting utilization over 58% or on a
 die other than the fixed one.
