@@ -213,13 +213,53 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off on a layout rebuilt from the sources, and the
-# project's own checks.
+# The whole sign-off of both revisions on layouts rebuilt from the
+# sources, revision B by the ECO on the base, and the project's own checks
+# on both layouts.
 signoff: $(GDS) check-sources
 	@status=0; \
 	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-revb || status=1; \
 	exit $$status
+
+.PHONY: signoff-revb revb-own-checks revb-utilization revb-figures
+signoff-revb: revb-gds revb-design revb-frozen
+	@status=0; \
+	signoff run signoff/ddmc_revb.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory revb-own-checks || status=1; \
+	exit $$status
+
+# own checks on the revision-B layout
+revb-utilization: $(ECO_DB)
+	@mkdir -p $(REVB_CHECKS)/utilization
+	PLACED=$(REVB_DEF) NETLIST=$(REVB_NETLIST) VIEWS=$(FLOW_BUILD)/views LIMIT=$(START_UTILIZATION) \
+	    $(PNR) scripts/utilization.tcl > $(REVB_CHECKS)/utilization/utilization.log 2>&1; \
+	    status=$$?; grep -E '^(utilization|UTILIZATION)' $(REVB_CHECKS)/utilization/utilization.log; \
+	    test $$status -eq 0 && grep -q '^UTILIZATION PASS' $(REVB_CHECKS)/utilization/utilization.log
+
+revb-figures: revb-design
+	@mkdir -p $(REVB_CHECKS)
+	signoff run signoff/ddmc_revb.toml -j 4 --only bench --out $(REVB_CHECKS)/bench > $(REVB_CHECKS)/bench.log 2>&1 || \
+	    { tail -20 $(REVB_CHECKS)/bench.log; exit 1; }
+	tclsh scripts/figures.tcl signoff/ddmc.limits.toml $(REVB_CHECKS)/bench/bench
+
+REVB_OWN_CHECKS := revb-checks revb-utilization revb-figures revb-cells test-revb-cells
+revb-own-checks:
+	@mkdir -p $(REVB_CHECKS); passed=0; failed=0; \
+	for check in $(REVB_OWN_CHECKS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$check > $(REVB_CHECKS)/$$check.log 2>&1; then \
+	        result=PASS; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%s %-18s %4d s  %s\n' $$result $$check $$(($$(date +%s) - start)) $(REVB_CHECKS)/$$check.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 include checks.mk
 include bench.mk
+include eco/apply.mk
+include eco/eco.mk
