@@ -862,19 +862,20 @@ foreach flops [trace_chains] {
 }
 close $report
 
+save_stage 13_eco
+write_def $build/ddmc.def
+write_verilog $build/ddmc.v
+
 extract_parasitics -for_timing
 report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 foreach corner {slow fast} {
     puts "eco: corner $corner"
-    report_worst_slack -max -corner $corner -digits 3
-    report_worst_slack -min -corner $corner -digits 3
+    report_checks -path_delay min_max -scenes $corner -format summary -digits 3
 }
-report_tns -digits 3
 report_checks -path_delay max -through [get_pins -of_objects [get_cells $eco(prefix)*]] -digits 3
 report_checks -path_delay max -from [get_cells u_peak_tracker.row_threshold*] -to [get_cells u_peak_tracker.row_sum*] -digits 3
 unset_case_analysis [get_ports $scan(enable)]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-save_stage 13_eco
-write_def $build/ddmc.def
-write_verilog $build/ddmc.v
