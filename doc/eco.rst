@@ -96,28 +96,33 @@ and a goal on the share of added and moved cells.
 Figures
 -------
 
-The runs are recorded in r20 and r21. The last proved layout that routed
-clean is r20's (71,804 placed cells of the base without taps and fill).
-The r21 runs place the new registers beside their partners and keep
-every leaf's clock slew at 0.27 ns or less, but none of them has met
-setup yet.
+The runs are recorded in r20, r21 and r22. r22 is the whole sign-off of
+the layout that ``make signoff-revb`` builds on the base of r13
+(71,794 routed cells of the base, taps and fillers apart).
 
 ========================================  ===================  ====================
-figure                                    r20, proved          r21, run 4
+figure                                    r20, proved          r22, sign-off
 ========================================  ===================  ====================
 cells of the patch                        1,443 (2.01%)        1,443 (2.01%)
-cells added by repair                     701 buffers          746 buffers
-setup slack at placement (estimate)       -4.942 ns            -3.908 ns
-setup slack at ss (router extraction)     -13.296 ns           see r21
-hold slack (router extraction)            +0.083 ns            see r21
-sign-off ``frozen``, ``equiv``            PASS, PASS (r21)     not run
+cells added, sign-off's count             2,188                2,245
+cells removed, moved, resized             468, 0, 0            468, 0, 0
+added and moved, share of the base        3.05%                3.12%
+setup slack at ss                         -13.296 ns (router)  -10.883 ns
+hold slack                                +0.083 ns (router)   +0.025 ns
+router violations                         0                    0
+sign-off ``frozen``, ``equiv``            PASS, PASS           PASS, PASS
+sign-off verdict                          not run              SIGNOFF FAIL
 ========================================  ===================  ====================
 
 Open
 ----
 
-* Setup misses. A full setup repair meets it within 0.42 ns at placement
-  but adds about 2,900 cells and leaves the tracker's corner unroutable.
-* The cell change cannot meet 2%: the patch alone is 2.01% of the base.
-* The clock report, the hand-off views and the whole sign-off have not
-  been run on revision B.
+Revision B is not signed off. Setup, slew and capacitance, the
+parasitics of the rebuilt clock leaves, clock port skew and slew at the
+typical corner, the 2% cell goal, and power and IR drop (stopped on net
+names) fail, and each stands in ``signoff/pending`` with its figure. The
+common cause is that the base kept no free area around the peak tracker,
+so the patch's cells land far from their loads. The hand-off views of
+revision B, ``signoff run --release`` and an equivalence run of
+``make revb-equivalence`` on this layout were not run. Sign-off's own
+``equiv`` passed on it.

@@ -18,3 +18,4 @@ r20_eco_proved,643c469 on the base of build/flow (12_post_route),dc79ce2 with ec
 r21_eco_run1 (not kept),fe9d47c with eco(bin_density) 0.8 and full setup repair,dc79ce2 with eco/rtl.patch,detailed route (not closed),-2.059,-,-,-,17530,-,placement estimate (router extraction not run); 1474 repair cells
 r21_eco_run4,fe9d47c,dc79ce2 with eco/rtl.patch,detailed route (running),-3.908,-,0.105,-,-,-,placement estimate; 746 repair cells; leaf clock slew 0.266 ns at most
 r13_signoff,417134a,59d17a4,fillers and GDS,0.396,0.000,0.100,0,0,3243079,sign-off slack (extracted); clean checkout; SIGNOFF PASS
+r22_revb_signoff,69922c3,dc79ce2 with eco/rtl.patch,fillers and GDS,-10.883,-3034,0.025,congested (every signal net routed again),0,-,sign-off; SIGNOFF FAIL ddmc_revb; 2245 cells added and 468 removed (3.12%)
