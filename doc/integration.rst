@@ -4,7 +4,9 @@ Integration notes
 FIREBRAT-DDMC is one flat hard block for the receiver chip, with one
 instance. It ships in two revisions built on the same frozen layout:
 revision A (the base) and revision B, which adds the peak margin by a
-functional ECO. The chip takes one of them. This page says what the chip
+functional ECO. The chip takes one of them. Revision A is signed off.
+Revision B's layout does not yet pass sign-off (the ECO description says
+what is open), so only revision A's views are fit for integration today. This page says what the chip
 must provide and what it gets back. Ports and registers are in the
 interface description.
 
