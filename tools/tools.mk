@@ -23,3 +23,6 @@ SIM_THREADS := --threads 4
 
 # netlists with the kit's cell models, specify blocks left out
 SIM_GATES := -nospecify
+
+# the simulator's own warning lines, left out where a log's last line counts
+SIM_WARNING := ^poppy: warning
