@@ -23,7 +23,7 @@ define bench_run
 	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	grep -E '^(BENCH|FIGURE|period .* fine maximum|PEAK_SUM|coarse map flag)' $(BENCH_EXTRA_OUT)/$(1).log; \
 	printf '%s: exit %s, %.1f s\n' $(1) $$status $$seconds; \
-	test $$status -eq 0 && test "$$(grep -v '^poppy: warning' $(BENCH_EXTRA_OUT)/$(1).log | tail -1)" = "BENCH PASS"
+	test $$status -eq 0 && test "$$(grep -v '$(SIM_WARNING)' $(BENCH_EXTRA_OUT)/$(1).log | tail -1)" = "BENCH PASS"
 endef
 
 # R10: 16 blocks of a strong reflection; R8: window sweep at 0.02 chip
