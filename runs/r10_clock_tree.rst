@@ -14,12 +14,9 @@ so their own subtrees (up to 4,402 registers behind the fine array's gate)
 come on top and every ungated register is then padded with delay buffers to
 match.
 
-.. code-block:: text
-
-   clock tree (r08, stock)
-   [INFO CTS-0102]  Path depth 16 - 21
-   [INFO CTS-0901]  Latency 5264.9 - 5541.0 ps, skew 276.1 ps
-   [WARNING CTS-0927] clk reaches a clock gate or divider 2780.6 ps before its last register.
+The router's log of r08 gave path depths of 16 to 21 levels, latencies of
+5.26 to 5.54 ns, and the clock gates reached 2.78 ns before the last
+register (lines in the tools' log excerpts, r10).
 
 The tree is now built by ``flow/clock_tree.tcl`` in four steps.
 

@@ -56,13 +56,12 @@ Runs
        base nets, patch proved against revision B; whole signal route
      - 1,555 (1,381 gates, 174 flops)
      - global route stopped on the channel between ``u_coarse_map_1`` and
-       ``u_fine_map_0`` (GRT-1285: 1,378 nets across 1,289 tracks)
+       ``u_fine_map_0`` (1,378 nets across 1,289 tracks)
    * - d
      - no new cells in macro channels; repair of slew, load, setup and
        hold on the patch's nets only
      - 1,555 and 1,801 from repair
      - setup +0.144 ns by the placement estimate, global route congested
-       (GRT-0116)
    * - e
      - repair of slew, load and hold only; global route allowed to go on
        with congestion
@@ -75,16 +74,12 @@ Run e
 .. code-block:: text
 
    eco: 1555 cells added, 387 removed
-   [INFO RSZ-0038] Inserted 811 buffers in 778 nets.
-   [INFO RSZ-0032] Inserted 5 hold buffers.
-   worst slack max -5.924          (placement estimate)
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO GRT-0015] Inserted 153 diodes.
    eco: route pass 1, 0 violations
-   [INFO ANT-0002] Found 0 net violations.
-   worst slack max -10.634         (router extraction, ss)
-   worst slack min 0.007
-   tns max -2467.003
+
+Repair added 811 buffers and 5 hold buffers, antenna repair 153 diodes,
+and the router ended with no violation and no antenna fault. Setup was
+-5.924 ns at placement and -10.634 ns (TNS -2,467 ns) with the router's
+extraction at ss, hold +0.007 ns (lines in the tools' log excerpts, r20).
 
 .. list-table::
    :header-rows: 1

@@ -35,13 +35,12 @@ clock leaf.
 .. code-block:: text
 
    eco: 1443 cells added, 468 removed
-   [INFO RSZ-0038] Inserted 701 buffers in 683 nets.
    eco: route pass 1, 0 violations
-   [INFO ANT-0002] Found 0 net violations.
-   worst slack max -13.296         (router extraction, ss)
-   worst slack min 0.083
-   tns max -3877.764
    gds: .../ddmc.gds, 562 cells
+
+Repair added 701 buffers, and the router ended with no violation and no
+antenna fault. Setup was -13.296 ns (TNS -3,878 ns) with the router's
+extraction at ss, hold +0.083 ns (lines in the tools' log excerpts, r20).
 
 .. list-table::
    :header-rows: 1

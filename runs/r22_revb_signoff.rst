@@ -14,10 +14,11 @@ passes to 0 router violations, fill and GDS. The whole sign-off of
    eco: 1443 cells added, 468 removed
    eco: new cells to their loads, 3200: mean 120.0 um, 90% 268.2 um, max 461.7 um
    eco: route pass 2, 0 violations
-   worst slack max -9.569          (router extraction, ss)
-   worst slack min 0.011
    SIGNOFF FAIL ddmc_revb (not signed off): 23 passed; failed: power, ir,
        parasitics, slack, clocks, electrical, goals, record
+
+The router's own extraction read -9.569 ns of setup and +0.011 ns of hold
+at the end of the stage.
 
 Passed: lock, design, size, structure, bench (15 of 15 runs, the
 revision-A runs at ``K = 0`` among them, handoff 7 cycles), crossings,

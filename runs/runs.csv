@@ -13,8 +13,8 @@ r11_post_route_repair,6a870b2,59d17a4,fillers and GDS,0.396,0.000,0.100,0,0,3243
 r12_ungated_without_join (not kept),6a870b2 with cts(branch_fanout) 6,59d17a4,fillers and GDS,0.228,0.000,-0.014,0,0,-,router extraction (sign-off not run); clk skew 1.02 ns
 r20_eco_a (not kept),7ce876b on a copy of the base's 11_finish,dc79ce2 with eco/rtl.patch,detailed route (not closed),-34.996,-7073.380,-1.910,15246,56404,-,router extraction (sign-off not run)
 r20_eco_b (not kept),7ce876b with eco(bin_density) 0.8,dc79ce2 with eco/rtl.patch,detailed route (not closed),-26.088,-6877.150,0.098,16307,44464,-,router extraction (sign-off not run)
-r20_eco_e,40ef384 on a copy of the base's 11_finish,dc79ce2 with eco/rtl.patch,fillers and GDS,-10.634,-2467.003,0.007,congested (GRT-0115),0,3252674,router extraction (sign-off not run); 2451 cells added (3.37%)
-r20_eco_proved,643c469 on the base of build/flow (12_post_route),dc79ce2 with eco/rtl.patch,fillers and GDS,-13.296,-3877.764,0.083,6595 over adjusted capacity (GRT-9010),0,3257207,router extraction (sign-off not run); equiv PASS; 2188 cells added (3.05%)
+r20_eco_e,40ef384 on a copy of the base's 11_finish,dc79ce2 with eco/rtl.patch,fillers and GDS,-10.634,-2467.003,0.007,congested,0,3252674,router extraction (sign-off not run); 2451 cells added (3.37%)
+r20_eco_proved,643c469 on the base of build/flow (12_post_route),dc79ce2 with eco/rtl.patch,fillers and GDS,-13.296,-3877.764,0.083,6595 gcell edges over adjusted capacity,0,3257207,router extraction (sign-off not run); equiv PASS; 2188 cells added (3.05%)
 r21_eco_run1 (not kept),fe9d47c with eco(bin_density) 0.8 and full setup repair,dc79ce2 with eco/rtl.patch,detailed route (not closed),-2.059,-,-,-,17530,-,placement estimate (router extraction not run); 1474 repair cells
 r21_eco_run4,fe9d47c,dc79ce2 with eco/rtl.patch,detailed route (running),-3.908,-,0.105,-,-,-,placement estimate; 746 repair cells; leaf clock slew 0.266 ns at most
 r13_signoff,417134a,59d17a4,fillers and GDS,0.396,0.000,0.100,0,0,3243079,sign-off slack (extracted); clean checkout; SIGNOFF PASS
