@@ -69,3 +69,37 @@ area around the peak tracker, which the plan asked for. The next attempt
 needs a base with that area kept, or a smaller hand-mapped patch. Neither
 was tried, since the first changes the frozen base and the second the
 patch's method.
+
+Own checks on the revision-B layout
+-----------------------------------
+
+``make revb-own-checks`` ran after the sign-off on the same layout. The
+recursive make of the target that ran inside ``make signoff-revb`` began to
+rebuild the ECO patch in the working tree and was stopped, so the checks
+were run again with the built files marked as up to date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift through every chain, the 174 spliced flops included
+     - pass, 24 chains, 1,270 cycles at 25 MHz
+   * - four-state reset check of the routed netlist
+     - pass, no control output unknown in 828 cycles
+   * - clock report, 12,304 ``clk`` registers
+     - ran; insertion 4.19 ns at ss with registers from 3.96 to 4.93 ns
+       (0.97 ns of skew, against 0.23 ns in the base), 1.53 ns at ff
+   * - bench figures (pass, block, handoff)
+     - pass, 16,432, 65,731 and 7 cycles
+   * - utilization, starting figure of the revision-B netlist
+     - fail, 58.08% against 58.0% (62.05% as routed)
+   * - cells added and moved against the base (own count, diodes
+       included)
+     - fail, 2,338 added, 0 moved, 3.26% against 2.0%
+   * - the same count on a copy with every 40th cell moved
+     - pass (the count fails there, as it must)
+
+The starting utilization is the revision-B synthesized netlist over the
+fixed core; the outline stays as frozen, so the figure only shows that the
+added logic takes the block just past the starting target.
