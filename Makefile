@@ -68,12 +68,12 @@ $(eval $(call stage,3_taps,taps,$(FLOW_BUILD)/2_grid.odb,common floorplan taps))
 $(eval $(call stage,4_scan_swap,scan_swap,$(FLOW_BUILD)/3_taps.odb,common scan))
 $(eval $(call stage,5_global_place,global_place,$(FLOW_BUILD)/4_scan_swap.odb,common place detail))
 $(eval $(call stage,6_scan_stitch,scan_stitch,$(FLOW_BUILD)/5_global_place.odb,common floorplan scan place detail))
-$(eval $(call stage,7_detail_place,detail_place,$(FLOW_BUILD)/6_scan_stitch.odb,common detail))
-$(eval $(call stage,8_clock_tree,clock_tree,$(FLOW_BUILD)/7_detail_place.odb,common detail cts))
-$(eval $(call stage,9_global_route,global_route,$(FLOW_BUILD)/8_clock_tree.odb,common detail cts route))
+$(eval $(call stage,7_detail_place,detail_place,$(FLOW_BUILD)/6_scan_stitch.odb,common place detail))
+$(eval $(call stage,8_clock_tree,clock_tree,$(FLOW_BUILD)/7_detail_place.odb,common place detail cts))
+$(eval $(call stage,9_global_route,global_route,$(FLOW_BUILD)/8_clock_tree.odb,common place detail cts route))
 $(eval $(call stage,10_detail_route,detail_route,$(FLOW_BUILD)/9_global_route.odb,common))
 $(eval $(call stage,11_finish,finish,$(FLOW_BUILD)/10_detail_route.odb,common finish))
-$(eval $(call stage,12_post_route,post_route,$(FLOW_BUILD)/11_finish.odb $(POST_ROUTE_SPEF),common detail cts finish post))
+$(eval $(call stage,12_post_route,post_route,$(FLOW_BUILD)/11_finish.odb $(POST_ROUTE_SPEF),common place detail cts finish post))
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 grid: $(FLOW_BUILD)/2_grid.odb

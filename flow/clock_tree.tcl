@@ -67,6 +67,7 @@ foreach gate $gates {
     $gate setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
     $gate setPlacementStatus PLACED
 }
+set_padding
 detailed_placement
 
 # trunk
@@ -267,7 +268,6 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $detail(tie_padding) -right $detail(tie_padding)
 repair_nets
 repair_timing -setup -hold -hold_margin $cts(hold_margin)
 detailed_placement

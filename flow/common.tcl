@@ -85,3 +85,44 @@ proc macro_named {wrapper master} {
     }
     error "no $master found under $wrapper"
 }
+
+# Placement padding. Tie cells keep a site clear on each side, because
+# beside some cells they break the n-well rule npc.2. The registers of the
+# units that revision B changes, and the gates that drive or load them,
+# keep free sites beside them through every legalization of the base, so
+# that the ECO finds room next to its loads (eco_room in the settings).
+proc set_padding {} {
+    global detail place
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $detail(tie_padding) -right $detail(tie_padding)
+    set registers [dict create]
+    set gates [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach {module register_sites gate_sites} $place(eco_room) {
+            if {[string match $module.* [$inst getName]]} {
+                dict set registers $inst [list $register_sites $gate_sites]
+                break
+            }
+        }
+    }
+    dict for {register sites} $registers {
+        lassign $sites register_sites gate_sites
+        foreach iterm [$register getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isClocked]} continue
+            if {[llength [$net getITerms]] > $place(eco_room_fanout)} continue
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {[dict exists $registers $inst] || [$inst isBlock] || [[$inst getMaster] isSequential]} continue
+                dict set gates $inst $gate_sites
+            }
+        }
+    }
+    dict for {inst sites} $registers {
+        set sites [lindex $sites 0]
+        set_placement_padding -instances [sta::find_instance [$inst getName]] -left $sites -right $sites
+    }
+    dict for {inst sites} $gates {
+        set_placement_padding -instances [sta::find_instance [$inst getName]] -left $sites -right $sites
+    }
+    puts "padding: [dict size $registers] registers and [dict size $gates] gates keep room for the ECO"
+}

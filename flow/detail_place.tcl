@@ -14,7 +14,7 @@ buffer_ports -inputs -outputs
 # share of each slew limit in hand.
 repair_nets
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $detail(tie_padding) -right $detail(tie_padding)
+set_padding
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -5,8 +5,8 @@ open_stage 4_scan_swap
 
 set_routing_layers -signal $common(signal_layers) -clock $common(clock_layers)
 
-# Tie cells beside some cells break the n-well rule npc.2.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $detail(tie_padding) -right $detail(tie_padding)
+# tie cells and the room kept for the ECO
+set_padding
 
 global_placement -timing_driven -density $place(density) -random_seed $place(seed)
 

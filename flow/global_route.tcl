@@ -15,7 +15,7 @@ global_route -congestion_report_file $build/9_congestion.rpt
 estimate_parasitics -global_routing
 repair_nets
 repair_timing -setup -hold -hold_margin $cts(hold_margin)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $detail(tie_padding) -right $detail(tie_padding)
+set_padding
 detailed_placement
 check_placement -verbose
 

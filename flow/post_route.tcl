@@ -40,7 +40,7 @@ global_route -start_incremental
 repair_nets
 repair_timing -hold -hold_margin $cts(hold_margin)
 repair_nets
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $detail(tie_padding) -right $detail(tie_padding)
+set_padding
 detailed_placement
 check_placement -verbose
 

@@ -146,7 +146,7 @@ move_port $scan(enable) [expr {([$die xMin] + [$die xMax]) / 2000.0}]
 
 # place again with the chains
 set_routing_layers -signal $common(signal_layers) -clock $common(clock_layers)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $detail(tie_padding) -right $detail(tie_padding)
+set_padding
 global_placement -incremental -timing_driven -density $place(density) -random_seed $place(seed)
 
 estimate_parasitics -placement

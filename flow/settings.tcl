@@ -75,6 +75,12 @@ set scan(twins) {
 # global placement
 set place(density) 0.62
 set place(seed) 1
+# Free sites on each side of the registers of the peak tracker and the
+# register file, and of the gates one step from them (nets of up to 32
+# pins), for revision B's cells: about 13,000 um2 in the tracker against a
+# patch of some 10,000 um2.
+set place(eco_room) {u_peak_tracker 8 2 u_regfile 4 1}
+set place(eco_room_fanout) 32
 
 # detailed placement
 set detail(max_fanout) 24

@@ -43,13 +43,17 @@ module ddmc_peak_tracker
   logic [32:0] row_sum [DOPPLER_ROWS];
   logic [4:0]  row_delay [DOPPLER_ROWS];
   logic        row_upper [DOPPLER_ROWS];
-  logic        row_take;
+
+  // The take decisions and the fold's row values stay nets of their own,
+  // so that a later change of the peak rule can give the decisions new
+  // drivers and reuse the rest in place.
+  (* keep *) logic row_take;
 
   logic        fold_valid;
   logic [2:0]  fold_doppler;
-  logic [32:0] fold_sum;
-  logic [4:0]  fold_delay;
-  logic        fold_take;
+  (* keep *) logic [32:0] fold_sum;
+  (* keep *) logic [4:0] fold_delay;
+  (* keep *) logic fold_take;
 
   // input register
   always_ff @(posedge clk or negedge core_rst_n) begin
