@@ -2,17 +2,17 @@ name,figure,value
 ddmc,bench_block_cycles,65731
 ddmc,bench_handoff_cycles,7
 ddmc,bench_pass_cycles,16432
-ddmc,cell_area_um2,728434
+ddmc,cell_area_um2,735276
 ddmc,core_area_um2,5.25204e+06
 ddmc,die_area_um2,5.35064e+06
 ddmc,die_aspect_ratio,1.38737
 ddmc,excepted_endpoints,144
 ddmc,exceptions,10
-ddmc,hold_slack_ns,0.099526
+ddmc,hold_slack_ns,0.137803
 ddmc,max_delays_ns,59.4339
 ddmc,period_ns,9.4339
-ddmc,power_mw,187.641
-ddmc,setup_slack_ns,0.396409
-ddmc,synth_cells,60468
+ddmc,power_mw,187.348
+ddmc,setup_slack_ns,0.298063
+ddmc,synth_cells,60073
 ddmc,timed_endpoints,51360
 ddmc,wire_length_um,2.71431e+06
