@@ -10,7 +10,8 @@ ECO_CELL_LIMIT := 2.0
 
 ECO_POINTS := $(REVB_FLOW)/points/changed.txt
 ECO_PATCH := $(REVB_FLOW)/eco_patch.tcl
-ECO_DB := $(REVB_FLOW)/13_eco.odb
+ECO_FIRST_DB := $(REVB_FLOW)/13_eco.odb
+ECO_DB := $(REVB_FLOW)/14_eco_post_route.odb
 REVB_DEF := $(REVB_FLOW)/ddmc.def
 REVB_GDS := $(REVB_FLOW)/ddmc.gds
 REVB_RTL = $(REVB_BUILD)/rtl/ddmc_pkg.sv $(filter-out %/ddmc_pkg.sv,$(sort $(wildcard $(REVB_BUILD)/rtl/*.sv)))
@@ -67,12 +68,27 @@ $(ECO_PATCH): $(ECO_POINTS) $(ECO_BASE)/ddmc.v flow/eco_cones.tcl flow/settings.
 	done; \
 	echo "the patch still differs from revision B after 5 rounds"; exit 1
 
-# The view scripts read the last stage under the base's name, so the ECO's
-# database is linked there; GDS and views made from the one before go.
-$(ECO_DB): $(ECO_PATCH) $(ECO_BASE_DB) flow/eco.tcl $(COMMON) flow/settings.tcl
+$(ECO_FIRST_DB): $(ECO_PATCH) $(ECO_BASE_DB) flow/eco.tcl $(COMMON) flow/settings.tcl
 	FLOW_BUILD=$(REVB_FLOW) ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(ECO_PATCH) $(PNR) flow/eco.tcl \
 	    > $(REVB_FLOW)/13_eco.log 2>&1 || { tail -20 $(REVB_FLOW)/13_eco.log; exit 1; }
-	ln -sfn 13_eco.odb $(REVB_FLOW)/12_post_route.odb
+
+# Sign-off's parasitics of the ECO's first layout, for its post-route repair
+ECO_POST_INPUT := build/signoff/eco_post_input
+ECO_PARASITICS := $(ECO_POST_INPUT)/parasitics
+ECO_SPEF := $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
+$(ECO_SPEF) &: $(ECO_FIRST_DB) $(REVB_FLOW)/design.json
+	rm -rf $(ECO_POST_INPUT) && mkdir -p $(dir $(ECO_POST_INPUT))
+	signoff run signoff/ddmc_revb.toml -j $(SIGNOFF_CORES) --only electrical --out $(ECO_POST_INPUT) \
+	    > $(ECO_POST_INPUT).log 2>&1 || true
+	@test -s $(ECO_PARASITICS)/ss_100C_1v60.spef && test -s $(ECO_PARASITICS)/ff_n40C_1v95.spef || \
+	    { tail -20 $(ECO_POST_INPUT).log; exit 1; }
+
+# The view scripts read the last stage under the base's name, so the ECO's
+# database is linked there; GDS and views made from the one before go.
+$(ECO_DB): $(ECO_FIRST_DB) $(ECO_SPEF) flow/eco_post_route.tcl $(COMMON) flow/settings.tcl
+	FLOW_BUILD=$(REVB_FLOW) SIGNOFF_PARASITICS=$(ECO_PARASITICS) $(PNR) flow/eco_post_route.tcl \
+	    > $(REVB_FLOW)/14_eco_post_route.log 2>&1 || { tail -20 $(REVB_FLOW)/14_eco_post_route.log; exit 1; }
+	ln -sfn 14_eco_post_route.odb $(REVB_FLOW)/12_post_route.odb
 	rm -rf $(REVB_GDS) $(REVB_HANDOFF)
 
 revb-layout: $(ECO_DB)

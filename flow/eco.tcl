@@ -157,17 +157,14 @@ dict for {name leaf} $patch(leaves) {
     dict set net_map $name $net
 }
 
-# Every other net of the patch is new. Synthesis names such as _012345_
-# recur in the base, so they take a prefix.
+# Every other net of the patch is new. It takes a plain numbered name,
+# since synthesis names such as _012345_ recur in the base, and names with
+# a register's cell suffix do not match in sign-off's parasitics.
+set net_count 0
 proc patch_net {name} {
-    global net_map block eco
+    global net_map block eco net_count
     if {![dict exists $net_map $name]} {
-        set db_name [escape_net $name]
-        if {[string match {_*} $name]} {
-            set db_name $eco(prefix)$db_name
-        } elseif {[$block findNet $db_name] ne "NULL"} {
-            set db_name $eco(prefix)_$db_name
-        }
+        set db_name $eco(prefix)_net_[incr net_count]
         dict set net_map $name [odb::dbNet_create $block $db_name]
     }
     return [dict get $net_map $name]
@@ -227,11 +224,12 @@ foreach record $patch(cells) {
 
 # New registers take the scan twin of their master, as in the base.
 proc scan_twin {master_name} {
-    global scan
+    global scan eco
     regexp {^(sky130_fd_sc_hd__)([a-z]+)_(\d+)$} $master_name -> prefix kind size
-    set twin [[ord::get_db] findMaster $prefix[dict get $scan(twins) $kind]_$size]
+    set twins [dict merge $scan(twins) $eco(twins)]
+    set twin [[ord::get_db] findMaster $prefix[dict get $twins $kind]_$size]
     if {$twin eq "NULL"} {
-        set twin [[ord::get_db] findMaster $prefix[dict get $scan(twins) $kind]_1]
+        set twin [[ord::get_db] findMaster $prefix[dict get $twins $kind]_1]
     }
     return $twin
 }
@@ -420,114 +418,12 @@ for {set round 0} {$round < $eco(place_rounds)} {incr round} {
     }
 }
 
-# Each new cell then takes the nearest bin that stays under
-# eco(bin_density) with it. Around the tracker the base is near 60%, and
-# without this the legalizer packs the patch solid there and the router
-# cannot pass.
-set units [$block getDbUnitsPerMicron]
-set bin [expr {int($eco(bin_size) * $units)}]
-set core [$block getCoreArea]
-set columns [expr {([$core xMax] - [$core xMin]) / $bin}]
-set rows [expr {([$core yMax] - [$core yMin]) / $bin}]
-set free [dict create]
-for {set column 0} {$column < $columns} {incr column} {
-    for {set row 0} {$row < $rows} {incr row} {
-        dict set free $column,$row [expr {double($bin) * $bin * $eco(bin_density)}]
-    }
-}
-set placed_already [dict create]
-
-# No new cell goes into a channel between two macros: the nets through
-# such a channel already use its tracks.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-set reach [expr {int($eco(channel_reach) * $units)}]
-dict for {key capacity} $free {
-    lassign [split $key ,] column row
-    set x [expr {[$core xMin] + $column * $bin + $bin / 2}]
-    set y [expr {[$core yMin] + $row * $bin + $bin / 2}]
-    set sides [dict create]
-    foreach box $macro_boxes {
-        lassign $box x_min y_min x_max y_max
-        if {$x >= $x_min && $x <= $x_max} {
-            if {$y_min > $y && $y_min - $y < $reach} {dict set sides north 1}
-            if {$y_max < $y && $y - $y_max < $reach} {dict set sides south 1}
-        }
-        if {$y >= $y_min && $y <= $y_max} {
-            if {$x_min > $x && $x_min - $x < $reach} {dict set sides east 1}
-            if {$x_max < $x && $x - $x_max < $reach} {dict set sides west 1}
-        }
-    }
-    if {([dict exists $sides north] && [dict exists $sides south]) || ([dict exists $sides east] && [dict exists $sides west])} {
-        dict set free $key 0.0
-    }
-}
-foreach inst [$block getInsts] {
-    if {[dict exists $is_new $inst] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock]} {
-        set margin [expr {int($eco(macro_keepout) * $units)}]
-        for {set column [expr {([$box xMin] - $margin - [$core xMin]) / $bin}]} \
-            {$column <= ([$box xMax] + $margin - [$core xMin]) / $bin} {incr column} {
-            for {set row [expr {([$box yMin] - $margin - [$core yMin]) / $bin}]} \
-                {$row <= ([$box yMax] + $margin - [$core yMin]) / $bin} {incr row} {
-                dict set free $column,$row 0.0
-            }
-        }
-        continue
-    }
-    set key [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin}],[expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin}]
-    if {[dict exists $free $key]} {
-        dict set free $key [expr {[dict get $free $key] - double([$box dx]) * [$box dy]}]
-    }
-}
+# Each new cell starts there; the placer below then moves the gates.
 foreach inst [concat [dict keys $fixed] $added] {
-    if {[dict exists $placed_already $inst]} continue
-    dict set placed_already $inst 1
     if {![dict exists $places $inst]} {
         error "eco: [$inst getName] connects to nothing placed"
     }
     lassign [dict get $places $inst] x y
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight]}]
-    if {[dict exists $fixed $inst]} {
-        set key [expr {($x - [$core xMin]) / $bin}],[expr {($y - [$core yMin]) / $bin}]
-        if {[dict exists $free $key]} {
-            dict set free $key [expr {[dict get $free $key] - $area}]
-        }
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        continue
-    }
-    set home_column [expr {($x - [$core xMin]) / $bin}]
-    set home_row [expr {($y - [$core yMin]) / $bin}]
-    set chosen ""
-    for {set ring 0} {$ring <= $eco(bin_search) && $chosen eq ""} {incr ring} {
-        set best 1e18
-        for {set column [expr {$home_column - $ring}]} {$column <= $home_column + $ring} {incr column} {
-            for {set row [expr {$home_row - $ring}]} {$row <= $home_row + $ring} {incr row} {
-                if {max(abs($column - $home_column), abs($row - $home_row)) != $ring} continue
-                if {![dict exists $free $column,$row] || [dict get $free $column,$row] < $area} continue
-                set center_x [expr {[$core xMin] + $column * $bin + $bin / 2}]
-                set center_y [expr {[$core yMin] + $row * $bin + $bin / 2}]
-                set distance [expr {abs($center_x - $x) + abs($center_y - $y)}]
-                if {$distance < $best} {
-                    set best $distance
-                    set chosen [list $column $row $center_x $center_y]
-                }
-            }
-        }
-    }
-    if {$chosen eq ""} {
-        error "eco: no room for [$inst getName] within $eco(bin_search) bins"
-    }
-    lassign $chosen column row x y
-    dict set free $column,$row [expr {[dict get $free $column,$row] - $area}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
@@ -564,27 +460,28 @@ proc clock_root {net} {
 }
 
 # Clock leaves of the base: the nets that clock base registers, each with
-# its driver and sink count.
+# its sink places and clock root.
 set leaves [dict create]
 foreach inst [dict values $base_registers] {
     set net [net_of $inst CLK]
     if {[dict exists $leaves $net]} continue
-    set sinks 0
+    set sinks {}
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         } else {
-            incr sinks
+            lappend sinks [center [$iterm getInst]]
         }
     }
     if {$driver eq ""} continue
-    dict set leaves $net [list [center $driver] $sinks [clock_root $net]]
+    dict set leaves $net [list $sinks [llength $sinks] [clock_root $net]]
 }
 
-# Each new register joins the nearest leaf of its own domain, by distance
-# to the leaf's driver, whose sinks stay within eco(leaf_sinks). The limit
-# is checked below against the slew at the clock pins.
+# Each new register joins the leaf of its own domain with a sink nearest
+# to it. A leaf takes at most eco(leaf_new) new registers and stays within
+# eco(leaf_sinks), so that no leaf's delay moves far from the rest of the
+# tree; the slew at its clock pins is checked below.
 set leaf_added [dict create]
 foreach record $new_registers {
     lassign $record inst root
@@ -592,13 +489,16 @@ foreach record $new_registers {
     set chosen ""
     set best 1e18
     dict for {net leaf} $leaves {
-        lassign $leaf point sinks leaf_root
+        lassign $leaf points sinks leaf_root
         if {$leaf_root ne $root || $sinks >= $eco(leaf_sinks)} continue
-        lassign $point driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best} {
-            set chosen $net
-            set best $distance
+        if {[dict exists $leaf_added $net] && [dict get $leaf_added $net] >= $eco(leaf_new)} continue
+        foreach point $points {
+            lassign $point sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$distance < $best} {
+                set chosen $net
+                set best $distance
+            }
         }
     }
     if {$chosen eq ""} {
@@ -606,7 +506,8 @@ foreach record $new_registers {
     }
     [$inst findITerm CLK] connect $chosen
     dict incr leaf_added $chosen
-    dict set leaves $chosen [lreplace [dict get $leaves $chosen] 1 1 [expr {[lindex [dict get $leaves $chosen] 1] + 1}]]
+    lassign [dict get $leaves $chosen] points sinks leaf_root
+    dict set leaves $chosen [list [linsert $points end [list $x $y]] [expr {$sinks + 1}] $leaf_root]
 }
 puts "eco: new registers on [dict size $leaf_added] clock leaves"
 
@@ -649,13 +550,24 @@ foreach record $new_registers {
     puts "eco: [$inst getName] on [[[$inst findITerm CLK] getNet] getName], scan ahead of [$nearest getName]"
 }
 
-# Only the new cells move: the rest of the base is locked meanwhile.
+# Only the new cells move: the rest of the base is locked meanwhile. The
+# new gates are placed by timing among the locked cells, in the room that
+# the base kept around the tracker, and the new registers stay beside
+# their partners.
 set locked {}
 foreach inst [$block getInsts] {
     if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+foreach inst [dict keys $fixed] {
+    $inst setPlacementStatus LOCKED
+}
+estimate_parasitics -placement
+global_placement -incremental -density $eco(place_density) -random_seed $eco(seed)
+foreach inst [dict keys $fixed] {
+    $inst setPlacementStatus PLACED
 }
 set ties {}
 foreach inst $added {
@@ -783,10 +695,9 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-# Buffers and rebuilt cones from setup repair crowd the tracker's corner
-# past routing (1,479 more cells left 17,000 router violations), so setup
-# repair here only sizes new cells and swaps their pins.
-repair_timing -setup -setup_margin $eco(setup_margin) -sequence {size swap} -skip_last_gasp
+# Setup repair sizes new cells, swaps their pins and buffers their nets;
+# it rebuilds no logic, so the patch stays the proved one.
+repair_timing -setup -setup_margin $eco(setup_margin) -sequence {size swap buffer} -skip_last_gasp
 repair_timing -hold -hold_margin $cts(hold_margin)
 foreach object $held {
     $object setDoNotTouch 0
@@ -820,17 +731,8 @@ dict for {name pins} $after {
     }
 }
 
-# The tracker's corner has no tracks to spare for the patch's wires, and
-# an incremental route there leaves thousands of shorts. Every signal net
-# is therefore routed again from a whole global route; the clock tree keeps
-# its wires but for the leaves that gained a register.
-global_route -end_incremental
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-}
-puts "eco: $changed nets changed, every signal net routed again"
-global_route -guide_file $build/13_eco.guide -congestion_report_file $build/13_congestion.rpt -allow_congestion
+puts "eco: $changed nets changed"
+global_route -end_incremental -guide_file $build/13_eco.guide -congestion_report_file $build/13_congestion.rpt
 
 # The router gives up a call early where much is left; a further call
 # goes on from its wires.
@@ -863,6 +765,11 @@ foreach flops [trace_chains] {
 close $report
 
 save_stage 13_eco
+set channel [open $build/eco_added.txt w]
+foreach inst $added {
+    puts $channel [$inst getName]
+}
+close $channel
 write_def $build/ddmc.def
 write_verilog $build/ddmc.v
 

@@ -642,6 +642,58 @@ puts "eco cones: [dict size $candidates] nets of the base looked at, [llength $o
     fan-out, $rejected(fixed) unable to fix what they reach, $rejected(none) with no net to drive them,\
     $rejected(dearer) dearer than copies"
 
+# A new register whose data pin takes a choice between a new value and
+# its own output becomes an enable flop, whose scan twin holds the choice:
+# the patch then needs no gate for it. The proof below checks each one.
+set revb_loads [dict get $revb loads]
+set enabled 0
+foreach name $new_registers {
+    lassign [dict get $instances $name] master pins
+    if {![regexp {__dfxtp_\d+$} $master] || ![dict exists $pins D] || ![dict exists $pins Q]} continue
+    set data [dict get $pins D]
+    set held [dict get $pins Q]
+    if {![dict exists $drivers $data] || [llength [dict get $revb_loads $data]] != 1} continue
+    set choices {}
+    set level [list $data]
+    for {set depth 0} {$depth < $eco(enable_depth) && [llength $level]} {incr depth} {
+        set next {}
+        foreach net $level {
+            if {![dict exists $drivers $net]} continue
+            lassign [dict get $drivers $net] gate
+            lassign [dict get $instances $gate] gate_master gate_pins
+            if {![is_gate $gate_master]} continue
+            dict for {pin input} $gate_pins {
+                if {[base_pin $pin] ni $output_pins && $input ne $held && $input ni $choices} {
+                    lappend choices $input
+                    lappend next $input
+                }
+            }
+        }
+        set level $next
+    }
+    set target [signature revb $data]
+    set kept [signature revb $held]
+    set found ""
+    foreach select $choices {
+        set select_value [signature revb $select]
+        if {$select_value == 0 || $select_value == $mask} continue
+        foreach value $choices {
+            if {$value eq $select} continue
+            set choice [expr {(($select_value & [signature revb $value]) | (~$select_value & $kept)) & $mask}]
+            if {$choice == $target} {
+                set found [list $value $select]
+                break
+            }
+        }
+        if {$found ne ""} break
+    }
+    if {$found eq ""} continue
+    lassign $found value select
+    dict set instances $name [list sky130_fd_sc_hd__edfxtp_1 [dict create CLK [dict get $pins CLK] D $value DE $select Q $held]]
+    incr enabled
+}
+puts "eco cones: $enabled new registers take an enable flop"
+
 # Build: whole cones first for the points that must have them, then the
 # new drivers, the other changed pins and the new registers.
 foreach sink $sinks {

@@ -146,9 +146,7 @@ set picture(hidden_nets) {Power Ground Signal}
 set eco(threads) 4
 set eco(prefix) eco
 set eco(place_rounds) 40
-set eco(bin_size) 20.0
-set eco(bin_density) 0.6
-set eco(bin_search) 40
+set eco(place_density) 0.7
 set eco(seed) 1
 set eco(samples) 1024
 set eco(rectify_depth) 10
@@ -156,9 +154,12 @@ set eco(rectify_fanout) 2000
 set eco(inverter) sky130_fd_sc_hd__inv_2
 set eco(small_bits) 4
 set eco(route_passes) 3
-set eco(channel_reach) 250.0
-set eco(macro_keepout) 20.0
 set eco(leaf_sinks) 22
+set eco(leaf_new) 4
+# New registers that load a new value or hold their own become enable
+# flops, so the patch needs no choice gate for them.
+set eco(twins) {edfxtp sedfxtp}
+set eco(enable_depth) 3
 set eco(leaf_slew) 0.4
 set eco(setup_margin) 0.3
 set eco(partners) {

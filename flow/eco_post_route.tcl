@@ -1,0 +1,140 @@
+# Revision-B ECO: repair on sign-off's parasitics of the first ECO layout
+
+source [file dirname [info script]]/common.tcl
+set_thread_count $eco(threads)
+open_stage 13_eco 1
+set block [ord::get_db_block]
+
+# The patch's nets were routed around the base's wires, so they come out
+# slower than the placement estimates that the first round repaired on.
+set spef_dir $::env(SIGNOFF_PARASITICS)
+read_spef -corner slow $spef_dir/$post(slow_spef)
+read_spef -corner fast $spef_dir/$post(fast_spef)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# cells that the ECO added
+set is_new [dict create]
+set channel [open $build/eco_added.txt r]
+foreach name [split [string trim [read $channel]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco post route: no cell $name"
+    }
+    dict set is_new $inst 1
+}
+close $channel
+puts "eco post route: [dict size $is_new] cells of the ECO"
+
+# pins of every net before the repair
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+set before [net_pins]
+
+remove_fillers
+set_routing_layers -signal $common(signal_layers) -clock $common(clock_layers)
+foreach {layer share} $route(adjustments) {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -start_incremental
+
+# Only the ECO's cells and nets change: every base cell and every net
+# without an ECO cell on it is held.
+set touched [dict create]
+dict for {inst flag} $is_new {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched $net 1
+        }
+    }
+}
+set held {}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $is_new $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched $net]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+
+# Setup by sizing and pin swaps first, which add no cells, then slew and
+# load, then hold.
+set before_repair [llength [$block getInsts]]
+repair_timing -setup -setup_margin 0 -sequence {size swap} -skip_last_gasp
+repair_nets
+repair_timing -hold -hold_margin $cts(hold_margin)
+foreach object $held {
+    $object setDoNotTouch 0
+}
+puts "eco post route: repair added [expr {[llength [$block getInsts]] - $before_repair}] cells"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are taken up, so the
+# router lays them anew.
+set after [net_pins]
+set changed 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+}
+puts "eco post route: $changed nets changed"
+global_route -end_incremental -guide_file $build/14_eco_post_route.guide
+
+lassign [split $common(signal_layers) -] bottom top
+for {set pass 1} {$pass <= $eco(route_passes)} {incr pass} {
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/14_eco_post_route.drc
+    set channel [open $build/14_eco_post_route.drc r]
+    set violations [regexp -all {violation type} [read $channel]]
+    close $channel
+    puts "eco post route: route pass $pass, $violations violations"
+    if {$violations == 0} break
+}
+check_antennas -report_file $build/14_antenna.rpt
+
+filler_placement $finish(fillers)
+global_connect
+check_placement -verbose
+
+save_stage 14_eco_post_route
+write_def $build/ddmc.def
+write_verilog $build/ddmc.v
+
+extract_parasitics -for_timing
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -digits 3
+unset_case_analysis [get_ports $scan(enable)]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
