@@ -19,3 +19,6 @@ r21_eco_run1 (not kept),fe9d47c with eco(bin_density) 0.8 and full setup repair,
 r21_eco_run4,fe9d47c,dc79ce2 with eco/rtl.patch,detailed route (running),-3.908,-,0.105,-,-,-,placement estimate; 746 repair cells; leaf clock slew 0.266 ns at most
 r13_signoff,417134a,59d17a4,fillers and GDS,0.396,0.000,0.100,0,0,3243079,sign-off slack (extracted); clean checkout; SIGNOFF PASS
 r22_revb_signoff,69922c3,dc79ce2 with eco/rtl.patch,fillers and GDS,-10.883,-3034,0.025,congested (every signal net routed again),0,-,sign-off; SIGNOFF FAIL ddmc_revb; 2245 cells added and 468 removed (3.12%)
+r24_revb_eco,3a18054,3e157ff with eco/rtl.patch,fillers and GDS,-0.504,-45.368,0.137,0,0,-,router extraction; 1600 cells added (2.23%)
+r25_signoff,8cd2836,3e157ff,fillers and GDS,0.298,0.000,0.138,0,0,-,sign-off; clean checkout; SIGNOFF PASS ddmc; SIGNOFF FAIL ddmc_revb (setup -0.408 ns)
+r23_base_room,3e157ff,3e157ff,fillers and GDS,0.298,0.000,0.138,0,0,-,sign-off slack (extracted); record only failed
