@@ -58,16 +58,20 @@ new register joins the scan chain of the nearest base register of its
 domain, just ahead of it, in a chain that stays within the 620 flops of
 the scan settings. No clock buffer is added.
 
-New gates go to the centroid of the pins they connect to, with the
-registers fixed, then to the nearest 20 um bin that stays under 60% with
-them, outside the channels between macros. The legalizer places them with every base cell locked,
-and the patch's nets are then repaired for slew and load, then for setup
-by sizing and pin swaps only, then for hold, with every other cell and
-net of the base held. The stage also writes ``eco_removed.txt``, the base
+New gates start at the centroid of the pins they connect to and are then
+placed by the placer's incremental mode among the locked base cells, in
+the room that the base keeps around the tracker and the register file
+(``place(eco_room)``). A new register whose data pin chooses between a new
+value and its own output takes an enable flop, whose scan twin
+(``sedfxtp``) holds the choice, so the patch needs no gate for it (141 of
+174 in r25). The patch's nets are repaired for slew and load, then for
+setup by sizing, pin swaps and buffers, then for hold, with every other
+cell and net of the base held. The stage also writes ``eco_removed.txt``, the base
 cells that it removed, from which ``make revb-frozen`` writes sign-off's
-frozen table ``signoff/ddmc_revb.frozen.toml``. The corner between the tracker and
-the map SRAMs has no tracks to spare, so every signal net is routed again
-from a whole global route, while the clock tree keeps its wires. The stage
+frozen table ``signoff/ddmc_revb.frozen.toml``. Only the nets whose pins changed or moved are routed again, from an
+incremental global route. A second stage, ``flow/eco_post_route.tcl``,
+reads sign-off's parasitics of that layout, repairs setup by sizing,
+then slew and hold, and routes the changed nets again. The stage
 writes ``13_eco.odb``, ``ddmc.def``, ``ddmc.v`` and ``eco_scan.rpt``, the
 scan chain report in the scan stitch stage's format, traced from the
 layout itself.
@@ -95,6 +99,12 @@ and a goal on the share of added and moved cells.
 
 Figures
 -------
+
+The whole run of r25 (clean checkout, commit 8cd2836) on the base of
+r23 gave 1,600 cells added (2.23% of 71,644), 321 removed, none moved or
+resized, setup -0.408 ns and hold +0.092 ns at sign-off, router
+violations 0, equivalence, frozen, DRC and LVS passed. The table below
+keeps the earlier runs on the base of r13.
 
 The runs are recorded in r20, r21 and r22. r22 is the whole sign-off of
 the layout that ``make signoff-revb`` builds on the base of r13
