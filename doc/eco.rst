@@ -127,12 +127,12 @@ sign-off verdict                          not run              SIGNOFF FAIL
 Open
 ----
 
-Revision B is not signed off. Setup, slew and capacitance, the
-parasitics of the rebuilt clock leaves, clock port skew and slew at the
-typical corner, the 2% cell goal, and power and IR drop (stopped on net
-names) fail, and each stands in ``signoff/pending`` with its figure. The
-common cause is that the base kept no free area around the peak tracker,
-so the patch's cells land far from their loads. The hand-off views of
-revision B, ``signoff run --release`` and an equivalence run of
-``make revb-equivalence`` on this layout were not run. Sign-off's own
-``equiv`` passed on it.
+Revision B is not signed off. In r25 setup at ss (-0.408 ns on the fold
+path), four slew pins, the tt clock slew, the 2% cell goal (2.23%), and the
+parasitics, power and IR drop fail, and each stands in ``signoff/pending``
+with its figure. Parasitics, power and IR stop because the new registers
+are named with bare brackets where the base escapes them, so sign-off's
+SPEF misses their pins; naming them as the base does is the next step.
+The revision-B scan shift, reset check and clock report did not run in
+r25, since the scan check's flop count does not know ``sedfxtp``.
+``make revb-views`` ran; ``signoff run --release`` did not.
