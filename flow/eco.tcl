@@ -236,7 +236,9 @@ proc scan_twin {master_name} {
 set new_registers {}
 foreach record $patch(registers) {
     lassign $record name master_name pins root
-    set inst [odb::dbInst_create $block [scan_twin $master_name] $name]
+    # Brackets are escaped as in the base's register names, or sign-off's
+    # parasitics miss the new registers' pins.
+    set inst [odb::dbInst_create $block [scan_twin $master_name] [escape_net $name]]
     dict for {pin net} $pins {
         [$inst findITerm $pin] connect [patch_net $net]
     }

@@ -35,8 +35,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 }
 
-# Every scan flop of the netlist must be in some chain.
-set scan_flops [llength [regexp -all -inline -line {^\s*sky130_fd_sc_hd__sdf\w+\s} $text]]
+# Every scan flop of the netlist, enable flops too, must be in some chain.
+set scan_flops [llength [regexp -all -inline -line {^\s*sky130_fd_sc_hd__se?df\w+\s} $text]]
 set total [tcl::mathop::+ {*}[dict values $lengths]]
 if {$total != $scan_flops} {
     puts stderr "scan lengths: the chains hold $total flops, the netlist has $scan_flops scan flops"

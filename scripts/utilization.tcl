@@ -71,8 +71,7 @@ set start [expr {100.0 * ($synthesized + $synthesized_macros) / $core_area}]
 puts [format "utilization starting %5.2f%%: %d cells %.0f um2, macros %.0f um2, at most %.1f%%" \
     $start $synthesized_count $synthesized $synthesized_macros $::env(LIMIT)]
 
-# The limit is on the figure as written, to one decimal.
-if {[format %.1f $start] > $::env(LIMIT)} {
+if {$start > $::env(LIMIT)} {
     puts "UTILIZATION FAIL: starting utilization over the limit"
     exit 1
 }
