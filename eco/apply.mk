@@ -37,8 +37,20 @@ $(REVB_SYNTH)/rtl.sum: $(REVB_BUILD)/.patched FORCE
 $(REVB_SYNTH)/rtl.f: $(REVB_SYNTH)/rtl.sum
 	{ echo $(REVB_BUILD)/rtl/ddmc_pkg.sv; ls $(REVB_BUILD)/rtl/*.sv | grep -v '/ddmc_pkg\.sv$$' | LC_ALL=C sort; } > $@
 
-$(REVB_NETLIST): $(REVB_SYNTH)/rtl.f $(SYNTH_SCRIPT) $(SDC) $(VIEWS)
-	$(SYNTH) $(SYNTH_SCRIPT) $(REVB_SYNTH) $(REVB_SYNTH)/rtl.f $(FLOW_BUILD)/views constraints/ddmc_func.sdc \
+# The patch is placed among locked base cells and routed round their wires,
+# which cost its paths about 0.5 ns at the slow corner against a full
+# placement (runs r24 to r26). Revision B is therefore synthesized with that
+# much more setup uncertainty on clk; sign-off still times it against the
+# constraints as written.
+REVB_SYNTH_MARGIN := 0.5
+$(REVB_SYNTH)/func.sdc: constraints/ddmc_func.sdc eco/apply.mk
+	@mkdir -p $(dir $@)
+	awk -v margin=$(REVB_SYNTH_MARGIN) '$$1 == "set_clock_uncertainty" && $$2 == "-setup" && $$4 == "[get_clocks" && $$5 == "clk]" \
+	    { $$3 = $$3 + margin; found++ } { print } END { if (found != 1) exit 1 }' $< > $@.new
+	mv $@.new $@
+
+$(REVB_NETLIST): $(REVB_SYNTH)/rtl.f $(SYNTH_SCRIPT) $(SDC) $(VIEWS) $(REVB_SYNTH)/func.sdc
+	$(SYNTH) $(SYNTH_SCRIPT) $(REVB_SYNTH) $(REVB_SYNTH)/rtl.f $(FLOW_BUILD)/views $(REVB_SYNTH)/func.sdc \
 	    > $(REVB_SYNTH)/synth.log 2>&1 || { tail -20 $(REVB_SYNTH)/synth.log; exit 1; }
 
 # Cells and flip-flops are counted from the two netlists themselves. A

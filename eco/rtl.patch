@@ -97,7 +97,7 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
    logic [4:0]  row_delay [DOPPLER_ROWS];
    logic        row_upper [DOPPLER_ROWS];
  
-@@ -52,8 +73,14 @@
+@@ -52,8 +73,12 @@
    logic        fold_valid;
    logic [2:0]  fold_doppler;
    (* keep *) logic [32:0] fold_sum;
@@ -107,12 +107,10 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
 +  logic [33:0] result_threshold;
 +  logic        fold_earlier;
 +  logic        fold_later;
-+  logic [33:0] fold_left;
-+  logic [33:0] fold_right;
  
    // input register
    always_ff @(posedge clk or negedge core_rst_n) begin
-@@ -95,12 +122,19 @@
+@@ -95,12 +120,19 @@
      pair_sum <= 33'(input_value) + 33'(lower_value);
    end
  
@@ -133,28 +131,30 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
        row_delay[pair_doppler[1:0]] <= pair_delay;
        row_upper[pair_doppler[1:0]] <= pair_upper;
      end
-@@ -118,16 +152,25 @@
+@@ -118,16 +150,28 @@
      fold_doppler <= pair_doppler;
    end
  
 -  // fold into the block's best, in Doppler order
 +  // Fold into the block's best, in Doppler order. Of two delays the later
 +  // one needs the margin, and equal delays take the larger sum. With K = 0
-+  // this is the larger sum, ties going to the earlier delay. One compare
-+  // serves the three cases: an earlier delay wins when its threshold
-+  // reaches the best's sum, a later one when its sum passes the best's
-+  // threshold, and an equal one when its sum passes the best's sum.
++  // this is the larger sum, ties going to the earlier delay. An earlier
++  // delay wins when its threshold reaches the best's sum, a later one when
++  // its sum passes the best's threshold, and an equal one when its sum
++  // passes the best's sum. The three compares run side by side and the
++  // delay order picks one at the end, so that the order's compare and its
++  // fan-out stay off the sums' path.
    assign fold_sum = row_sum[fold_doppler[1:0]];
 +  assign fold_threshold = row_threshold[fold_doppler[1:0]];
    assign fold_delay = row_delay[fold_doppler[1:0]];
--  assign fold_take = (fold_doppler == 3'd0)
--                   | (fold_sum > result_sum)
--                   | ((fold_sum == result_sum) & (fold_delay < result_delay));
 +  assign fold_earlier = fold_delay < result_delay;
 +  assign fold_later = fold_delay > result_delay;
-+  assign fold_left = fold_earlier ? fold_threshold : 34'(fold_sum);
-+  assign fold_right = fold_later ? result_threshold : 34'(result_sum);
-+  assign fold_take = (fold_doppler == 3'd0) | (35'(fold_left) + 35'(fold_earlier) > 35'(fold_right));
+   assign fold_take = (fold_doppler == 3'd0)
+-                   | (fold_sum > result_sum)
+-                   | ((fold_sum == result_sum) & (fold_delay < result_delay));
++                   | (fold_earlier ? (fold_threshold >= 34'(result_sum))
++                    : fold_later ? (34'(fold_sum) > result_threshold)
++                    : (fold_sum > result_sum));
  
    always_ff @(posedge clk) begin
      if (fold_valid & fold_take) begin
