@@ -8,6 +8,15 @@ from that database by one more layout stage, ``flow/eco.tcl``. The RTL
 change is the patch ``eco/rtl.patch``, which make applies to a copy under
 ``build/revb/src`` before synthesizing it with the base's script.
 
+Revision B is synthesized with 0.5 ns more setup uncertainty on ``clk``
+than the constraints give (``REVB_SYNTH_MARGIN`` in ``eco/apply.mk``). The
+patch is placed among locked base cells and routed round the base's
+wires, and that cost its paths about 0.5 ns at the slow corner against a
+full placement (r24, r25). Sign-off still times revision B against the
+constraints as written. Only the cones whose function differs from the
+base go into the layout, so the tighter synthesis of the rest of the
+design does not reach it.
+
 How the patch is found
 ----------------------
 
@@ -49,11 +58,18 @@ it by register name, rewires the changed register pins and sweeps the gates,
 repair buffers and antenna diodes that then drive nothing. New registers
 take the scan twin of their master. Each one is placed beside the base
 register that it works with (``eco(partners)``: a row threshold beside
-its row sum, the result threshold beside the result sum) and joins the
-nearest clock leaf of its own domain that has fewer than
-``eco(leaf_sinks)`` sinks (22). After placement the stage reports the
-clock pin slew of each such leaf and the later arrival at its base
-registers, and stops if the slew passes ``eco(leaf_slew)`` (0.4 ns). Each
+its row sum, the result threshold beside the result sum). It then joins a
+clock leaf of its own domain. It tries the leaves with a sink within
+``eco(leaf_reach)`` (60 um), and at least the ``eco(leaf_tries)`` (12)
+nearest, nearest first, and stays on the first whose
+clock slew, by placement estimate at ss, stays within
+``eco(leaf_slew_target)`` (0.2 ns). A leaf takes at most ``eco(leaf_new)``
+new registers (8) and ``eco(leaf_sinks)`` sinks in all (24). The target
+comes from r26 to r28, where the leaves that sign-off found over the
+150 ps clock slew limit at tt had come out at 0.22 ns or more by this
+estimate. The stage reports the clock pin slew of each leaf that took new
+registers and the later arrival at its base registers, and stops if the
+slew passes ``eco(leaf_slew)`` (0.4 ns). Each
 new register joins the scan chain of the nearest base register of its
 domain, just ahead of it, in a chain that stays within the 620 flops of
 the scan settings. No clock buffer is added.
@@ -68,18 +84,24 @@ value and its own output takes an enable flop, whose scan twin
 setup by sizing, pin swaps and buffers, then for hold, with every other
 cell and net of the base held. The stage also writes ``eco_removed.txt``, the base
 cells that it removed, from which ``make revb-frozen`` writes sign-off's
-frozen table ``signoff/ddmc_revb.frozen.toml``. Only the nets whose pins changed or moved are routed again, from an
-incremental global route. A second stage, ``flow/eco_post_route.tcl``,
-reads sign-off's parasitics of that layout, repairs setup by sizing,
-then slew and hold, and routes the changed nets again. The stage
-writes ``13_eco.odb``, ``ddmc.def``, ``ddmc.v`` and ``eco_scan.rpt``, the
-scan chain report in the scan stitch stage's format, traced from the
-layout itself.
+frozen table ``signoff/ddmc_revb.frozen.toml``. Only the nets whose pins
+changed or moved are routed again, from an incremental global route. The
+stage writes ``13_eco.odb``, ``ddmc.def``, ``ddmc.v`` and
+``eco_scan.rpt``, the scan chain report in the scan stitch stage's
+format, traced from the layout itself.
+
+Two post-route rounds follow, ``14_eco_post_route`` and
+``15_eco_post_route``, both by ``flow/eco_post_route.tcl``. Each reads
+sign-off's parasitics of the layout before it (``signoff run --only
+electrical``), sizes the ECO's cells for setup with 0.1 ns of margin,
+repairs slew and hold, and routes the changed nets again. Rerouting those
+nets cost up to 0.27 ns in r26 and r27, so one round was not enough.
 
 =====================  ========================================================
 make target            result
 =====================  ========================================================
-``revb-layout``        ``build/revb/flow/13_eco.odb``, DEF, netlist, scan report
+``revb-layout``        ``build/revb/flow/15_eco_post_route.odb``, DEF,
+                       netlist, scan report
 ``revb-gds``           ``build/revb/flow/ddmc.gds``
 ``revb-views``         hand-off views in ``build/revb/handoff``
 ``revb-equivalence``   the equivalence rule on the ECO's netlist and the

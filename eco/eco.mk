@@ -11,7 +11,6 @@ ECO_CELL_LIMIT := 2.0
 ECO_POINTS := $(REVB_FLOW)/points/changed.txt
 ECO_PATCH := $(REVB_FLOW)/eco_patch.tcl
 ECO_FIRST_DB := $(REVB_FLOW)/13_eco.odb
-ECO_DB := $(REVB_FLOW)/14_eco_post_route.odb
 REVB_DEF := $(REVB_FLOW)/ddmc.def
 REVB_GDS := $(REVB_FLOW)/ddmc.gds
 REVB_RTL = $(REVB_BUILD)/rtl/ddmc_pkg.sv $(filter-out %/ddmc_pkg.sv,$(sort $(wildcard $(REVB_BUILD)/rtl/*.sv)))
@@ -72,23 +71,34 @@ $(ECO_FIRST_DB): $(ECO_PATCH) $(ECO_BASE_DB) flow/eco.tcl $(COMMON) flow/setting
 	FLOW_BUILD=$(REVB_FLOW) ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(ECO_PATCH) $(PNR) flow/eco.tcl \
 	    > $(REVB_FLOW)/13_eco.log 2>&1 || { tail -20 $(REVB_FLOW)/13_eco.log; exit 1; }
 
-# Sign-off's parasitics of the ECO's first layout, for its post-route repair
-ECO_POST_INPUT := build/signoff/eco_post_input
-ECO_PARASITICS := $(ECO_POST_INPUT)/parasitics
-ECO_SPEF := $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
-$(ECO_SPEF) &: $(ECO_FIRST_DB) $(REVB_FLOW)/design.json
-	rm -rf $(ECO_POST_INPUT) && mkdir -p $(dir $(ECO_POST_INPUT))
-	signoff run signoff/ddmc_revb.toml -j $(SIGNOFF_CORES) --only electrical --out $(ECO_POST_INPUT) \
-	    > $(ECO_POST_INPUT).log 2>&1 || true
-	@test -s $(ECO_PARASITICS)/ss_100C_1v60.spef && test -s $(ECO_PARASITICS)/ff_n40C_1v95.spef || \
-	    { tail -20 $(ECO_POST_INPUT).log; exit 1; }
+# Post-route repair on sign-off's parasitics, in two rounds: rerouting the
+# nets that the first round changed cost up to 0.27 ns (r26, r27), which
+# the second round wins back. Each round reads sign-off's parasitics of the
+# layout before it.
+ECO_POST_INPUT := $(dir $(REVB_FLOW))signoff/eco_post_input
+ECO_SECOND_DB := $(REVB_FLOW)/14_eco_post_route.odb
+ECO_DB := $(REVB_FLOW)/15_eco_post_route.odb
+
+$(ECO_POST_INPUT)_%/parasitics/ss_100C_1v60.spef: $(REVB_FLOW)/%.odb $(REVB_FLOW)/design.json
+	rm -rf $(ECO_POST_INPUT)_$* && mkdir -p $(dir $(ECO_POST_INPUT))
+	signoff run signoff/ddmc_revb.toml -j $(SIGNOFF_CORES) -D revb=$(dir $(REVB_FLOW)) --only electrical --out $(ECO_POST_INPUT)_$* \
+	    > $(ECO_POST_INPUT)_$*.log 2>&1 || true
+	@test -s $@ && test -s $(ECO_POST_INPUT)_$*/parasitics/ff_n40C_1v95.spef || \
+	    { tail -20 $(ECO_POST_INPUT)_$*.log; exit 1; }
+
+ECO_POST_SOURCES = flow/eco_post_route.tcl $(COMMON) flow/settings.tcl
+$(ECO_SECOND_DB): $(ECO_FIRST_DB) $(ECO_POST_INPUT)_13_eco/parasitics/ss_100C_1v60.spef $(ECO_POST_SOURCES)
+	FLOW_BUILD=$(REVB_FLOW) SIGNOFF_PARASITICS=$(ECO_POST_INPUT)_13_eco/parasitics ECO_FROM=13_eco \
+	    ECO_STAGE=14_eco_post_route ECO_ADDED=$(REVB_FLOW)/eco_added.txt $(PNR) flow/eco_post_route.tcl \
+	    > $(REVB_FLOW)/14_eco_post_route.log 2>&1 || { tail -20 $(REVB_FLOW)/14_eco_post_route.log; exit 1; }
 
 # The view scripts read the last stage under the base's name, so the ECO's
 # database is linked there; GDS and views made from the one before go.
-$(ECO_DB): $(ECO_FIRST_DB) $(ECO_SPEF) flow/eco_post_route.tcl $(COMMON) flow/settings.tcl
-	FLOW_BUILD=$(REVB_FLOW) SIGNOFF_PARASITICS=$(ECO_PARASITICS) $(PNR) flow/eco_post_route.tcl \
-	    > $(REVB_FLOW)/14_eco_post_route.log 2>&1 || { tail -20 $(REVB_FLOW)/14_eco_post_route.log; exit 1; }
-	ln -sfn 14_eco_post_route.odb $(REVB_FLOW)/12_post_route.odb
+$(ECO_DB): $(ECO_SECOND_DB) $(ECO_POST_INPUT)_14_eco_post_route/parasitics/ss_100C_1v60.spef $(ECO_POST_SOURCES)
+	FLOW_BUILD=$(REVB_FLOW) SIGNOFF_PARASITICS=$(ECO_POST_INPUT)_14_eco_post_route/parasitics ECO_FROM=14_eco_post_route \
+	    ECO_STAGE=15_eco_post_route ECO_ADDED=$(REVB_FLOW)/14_eco_post_route_added.txt $(PNR) flow/eco_post_route.tcl \
+	    > $(REVB_FLOW)/15_eco_post_route.log 2>&1 || { tail -20 $(REVB_FLOW)/15_eco_post_route.log; exit 1; }
+	ln -sfn 15_eco_post_route.odb $(REVB_FLOW)/12_post_route.odb
 	rm -rf $(REVB_GDS) $(REVB_HANDOFF)
 
 revb-layout: $(ECO_DB)

@@ -480,37 +480,95 @@ foreach inst [dict values $base_registers] {
     dict set leaves $net [list $sinks [llength $sinks] [clock_root $net]]
 }
 
-# Each new register joins the leaf of its own domain with a sink nearest
-# to it. A leaf takes at most eco(leaf_new) new registers and stays within
-# eco(leaf_sinks), so that no leaf's delay moves far from the rest of the
-# tree; the slew at its clock pins is checked below.
+proc distance {a b} {
+    lassign [center $a] a_x a_y
+    lassign [center $b] b_x b_y
+    expr {double(abs($a_x - $b_x) + abs($a_y - $b_y)) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Each new register joins a leaf of its own domain. It tries the leaves
+# with a sink within eco(leaf_reach), and at least the eco(leaf_tries)
+# nearest, nearest first, and stays on the first whose clock slew by
+# placement estimate stays within eco(leaf_slew_target); where none does,
+# on the one with the least. A
+# leaf takes at most eco(leaf_new) new registers and stays within
+# eco(leaf_sinks). In r26 to r28 the leaves that sign-off found over the
+# 150 ps clock slew limit at the typical corner came out at 0.22 to 0.33 ns
+# here.
 set leaf_added [dict create]
-foreach record $new_registers {
-    lassign $record inst root
+proc leaf_choices {inst root} {
+    global leaves leaf_added places eco
     lassign [dict get $places $inst] x y
-    set chosen ""
-    set best 1e18
+    set choices {}
     dict for {net leaf} $leaves {
         lassign $leaf points sinks leaf_root
         if {$leaf_root ne $root || $sinks >= $eco(leaf_sinks)} continue
         if {[dict exists $leaf_added $net] && [dict get $leaf_added $net] >= $eco(leaf_new)} continue
+        set nearest 1e18
         foreach point $points {
             lassign $point sink_x sink_y
-            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-            if {$distance < $best} {
-                set chosen $net
-                set best $distance
-            }
+            set nearest [expr {min($nearest, abs($sink_x - $x) + abs($sink_y - $y))}]
+        }
+        lappend choices [list $net $nearest]
+    }
+    return [lsort -real -index 1 $choices]
+}
+proc join_leaf {inst net} {
+    global leaves leaf_added places
+    lassign [dict get $places $inst] x y
+    [$inst findITerm CLK] connect $net
+    dict incr leaf_added $net
+    lassign [dict get $leaves $net] points sinks leaf_root
+    dict set leaves $net [list [linsert $points end [list $x $y]] [expr {$sinks + 1}] $leaf_root]
+}
+proc leaf_slew {net} {
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
+}
+set reach [expr {$eco(leaf_reach) * [$block getDbUnitsPerMicron]}]
+set tried 0
+set over_target 0
+foreach record $new_registers {
+    lassign $record inst root
+    set choices [leaf_choices $inst $root]
+    if {[llength $choices] == 0} {
+        error "eco: no clock leaf of $root with room for [$inst getName]"
+    }
+    set near {}
+    foreach choice $choices {
+        if {[lindex $choice 1] <= $reach || [llength $near] < $eco(leaf_tries)} {
+            lappend near [lindex $choice 0]
+        }
+    }
+    set chosen ""
+    set least 1e18
+    foreach net $near {
+        [$inst findITerm CLK] connect $net
+        estimate_parasitics -placement
+        set slew [leaf_slew $net]
+        [$inst findITerm CLK] disconnect
+        incr tried
+        if {$slew <= $eco(leaf_slew_target)} {
+            set chosen $net
+            break
+        }
+        if {$slew < $least} {
+            set least $slew
+            set least_net $net
         }
     }
     if {$chosen eq ""} {
-        error "eco: no clock leaf of $root with room for [$inst getName]"
+        set chosen $least_net
+        incr over_target
     }
-    [$inst findITerm CLK] connect $chosen
-    dict incr leaf_added $chosen
-    lassign [dict get $leaves $chosen] points sinks leaf_root
-    dict set leaves $chosen [list [linsert $points end [list $x $y]] [expr {$sinks + 1}] $leaf_root]
+    join_leaf $inst $chosen
 }
+puts "eco: $tried leaf trials, $over_target new registers on a leaf over the slew target"
 puts "eco: new registers on [dict size $leaf_added] clock leaves"
 
 # Each new register joins the scan chain of the nearest base register of
@@ -583,11 +641,6 @@ if {[llength $ties]} {
 detailed_placement
 
 # distance from each new cell to the pins it drives, in um
-proc distance {a b} {
-    lassign [center $a] a_x a_y
-    lassign [center $b] b_x b_y
-    expr {double(abs($a_x - $b_x) + abs($a_y - $b_y)) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
 proc spread {label values} {
     set values [lsort -real $values]
     set count [llength $values]
@@ -628,6 +681,7 @@ set worst_slew 0.0
 set worst_shift 0.0
 set most_sinks 0
 dict for {net count} $leaf_added {
+    if {$count == 0} continue
     set slew 0.0
     set shift 0.0
     set sinks 0
@@ -648,7 +702,7 @@ dict for {net count} $leaf_added {
     set most_sinks [expr {max($most_sinks, $sinks)}]
 }
 puts [format "eco: %d leaves took new registers, at most %d sinks, clock slew at most %.3f ns, base arrival later by at most %.3f ns" \
-    [dict size $leaf_added] $most_sinks $worst_slew $worst_shift]
+    [llength [lsearch -all -not -exact [dict values $leaf_added] 0]] $most_sinks $worst_slew $worst_shift]
 if {$worst_slew > $eco(leaf_slew)} {
     error "eco: clock slew $worst_slew ns on a leaf, over eco(leaf_slew) $eco(leaf_slew) ns"
 }

@@ -1,8 +1,9 @@
-# Revision-B ECO: repair on sign-off's parasitics of the first ECO layout
+# Revision-B ECO: repair on sign-off's parasitics of the last ECO layout
 
 source [file dirname [info script]]/common.tcl
 set_thread_count $eco(threads)
-open_stage 13_eco 1
+set stage $::env(ECO_STAGE)
+open_stage $::env(ECO_FROM) 1
 set block [ord::get_db_block]
 
 # The patch's nets were routed around the base's wires, so they come out
@@ -16,7 +17,7 @@ report_tns -digits 3
 
 # cells that the ECO added
 set is_new [dict create]
-set channel [open $build/eco_added.txt r]
+set channel [open $::env(ECO_ADDED) r]
 foreach name [split [string trim [read $channel]] "\n"] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -81,14 +82,29 @@ foreach net [$block getNets] {
 
 # Setup by sizing and pin swaps first, which add no cells, then slew and
 # load, then hold.
-set before_repair [llength [$block getInsts]]
-repair_timing -setup -setup_margin 0 -sequence {size swap} -skip_last_gasp
+set names_before [dict create]
+foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+}
+repair_timing -setup -setup_margin $eco(post_margin) -sequence {size swap} -skip_last_gasp
 repair_nets
 repair_timing -hold -hold_margin $cts(hold_margin)
 foreach object $held {
     $object setDoNotTouch 0
 }
-puts "eco post route: repair added [expr {[llength [$block getInsts]] - $before_repair}] cells"
+set added_here 0
+set channel [open $build/${stage}_added.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+        incr added_here
+        dict set is_new $inst 1
+    }
+}
+foreach inst [dict keys $is_new] {
+    puts $channel [$inst getName]
+}
+close $channel
+puts "eco post route: repair added $added_here cells"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -109,24 +125,24 @@ dict for {name pins} $after {
     }
 }
 puts "eco post route: $changed nets changed"
-global_route -end_incremental -guide_file $build/14_eco_post_route.guide
+global_route -end_incremental -guide_file $build/$stage.guide
 
 lassign [split $common(signal_layers) -] bottom top
 for {set pass 1} {$pass <= $eco(route_passes)} {incr pass} {
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/14_eco_post_route.drc
-    set channel [open $build/14_eco_post_route.drc r]
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/$stage.drc
+    set channel [open $build/$stage.drc r]
     set violations [regexp -all {violation type} [read $channel]]
     close $channel
     puts "eco post route: route pass $pass, $violations violations"
     if {$violations == 0} break
 }
-check_antennas -report_file $build/14_antenna.rpt
+check_antennas -report_file $build/${stage}_antenna.rpt
 
 filler_placement $finish(fillers)
 global_connect
 check_placement -verbose
 
-save_stage 14_eco_post_route
+save_stage $stage
 write_def $build/ddmc.def
 write_verilog $build/ddmc.v
 

@@ -154,13 +154,18 @@ set eco(rectify_fanout) 2000
 set eco(inverter) sky130_fd_sc_hd__inv_2
 set eco(small_bits) 4
 set eco(route_passes) 3
-set eco(leaf_sinks) 22
-set eco(leaf_new) 4
+set eco(leaf_sinks) 24
+set eco(leaf_new) 8
 # New registers that load a new value or hold their own become enable
 # flops, so the patch needs no choice gate for them.
 set eco(twins) {edfxtp sedfxtp}
 set eco(enable_depth) 3
 set eco(leaf_slew) 0.4
+set eco(leaf_slew_target) 0.18
+set eco(leaf_reach) 60
+set eco(leaf_tries) 12
+# Rerouting the repaired nets cost 0.08 ns in r26.
+set eco(post_margin) 0.1
 set eco(setup_margin) 0.3
 set eco(partners) {
     {^u_peak_tracker\.row_threshold(\[\d+\]\[\d+\])$} {u_peak_tracker.row_sum\1}
