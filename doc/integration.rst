@@ -48,10 +48,11 @@ Clocks
 relation to ``clk``. In scan shift both run at 25 MHz. The block has no
 clock output and no divided clock.
 
-The clock tree is the same in both revisions, since the ECO did not touch
-it. Insertion delay is the mean arrival over every register of the clock,
-from the block's pin, with parasitics extracted at each corner (layout of
-run r11):
+The clock tree is the same in both revisions: the ECO added no clock
+buffer and moved none, and its new registers hang on existing leaves.
+Insertion delay is the mean arrival over every register of the clock,
+from the block's pin, with parasitics extracted at each corner, and skew
+is the spread of those arrivals (revision A, own clock report of run r25):
 
 .. list-table::
    :header-rows: 1
@@ -61,13 +62,17 @@ run r11):
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk`` insertion (skew)
-     - 4.05 ns (0.23 ns)
-     - 2.23 ns (0.16 ns)
-     - 1.49 ns (0.11 ns)
+     - 3.95 ns (0.32 ns)
+     - 2.18 ns (0.20 ns)
+     - 1.45 ns (0.15 ns)
    * - ``smp_clk`` insertion (skew)
-     - 1.83 ns (0.10 ns)
-     - 1.02 ns (0.06 ns)
-     - 0.69 ns (0.05 ns)
+     - 2.09 ns (0.08 ns)
+     - 1.15 ns (0.05 ns)
+     - 0.77 ns (0.03 ns)
+
+In revision B the leaves that took the new registers carry more load, so
+their registers see the clock up to 0.07 ns later at ss. The
+revision's own figures are in its clock report and its hand-off views.
 
 The block's SDC counts the port budgets from the mean arrival of each clock
 at the block's registers, so the chip's clock tree should deliver ``clk`` to

@@ -22,3 +22,4 @@ r22_revb_signoff,69922c3,dc79ce2 with eco/rtl.patch,fillers and GDS,-10.883,-303
 r24_revb_eco,3a18054,3e157ff with eco/rtl.patch,fillers and GDS,-0.504,-45.368,0.137,0,0,-,router extraction; 1600 cells added (2.23%)
 r25_signoff,8cd2836,3e157ff,fillers and GDS,0.298,0.000,0.138,0,0,-,sign-off; clean checkout; SIGNOFF PASS ddmc; SIGNOFF FAIL ddmc_revb (setup -0.408 ns)
 r23_base_room,3e157ff,3e157ff,fillers and GDS,0.298,0.000,0.138,0,0,-,sign-off slack (extracted); record only failed
+r26_revb_fold,5500ae9,5500ae9 with eco/rtl.patch,fillers and GDS,-0.061,-0.100,0.138,0,0,746580,sign-off; SIGNOFF FAIL ddmc_revb (setup -0.061 ns; clock slew 234.5 ps at tt); 1298 cells added (1.81%)
