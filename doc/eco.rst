@@ -79,11 +79,11 @@ placed by the placer's incremental mode among the locked base cells, in
 the room that the base keeps around the tracker and the register file
 (``place(eco_room)``). A new register whose data pin chooses between a new
 value and its own output takes an enable flop, whose scan twin
-(``sedfxtp``) holds the choice, so the patch needs no gate for it (141 of
-174 in r25). The patch's nets are repaired for slew and load, then for
+(``sedfxtp``) holds the choice, so the patch needs no gate for it (150 of
+174 in r33). The patch's nets are repaired for slew and load, then for
 setup by sizing, pin swaps and buffers, then for hold, with every other
-cell and net of the base held. The stage also writes ``eco_removed.txt``, the base
-cells that it removed, from which ``make revb-frozen`` writes sign-off's
+cell and net of the base held. The stage also writes ``eco_removed.txt``,
+the base cells that it removed, from which ``make revb-frozen`` writes sign-off's
 frozen table ``signoff/ddmc_revb.frozen.toml``. Only the nets whose pins
 changed or moved are routed again, from an incremental global route. The
 stage writes ``13_eco.odb``, ``ddmc.def``, ``ddmc.v`` and
@@ -122,39 +122,33 @@ and a goal on the share of added and moved cells.
 Figures
 -------
 
-The whole run of r25 (clean checkout, commit 8cd2836) on the base of
-r23 gave 1,600 cells added (2.23% of 71,644), 321 removed, none moved or
-resized, setup -0.408 ns and hold +0.092 ns at sign-off, router
-violations 0, equivalence, frozen, DRC and LVS passed. The table below
-keeps the earlier runs on the base of r13.
+The ECO's whole history is in the run records r20 to r34. The table gives
+the runs that decided its shape, each signed off in full.
 
-The runs are recorded in r20, r21 and r22. r22 is the whole sign-off of
-the layout that ``make signoff-revb`` builds on the base of r13
-(71,794 routed cells of the base, taps and fillers apart).
+==========================================  ============  ============  ============  ============
+figure                                      r22           r25           r26           r34
+==========================================  ============  ============  ============  ============
+base                                        r13           r23           r23           r23
+patch cells                                 1,443         1,226         1,033         1,033
+cells added, sign-off's count               2,245         1,600         1,298         1,264
+cells removed, moved, resized               468, 0, 0     321, 0, 0     257, 0, 0     257, 0, 0
+added and moved, share of the base          3.12%         2.23%         1.81%         1.76%
+setup slack at ss                           -10.883 ns    -0.408 ns     -0.061 ns     +0.060 ns
+clock slew at tt (limit 150 ps)             -             196 ps        234.5 ps      142.9 ps
+sign-off verdict                            FAIL          FAIL          FAIL          PASS
+==========================================  ============  ============  ============  ============
 
-========================================  ===================  ====================
-figure                                    r20, proved          r22, sign-off
-========================================  ===================  ====================
-cells of the patch                        1,443 (2.01%)        1,443 (2.01%)
-cells added, sign-off's count             2,188                2,245
-cells removed, moved, resized             468, 0, 0            468, 0, 0
-added and moved, share of the base        3.05%                3.12%
-setup slack at ss                         -13.296 ns (router)  -10.883 ns
-hold slack                                +0.083 ns (router)   +0.025 ns
-router violations                         0                    0
-sign-off ``frozen``, ``equiv``            PASS, PASS           PASS, PASS
-sign-off verdict                          not run              SIGNOFF FAIL
-========================================  ===================  ====================
+What closed it, in order: the base kept room and the take nets for the
+ECO (r23), enable flops and placement among locked cells (r24), escaped
+register names and the fold's compares side by side with a synthesis
+margin (r26), and clock leaves chosen by their estimated slew with two
+post-route rounds (r27 to r33).
 
 Open
 ----
 
-Revision B is not signed off. In r25 setup at ss (-0.408 ns on the fold
-path), four slew pins, the tt clock slew, the 2% cell goal (2.23%), and the
-parasitics, power and IR drop fail, and each stands in ``signoff/pending``
-with its figure. Parasitics, power and IR stop because the new registers
-are named with bare brackets where the base escapes them, so sign-off's
-SPEF misses their pins; naming them as the base does is the next step.
-The revision-B scan shift, reset check and clock report did not run in
-r25, since the scan check's flop count does not know ``sedfxtp``.
-``make revb-views`` ran; ``signoff run --release`` did not.
+The starting utilization of the revision-B netlist is 58.21%, over the
+58% of the base, since revision B is synthesized with an extra setup
+margin and adds its logic to a core that was sized for the base. It
+stands in ``signoff/pending`` as an own check that is not met. The
+layout's own share of added cells, the ECO's limit, is 1.76%.

@@ -4,10 +4,9 @@ Integration notes
 FIREBRAT-DDMC is one flat hard block for the receiver chip, with one
 instance. It ships in two revisions built on the same frozen layout:
 revision A (the base) and revision B, which adds the peak margin by a
-functional ECO. The chip takes one of them. Revision A is signed off.
-Revision B's layout does not yet pass sign-off (the ECO description says
-what is open), so only revision A's views are fit for integration today. This page says what the chip
-must provide and what it gets back. Ports and registers are in the
+functional ECO. The chip takes one of them. Both revisions are signed off
+on the same frozen base. This page says what the chip must provide and
+what it gets back. Ports and registers are in the
 interface description.
 
 Outline and pins
@@ -148,7 +147,8 @@ ignores writes. With ``K = 0`` revision B behaves exactly as revision A.
      - differs between the revisions
    * - GDS, netlist
      - the register file, the settings copy and the peak tracker's cells
-       and wires that the ECO added or moved (see the ECO description)
+       and wires that the ECO added, and the base cells that it removed
+       (see the ECO description); no base cell moved
    * - LEF
      - no: outline, pins and obstructions are the same
    * - Liberty

@@ -23,3 +23,4 @@ r24_revb_eco,3a18054,3e157ff with eco/rtl.patch,fillers and GDS,-0.504,-45.368,0
 r25_signoff,8cd2836,3e157ff,fillers and GDS,0.298,0.000,0.138,0,0,-,sign-off; clean checkout; SIGNOFF PASS ddmc; SIGNOFF FAIL ddmc_revb (setup -0.408 ns)
 r23_base_room,3e157ff,3e157ff,fillers and GDS,0.298,0.000,0.138,0,0,-,sign-off slack (extracted); record only failed
 r26_revb_fold,5500ae9,5500ae9 with eco/rtl.patch,fillers and GDS,-0.061,-0.100,0.138,0,0,746580,sign-off; SIGNOFF FAIL ddmc_revb (setup -0.061 ns; clock slew 234.5 ps at tt); 1298 cells added (1.81%)
+r34_release,28cef5d,3e157ff (revision B with eco/rtl.patch),fillers and GDS,0.298 / 0.060,0.000,0.138,0,0,-,sign-off; clean checkout; SIGNOFF PASS ddmc and ddmc_revb; revision B 1264 cells added (1.76%)
