@@ -138,7 +138,7 @@ Registers
      - ``ID``
      - RO
      - 0xDD3C0A00 + L
-     - 31:16 = 0xDD3C, 15:8 = revision (0x0A, or 0x0B for revision B),
+     - 31:16 = 0xDD3C, 15:8 = revision (0x0A; 0x0B for revision B, 0x0C for revision C),
        7:0 = L
    * - 0x004
      - ``CTRL``
@@ -192,13 +192,14 @@ Registers
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - 4:0, one bit for each bit of ``IRQ_STATUS``
+     - 4:0 (5:0 in revision C), one bit for each bit of ``IRQ_STATUS``
    * - 0x02C
      - ``IRQ_STATUS``
      - RW1C
      - 0
      - 0 ``MAP_SENT``, 1 ``PERIOD_DONE``, 2 ``DROP``, 3 ``SATURATED``,
-       4 ``SAMPLE_RESET``
+       4 ``SAMPLE_RESET``, 5 ``EDGE`` (revision C only; reads 0 and
+       ignores writes before it)
    * - 0x030
      - ``STATUS``
      - RO
@@ -280,6 +281,10 @@ Events and interrupt
      - a map with its saturation flag set becomes complete
    * - ``SAMPLE_RESET``
      - ``RESETS`` would increment
+   * - ``EDGE`` (revision C)
+     - ``PEAK`` is updated for a block whose chosen pair has ``d = 0`` or
+       ``d = 2L - 2`` (its lower bin is delay bin 0 or its upper bin is
+       delay bin ``2L - 1``)
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered, so it follows
 a change of either register one cycle later. Writing 1 to a bit of

@@ -623,6 +623,24 @@ best keeps its own ``result_threshold``, loaded from the row's in the fold.
 cycles after a block's last map write. Only the threshold of that write's
 pair sees it, and a threshold at the last delay is never compared.
 
+Revision C
+----------
+
+Revision C is revision B with one more interrupt event, made in metal
+alone on revision B's layout. ``EDGE`` is raised when the pair that the
+tracker chooses for a block lies at an end of the coarse map's delay range:
+its lower bin is delay bin 0 (``d = 0``) or its upper bin is delay bin
+``2L - 1`` (``d = 2L - 2``). The reflection may then lie outside the coarse
+window, and software should move the predicted delay. ``EDGE`` is bit 5 of
+``IRQ_STATUS`` (RW1C; an event in the cycle of the clearing write wins, as
+for the other bits) and of ``IRQ_ENABLE``. It sets in the cycle after
+``PEAK`` is updated for such a block, and ``irq`` includes it as it does the
+other bits. ``ID[15:8]`` reads 0x0C. Everything else is revision B's.
+
+The revision byte of ``ID`` comes from eight tie cells, one per bit, that
+synthesis keeps, so every bit has its own term in the read multiplexer and
+a new revision number is a change of a tie cell's output pin in metal.
+
 Clocks and scan
 ---------------
 
