@@ -154,10 +154,35 @@ test-figures: $(BENCH_OUT)/report.json
 	grep -q '^FAIL block_cycles .* missing' $(CHECKS)/figures_bad/missing.log
 	@echo "figures caught the handoff over its limit and the missing block figure"
 
+# spare clusters of the final layout: present, tied, open, clocked and chained
+.PHONY: spares test-spares
+SPARES_DEF ?= $(FLOW_BUILD)/ddmc.def
+SPARES_LIST ?= $(FLOW_BUILD)/spares.txt
+SPARES_OUT ?= $(CHECKS)/spares
+
+spares: $(SPARES_DEF)
+	@mkdir -p $(SPARES_OUT)
+	DEF=$(SPARES_DEF) SPARES=$(SPARES_LIST) REFERENCE=$(SPARES_REFERENCE) USED=$(SPARES_USED) CASE=$(SPARES_CASE) \
+	    $(OPENROAD) flow/check_spares.tcl > $(SPARES_OUT)/spares.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|SPARE)' $(SPARES_OUT)/spares.log; \
+	    test $$status -eq 0 && grep -q '^SPARE CHECK PASS' $(SPARES_OUT)/spares.log
+
+# A layout with one spare gone, one moved, one untied, one driving and a
+# spare flop off the clock must fail on each.
+test-spares: $(SPARES_DEF)
+	! $(CHECKS_MAKE) spares SPARES_CASE=tests/cases/spare_faults.tcl SPARES_OUT=$(CHECKS)/spares_bad \
+	    SPARES_REFERENCE=$(SPARES_DEF)
+	grep -q '^FAIL spares .*missing spare_2_mux2' $(CHECKS)/spares_bad/spares.log
+	grep -q '^FAIL spare_ties .*spare_3_nor2/B' $(CHECKS)/spares_bad/spares.log
+	grep -q '^FAIL spare_outs .*spare_4_inv_0/Y' $(CHECKS)/spares_bad/spares.log
+	grep -q '^FAIL spare_clock .*spare_5_flop_1' $(CHECKS)/spares_bad/spares.log
+	grep -q '^FAIL spare_places .*spare_6_buf' $(CHECKS)/spares_bad/spares.log
+	@echo "spare check caught every fault of tests/cases/spare_faults.tcl"
+
 # every check above, one line each
 .PHONY: own-checks
 OWN_CHECK_TARGETS := scan-shift test-scan-shift reset-check test-reset-check utilization test-utilization \
-    clock-report test-clock-report figures test-figures
+    clock-report test-clock-report figures test-figures spares test-spares
 
 own-checks:
 	@mkdir -p $(CHECKS); passed=0; failed=0; \

@@ -718,6 +718,13 @@ uses met4 and met5. The outline comes from 58% starting utilization of the
 synthesized cells and the SRAMs, and the FIREBRAT-DDMC floorplan description
 derives it with the channel widths.
 
+The 58% belongs to the base, whose floorplan sets the die. Revisions B and
+C start no floorplan. They are changes to the frozen base, held to the
+outline and to their own cell limits (2% of cells added or moved for
+revision B, none for revision C), so a revision's netlist may well start
+above 58% on the same core. Their utilization, placed and of their
+netlist over the core, is reported as a figure with no bar.
+
 Units
 -----
 

@@ -160,6 +160,15 @@ revb-frozen: $(ECO_DB)
 	mv $(REVB_FROZEN).new $(REVB_FROZEN)
 	@echo "$(REVB_FROZEN): $$(grep -c "^    '" $(REVB_FROZEN)) removed cells excepted"
 
+# every spare of the base in place and still tied on revision B's layout
+.PHONY: revb-spares test-revb-spares
+revb-spares: $(ECO_DB)
+	$(REVB_MAKE) CHECKS=$(REVB_CHECKS) SPARES_DEF=$(REVB_DEF) SPARES_LIST=$(ECO_BASE)/spares.txt \
+	    SPARES_REFERENCE=$(ECO_BASE_DEF) spares
+
+test-revb-spares: $(ECO_DB)
+	$(REVB_MAKE) CHECKS=$(REVB_CHECKS) SPARES_DEF=$(REVB_DEF) SPARES_LIST=$(ECO_BASE)/spares.txt test-spares
+
 # own checks on the revision-B layout
 revb-checks: $(ECO_DB)
 	$(REVB_MAKE) CHECKS=$(REVB_CHECKS) SCAN_NETLIST=$(REVB_FLOW)/ddmc.v SCAN_REPORT=$(REVB_FLOW)/eco_scan.rpt \

@@ -405,5 +405,11 @@ result balance [expr {$longest - $shortest <= 1 && $longest <= $scan(max_length)
     "clk chains of $shortest to $longest flops, limit $scan(max_length)"
 result coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
 
+# spare clusters
+if {![info exists ::env(SPARES)]} {
+    set ::env(SPARES) $::env(FLOW_BUILD)/spares.txt
+}
+source [file dirname [info script]]/check_spares.tcl
+
 puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]

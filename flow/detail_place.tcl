@@ -14,6 +14,13 @@ buffer_ports -inputs -outputs
 # share of each slew limit in hand.
 repair_nets
 
+# spare clusters, held in place until now
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 set_padding
 detailed_placement
 improve_placement

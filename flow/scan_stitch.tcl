@@ -1,7 +1,7 @@
 # Scan chains by location: chain 0 the smp_clk flops, the others clk
 
 source [file dirname [info script]]/common.tcl
-open_stage 5_global_place
+open_stage 5_spares
 
 set block [ord::get_db_block]
 

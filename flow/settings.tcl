@@ -82,6 +82,32 @@ set place(seed) 1
 set place(eco_room) {u_peak_tracker 8 2 u_regfile 4 1}
 set place(eco_room_fanout) 32
 
+# spare clusters
+# About 1% of the placed cells: 14 cells a cluster on a 200 um grid over
+# the logic, and on a 100 um grid over the register file and the tracker.
+set spares(tie) sky130_fd_sc_hd__conb_1
+set spares(cluster) {
+    nand2 sky130_fd_sc_hd__nand2_2
+    nor2 sky130_fd_sc_hd__nor2_2
+    inv_0 sky130_fd_sc_hd__inv_2
+    inv_1 sky130_fd_sc_hd__inv_2
+    mux2 sky130_fd_sc_hd__mux2_2
+    a21oi sky130_fd_sc_hd__a21oi_2
+    o21ai sky130_fd_sc_hd__o21ai_2
+    xor2 sky130_fd_sc_hd__xor2_2
+    buf sky130_fd_sc_hd__buf_8
+    diode_0 sky130_fd_sc_hd__diode_2
+    diode_1 sky130_fd_sc_hd__diode_2
+    flop_0 sky130_fd_sc_hd__sdfrtp_1
+    flop_1 sky130_fd_sc_hd__sdfrtp_1
+}
+set spares(pitch) 200.0
+set spares(dense_pitch) 100.0
+set spares(dense_modules) {u_regfile u_peak_tracker}
+set spares(reach) 50.0
+set spares(min_cells) 40
+set spares(row_width) 30.0
+
 # detailed placement
 set detail(max_fanout) 24
 set detail(tie_padding) 1

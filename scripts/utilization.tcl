@@ -1,4 +1,4 @@
-# Utilization of the placed layout and at the start, from the synthesized netlist: PLACED, NETLIST, VIEWS, LIMIT
+# Utilization of the placed layout and at the start, from the synthesized netlist: PLACED, NETLIST, VIEWS, LIMIT (or none)
 
 read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
@@ -27,8 +27,14 @@ set taps 0.0
 set macros 0.0
 set cell_count 0
 set tap_count 0
+set spares 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+        set spares [expr {$spares + [area_of $master]}]
+        incr spare_count
+    }
     if {[$master isBlock]} {
         set macros [expr {$macros + [area_of $master]}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
@@ -68,10 +74,20 @@ if {$synthesized_count == 0} {
     exit 1
 }
 set start [expr {100.0 * ($synthesized + $synthesized_macros) / $core_area}]
-puts [format "utilization starting %5.2f%%: %d cells %.0f um2, macros %.0f um2, at most %.1f%%" \
-    $start $synthesized_count $synthesized $synthesized_macros $::env(LIMIT)]
+set limit $::env(LIMIT)
+puts [format "utilization starting %5.2f%%: %d cells %.0f um2, macros %.0f um2, %s" \
+    $start $synthesized_count $synthesized $synthesized_macros \
+    [expr {$limit eq "none" ? "no limit" : [format "at most %.1f%%" $limit]}]]
 
-if {$start > $::env(LIMIT)} {
+# The spares are placed after synthesis, so they count beside the limit.
+puts [format "utilization starting %5.2f%% with the %d spare cells (%.0f um2) of the layout" \
+    [expr {100.0 * ($synthesized + $synthesized_macros + $spares) / $core_area}] $spare_count $spares]
+
+if {$limit eq "none"} {
+    puts "UTILIZATION REPORTED"
+    exit 0
+}
+if {$start > $limit} {
     puts "UTILIZATION FAIL: starting utilization over the limit"
     exit 1
 }

@@ -1,6 +1,7 @@
 # Faults for the floorplan check: a mirrored map SRAM, a stream pin
-# on the west edge, a chain cut at one flop and a narrower die; the make
-# rule adds a netlist grown past the starting utilization
+# on the west edge, a chain cut at one flop, a narrower die, a spare gone
+# and a spare untied; the make rule adds a netlist grown past the starting
+# utilization
 
 set faulty [ord::get_db_block]
 set sram [$faulty findInst u_fine_map_1.u_macro]
@@ -21,3 +22,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 # A die 10 um narrower than the fixed outline
 set outline [$faulty getDieArea]
 $faulty setDieArea [odb::new_Rect [$outline xMin] [$outline yMin] [expr {[$outline xMax] - 10000}] [$outline yMax]]
+
+# One spare gone and one spare input cut from its tie cell
+set gone [$faulty findInst spare_0_nand2]
+odb::dbInst_destroy $gone
+[[$faulty findInst spare_1_xor2] findITerm A] disconnect
