@@ -20,6 +20,7 @@
     "rtl/ddmc_power_unit.sv",
     "rtl/ddmc_regfile.sv",
     "rtl/ddmc_reset_sync.sv",
+    "rtl/ddmc_revision.sv",
     "rtl/ddmc_sample_ram.sv",
     "rtl/ddmc_sequencer.sv",
     "rtl/ddmc_sync_bit.sv",

@@ -752,6 +752,9 @@ itself.
        table refills, cycle figures
    * - ``ddmc_regfile``
      - AHB-Lite slave, registers, counters, interrupt
+   * - ``ddmc_revision``
+     - revision byte of ``ID``, eight ``sky130_fd_sc_hd__conb_1`` tie cells
+       named ``u_tie_0`` to ``u_tie_7`` by bit
    * - ``ddmc_code_table``
      - 1,023-chip table and G1/G2 refill, one per array
    * - ``ddmc_carrier_nco``

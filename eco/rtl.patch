@@ -166,10 +166,10 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
 diff -ruN a/rtl/ddmc_pkg.sv b/rtl/ddmc_pkg.sv
 --- a/rtl/ddmc_pkg.sv
 +++ b/rtl/ddmc_pkg.sv
-@@ -47,6 +47,6 @@
-   localparam int MAP_BITS = 32;
+@@ -48,6 +48,6 @@
  
-   // revision
+   // Revision, as the model reads it. The RTL's own revision byte is wired
+   // in ddmc_revision's tie cells, which must agree with it.
 -  localparam logic [7:0] REVISION = 8'h0A;
 +  localparam logic [7:0] REVISION = 8'h0B;
  
@@ -218,7 +218,7 @@ diff -ruN a/rtl/ddmc_regfile.sv b/rtl/ddmc_regfile.sv
          ADDRESS_IRQ_ENABLE: irq_enable <= ahb_hwdata[IRQ_BITS-1:0];
          default: ;
        endcase
-@@ -358,6 +362,7 @@
+@@ -363,6 +367,7 @@
        ADDRESS_CODE_RATE: read_value = {16'd0, code_rate};
        ADDRESS_SCALE: read_value = {24'd0, scale_fine, scale_coarse};
        ADDRESS_INTEGRATION: read_value = {27'd0, integration};
@@ -226,6 +226,21 @@ diff -ruN a/rtl/ddmc_regfile.sv b/rtl/ddmc_regfile.sv
        ADDRESS_IRQ_ENABLE: read_value = {27'd0, irq_enable};
        ADDRESS_IRQ_STATUS: read_value = {27'd0, irq_status};
        ADDRESS_STATUS: read_value = {next_period, 8'd0, fine_table_busy, coarse_table_busy, sample_in_reset,
+diff -ruN a/rtl/ddmc_revision.sv b/rtl/ddmc_revision.sv
+--- a/rtl/ddmc_revision.sv
++++ b/rtl/ddmc_revision.sv
+@@ -3,9 +3,9 @@
+   output logic [7:0] revision
+ );
+ 
+-  // Revision A, 0x0A. A later revision moves a bit's net to the other
++  // Revision B, 0x0B. A later revision moves a bit's net to the other
+   // output of its cell, so the number can change in metal alone.
+-  sky130_fd_sc_hd__conb_1 u_tie_0 (.HI(),            .LO(revision[0]));
++  sky130_fd_sc_hd__conb_1 u_tie_0 (.HI(revision[0]), .LO());
+   sky130_fd_sc_hd__conb_1 u_tie_1 (.HI(revision[1]), .LO());
+   sky130_fd_sc_hd__conb_1 u_tie_2 (.HI(),            .LO(revision[2]));
+   sky130_fd_sc_hd__conb_1 u_tie_3 (.HI(revision[3]), .LO());
 diff -ruN a/rtl/ddmc_sequencer.sv b/rtl/ddmc_sequencer.sv
 --- a/rtl/ddmc_sequencer.sv
 +++ b/rtl/ddmc_sequencer.sv

@@ -46,7 +46,8 @@ package ddmc_pkg;
   localparam int REPLICA_BITS = 8;
   localparam int MAP_BITS = 32;
 
-  // revision
+  // Revision, as the model reads it. The RTL's own revision byte is wired
+  // in ddmc_revision's tie cells, which must agree with it.
   localparam logic [7:0] REVISION = 8'h0A;
 
 endpackage

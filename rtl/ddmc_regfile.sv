@@ -143,7 +143,6 @@ module ddmc_regfile
   localparam logic [9:0] ADDRESS_BLOCK_CYCLES = 10'h014;
   localparam logic [9:0] ADDRESS_HANDOFF_CYCLES = 10'h015;
 
-  localparam logic [31:0] ID_VALUE = {16'hDD3C, REVISION, 8'(LAG_COLUMNS)};
 
   logic                transfer;
   logic                read_phase;
@@ -176,6 +175,7 @@ module ddmc_regfile
   logic [16:0]         block_cycles;
   logic [15:0]         handoff_cycles;
 
+  logic [7:0]          revision;
   logic [31:0]         read_value;
 
   // address phase
@@ -342,6 +342,11 @@ module ddmc_regfile
     end
   end
 
+  // revision byte
+  ddmc_revision u_revision (
+    .revision (revision)
+  );
+
   // read data, loaded in the first data-phase cycle
   function automatic logic [31:0] cleared(input logic [31:0] value);
     cleared = clear_pending ? 32'd0 : value;
@@ -349,7 +354,7 @@ module ddmc_regfile
 
   always_comb begin
     case (address)
-      ADDRESS_ID: read_value = ID_VALUE;
+      ADDRESS_ID: read_value = {16'hDD3C, revision, 8'(LAG_COLUMNS)};
       ADDRESS_CTRL: read_value = {31'd0, enable};
       ADDRESS_PRN: read_value = {27'd0, prn};
       ADDRESS_DELAY: read_value = delay;
