@@ -42,6 +42,14 @@ read_slang -top ddmc {*}$sources
 link_design ddmc
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# The revision byte's tie cells stay as written, one per bit, so that a
+# revision number can later change in metal alone.
+set revision_ties [get_cells u_regfile.u_revision.u_tie_*]
+if {[llength $revision_ties] != 8} {
+    error "expected 8 revision tie cells, found [llength $revision_ties]"
+}
+set_dont_touch $revision_ties
+
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/ddmc.v
 write_register_record $out_dir/registers.tsv
