@@ -193,6 +193,7 @@ set eco(leaf_tries) 12
 # Rerouting the repaired nets cost 0.08 ns in r26.
 set eco(post_margin) 0.1
 set eco(setup_margin) 0.3
+set eco(metal_layers) met1-met3
 set eco(partners) {
     {^u_peak_tracker\.row_threshold(\[\d+\]\[\d+\])$} {u_peak_tracker.row_sum\1}
     {^u_peak_tracker\.result_threshold(\[\d+\])$} {u_peak_tracker.result_sum\1}

@@ -1,0 +1,106 @@
+# Revision C layout: gate edits in spare cells on revision B's routed layout, metal only
+
+REVC_EDITS := eco/revc/gates.tcl
+REVC_HANDOFF ?= build/revc/handoff
+REVC_CHECKS ?= build/revc/checks
+REVC_EDIT_DB := $(REVC_FLOW)/16_metal_edit.odb
+REVC_PROOF := $(REVC_FLOW)/proof.ok
+REVC_SCRATCH := $(REVC_FLOW)/16_metal_edit_scratch.def
+REVC_SPLICED := $(REVC_FLOW)/16_metal_edit_spliced.def
+REVC_DB := $(REVC_FLOW)/17_metal_route.odb
+REVC_DEF := $(REVC_FLOW)/ddmc.def
+REVC_GDS := $(REVC_FLOW)/ddmc.gds
+REVC_RTL = $(REVC_BUILD)/rtl/ddmc_pkg.sv $(filter-out %/ddmc_pkg.sv,$(sort $(wildcard $(REVC_BUILD)/rtl/*.sv)))
+REVC_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+REVC_MAKE = $(MAKE) --no-print-directory -f Makefile FLOW_BUILD=$(REVC_FLOW) ECO_BASE=$(ECO_BASE) \
+    -o $(REVC_FLOW)/12_post_route.odb -o $(REVC_NETLIST)
+
+.PHONY: revc revc-layout revc-gds revc-views revc-equivalence revc-layers revc-spares test-revc-spares \
+    revc-checks revc-cells revc-proof
+
+revc: revc-gds revc-views revc-layers
+
+$(REVC_FLOW)/views/.copied: $(ECO_BASE_DB) | $(REVC_FLOW)
+	rm -rf $(REVC_FLOW)/views
+	cp -r $(ECO_BASE)/views $(REVC_FLOW)/views
+	ln -sfn $(abspath $(REVC_SYNTH)) $(REVC_FLOW)/synth
+	touch $@
+
+# the hand-written gate edits on revision B's database
+$(REVC_EDIT_DB): $(ECO_DB) $(REVC_EDITS) flow/metal_edit.tcl $(COMMON) flow/settings.tcl | $(REVC_FLOW)/views/.copied
+	FLOW_BUILD=$(REVC_FLOW) ECO_FROM=$(ECO_DB) ECO_EDITS=$(REVC_EDITS) ECO_STAGE=16_metal_edit \
+	    $(PNR) flow/metal_edit.tcl > $(REVC_FLOW)/16_metal_edit.log 2>&1 || { tail -20 $(REVC_FLOW)/16_metal_edit.log; exit 1; }
+	@grep '^metal edit:' $(REVC_FLOW)/16_metal_edit.log
+
+# The edited netlist must equal the resynthesized revision-C netlist, scan
+# outputs aside, before any wire moves.
+$(REVC_PROOF): $(REVC_EDIT_DB) $(REVC_NETLIST) tools/eco_points.tcl
+	rm -f $@
+	tclsh flow/strip_outputs.tcl $(REVC_FLOW)/16_metal_edit.v $(REVC_FLOW)/edit_unscanned.v scan_out
+	tclsh flow/strip_outputs.tcl $(REVC_NETLIST) $(REVC_FLOW)/revc_unscanned.v scan_out
+	tclsh tools/eco_points.tcl $(REVC_FLOW)/edit_unscanned.v $(REVC_FLOW)/revc_unscanned.v $(REVC_FLOW)/proof \
+	    $(ECO_SLOW_LIB) $(wildcard $(ECO_BASE)/views/*.lib) > $(REVC_FLOW)/proof.log 2>&1 || { tail -20 $(REVC_FLOW)/proof.log; exit 1; }
+	@differ=$$(wc -l < $(REVC_FLOW)/proof/changed.txt); \
+	    echo "$$differ points of the edited netlist differ from revision C"; \
+	    test $$differ -eq 0 && touch $@
+
+revc-proof: $(REVC_PROOF)
+
+# the changed nets routed alone, every other wire held, then spliced back
+$(REVC_SCRATCH): $(REVC_PROOF) flow/metal_route.tcl
+	FLOW_BUILD=$(REVC_FLOW) ECO_STAGE=16_metal_edit ECO_ROUTED=$@ \
+	    $(PNR) flow/metal_route.tcl > $(REVC_FLOW)/16_metal_route.log 2>&1 || { tail -20 $(REVC_FLOW)/16_metal_route.log; exit 1; }
+
+$(REVC_SPLICED): $(REVC_SCRATCH) flow/splice_nets.py
+	python3 flow/splice_nets.py $(REVC_FLOW)/16_metal_edit.def $(REVC_SCRATCH) $(REVC_FLOW)/16_metal_edit_nets.txt $@
+
+# The view scripts read the last stage under the base's name.
+$(REVC_DB): $(REVC_SPLICED) flow/metal_finish.tcl
+	FLOW_BUILD=$(REVC_FLOW) ECO_STAGE=16_metal_edit ECO_SPLICED=$(REVC_SPLICED) ECO_ROUTED_STAGE=17_metal_route \
+	    $(PNR) flow/metal_finish.tcl > $(REVC_FLOW)/17_metal_route.log 2>&1 || { tail -20 $(REVC_FLOW)/17_metal_route.log; exit 1; }
+	@grep '^metal finish:' $(REVC_FLOW)/17_metal_route.log
+	cp $(REVC_FLOW)/17_metal_route.def $(REVC_DEF)
+	cp $(REVC_FLOW)/17_metal_route.v $(REVC_FLOW)/ddmc.v
+	ln -sfn 17_metal_route.odb $(REVC_FLOW)/12_post_route.odb
+	rm -rf $(REVC_GDS) $(REVC_HANDOFF)
+
+revc-layout: $(REVC_DB)
+
+revc-gds: $(REVC_DB)
+	$(REVC_MAKE) gds
+
+revc-views: revc-gds
+	$(REVC_MAKE) HANDOFF=$(REVC_HANDOFF) views
+
+# the masks that the change cuts again
+revc-layers: $(REVC_DB)
+	python3 scripts/def_layers.py $(REVB_DEF) $(REVC_DEF) $(REVC_TECH_LEF) > $(REVC_FLOW)/layers.txt
+	@tail -2 $(REVC_FLOW)/layers.txt
+
+# equivalence of the layout's netlist with the revision-C RTL, scan held off
+revc-equivalence: $(REVC_DB)
+	$(REVC_MAKE) NETLIST=$(REVC_NETLIST) RTL="$(REVC_RTL)" EQ_NETLIST=$(REVC_FLOW)/ddmc.v equivalence
+
+# no cell added, removed, moved or resized against revision B
+revc-cells: $(REVC_DB)
+	@mkdir -p $(REVC_CHECKS)
+	tclsh scripts/eco_cells.tcl $(REVB_DEF) $(REVC_DEF) 0 | tee $(REVC_CHECKS)/cells.log
+	grep -q '^cells removed  0$$' $(REVC_CHECKS)/cells.log
+	grep -q '^cells resized  0$$' $(REVC_CHECKS)/cells.log
+
+# every spare in place, and tied unless the change took it
+revc-spares: $(REVC_DB)
+	$(REVC_MAKE) CHECKS=$(REVC_CHECKS) SPARES_DEF=$(REVC_DEF) SPARES_LIST=$(ECO_BASE)/spares.txt \
+	    SPARES_REFERENCE=$(ECO_BASE_DEF) SPARES_USED=$(REVC_FLOW)/16_metal_edit_spares.txt spares
+
+test-revc-spares: $(REVC_DB)
+	$(REVC_MAKE) CHECKS=$(REVC_CHECKS) SPARES_DEF=$(REVC_DEF) SPARES_LIST=$(ECO_BASE)/spares.txt \
+	    SPARES_USED=$(REVC_FLOW)/16_metal_edit_spares.txt test-spares
+
+# own checks on the revision-C layout
+revc-checks: $(REVC_DB)
+	$(REVC_MAKE) CHECKS=$(REVC_CHECKS) SCAN_NETLIST=$(REVC_FLOW)/ddmc.v SCAN_REPORT=$(REVB_FLOW)/eco_scan.rpt \
+	    SCAN_OUT=$(REVC_CHECKS)/scan scan-shift
+	$(REVC_MAKE) CHECKS=$(REVC_CHECKS) RESET_NETLIST=$(REVC_FLOW)/ddmc.v RESET_OUT=$(REVC_CHECKS)/reset reset-check-netlist
+	$(REVC_MAKE) CHECKS=$(REVC_CHECKS) CLOCK_DEF=$(REVC_DEF) CLOCK_OUT=$(REVC_CHECKS)/clock clock-report
