@@ -263,3 +263,4 @@ include checks.mk
 include bench.mk
 include eco/apply.mk
 include eco/eco.mk
+include eco/revc.mk

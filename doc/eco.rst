@@ -152,3 +152,32 @@ The starting utilization of the revision-B netlist is 58.21%, over the
 margin and adds its logic to a core that was sized for the base. It
 stands in ``signoff/pending`` as an own check that is not met. The
 layout's own share of added cells, the ECO's limit, is 1.76%.
+
+Revision C sources
+------------------
+
+Revision C's RTL is ``eco/revc/rtl.patch``, which make applies after every
+``eco/*.patch``, so onto revision B's sources. It adds the ``EDGE`` event
+as bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` and rewires three of the
+revision tie cells for 0x0C. The event is decoded in the window unit from
+the tracker's result strobe and delay, so it sets in the same cycle in
+which ``PEAK`` first shows the block. Revision B's decode and write-enable
+logic serves both new bits, and every register of revision B keeps its
+name.
+
+=====================  ========================================================
+make target            result
+=====================  ========================================================
+``revc-sources``       revision C's sources in ``build/revc/src``
+``revc-synth``         ``build/revc/synth/ddmc.v``, with revision B's script
+                       and constraints, and the cell and register counts of
+                       both netlists
+``revc-design``        the revision-C design file for sign-off
+=====================  ========================================================
+
+Against revision B's netlist, revision C's has two more registers
+(``u_regfile.irq_status[5]`` and ``u_regfile.irq_enable[5]``) and 1,640
+fewer cells (62,218 against 63,858). The cell figure comes from a full
+synthesis of each revision, whose choices differ far beyond the change, so
+it does not size the metal-only patch, which is written by hand at the
+changed pins.
