@@ -175,6 +175,11 @@ make target            result
 ``revc-design``        the revision-C design file for sign-off
 =====================  ========================================================
 
+Sign-off of revision C uses ``signoff/ddmc_revc.toml``: the same locked
+limits and the revision-C files, with a ``[frozen]`` table against
+revision B's final DEF that keeps every cell in place and met4, met5 and
+their vias as they are, since the patch routes on met1 to met3 alone.
+
 Against revision B's netlist, revision C's has two more registers
 (``u_regfile.irq_status[5]`` and ``u_regfile.irq_enable[5]``) and 1,640
 fewer cells (62,218 against 63,858). The cell figure comes from a full
