@@ -153,3 +153,37 @@ own check ``revb-utilization`` reports its placed utilization and its
 netlist's utilization over the core as figures with no bar. In release
 1.0 the revision-B netlist, synthesized with the extra setup margin, came
 to 58.21% over the base's core, while the layout added 1.76% of cells.
+
+Revision C sources
+------------------
+
+Revision C's RTL is ``eco/revc/rtl.patch``, which make applies after every
+``eco/*.patch``, so onto revision B's sources. It adds the ``EDGE`` event
+as bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` and rewires three of the
+revision tie cells for 0x0C. The event is decoded in the window unit from
+the tracker's result strobe and delay, so it sets in the same cycle in
+which ``PEAK`` first shows the block. Revision B's decode and write-enable
+logic serves both new bits, and every register of revision B keeps its
+name.
+
+=====================  ========================================================
+make target            result
+=====================  ========================================================
+``revc-sources``       revision C's sources in ``build/revc/src``
+``revc-synth``         ``build/revc/synth/ddmc.v``, with revision B's script
+                       and constraints, and the cell and register counts of
+                       both netlists
+``revc-design``        the revision-C design file for sign-off
+=====================  ========================================================
+
+Sign-off of revision C uses ``signoff/ddmc_revc.toml``: the same locked
+limits and the revision-C files, with a ``[frozen]`` table against
+revision B's final DEF that keeps every cell in place and met4, met5 and
+their vias as they are, since the patch routes on met1 to met3 alone.
+
+Against revision B's netlist, revision C's has two more registers
+(``u_regfile.irq_status[5]`` and ``u_regfile.irq_enable[5]``) and 1,640
+fewer cells (62,218 against 63,858). The cell figure comes from a full
+synthesis of each revision, whose choices differ far beyond the change, so
+it does not size the metal-only patch, which is written by hand at the
+changed pins.
