@@ -269,3 +269,4 @@ include bench.mk
 include eco/apply.mk
 include eco/eco.mk
 include eco/revc.mk
+include eco/metal.mk
