@@ -143,14 +143,115 @@ unknown in four states, because the reset is low from time 0 without an
 edge. ``word_toggle`` then stays X, the ``EPOCH`` count turns X at the first
 epoch word, and the run ends on the watchdog. Two-state simulation gives
 those flip-flops a known start value, and silicon clears them on the level
-of the reset, so neither shows it. With the longer reset 80 of the 81 runs pass. The miss is
-tracker with seed 2, whose period 0 has its fine maximum in bin 19 against a
-reflection at 17.00, outside the 1.6-bin limit. Bins 18 and 19 of that row
-differ by 0.14%, so the noise decides between them. Over seeds 1 to 12 the
-fine maximum of period 0 lies 1.5 bins before to 2.0 bins after the
-reflection, against 0.5 before to 1.0 after in periods 1 and 2, and the cause
-of that wider spread has not been found. The four-state simulator draws other
-random numbers than Verilator, in which all 81 runs pass.
+of the reset, so neither shows it. With the longer reset 80 of the 81 runs
+pass, and a rerun of all 81 on the current sources gave the same result.
+The miss is tracker with seed 2, whose period 0 has its fine maximum in bin
+19 against a reflection at 17.00, outside the 1.6-bin limit. Its cause is
+the reflection's carrier, which lies exactly at a quarter of the sample
+rate (below). The four-state simulator draws other random numbers than
+Verilator, in which all 81 runs pass. The miss stays listed.
+
+Fine maximum near a quarter of the sample rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the tracker run the predicted Doppler is 0 and period 0's reflection
+lies in coarse Doppler bin 4, so its carrier is exactly the IF of
+4.092 MHz, a quarter of the sample rate. Periods 1 and 2 lie 500 Hz below
+and 1,000 Hz above it. Over seeds 1 to 12 in the four-state simulator the
+fine maximum of period 0 spreads twice as far as in the other periods. The
+positions below were printed by a line added to a copy of the bench for
+this measurement.
+
+.. list-table:: Tracker run, four-state simulator, seeds 1 to 12
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - period
+     - carrier from 4.092 MHz
+     - fine maximum from the reflection
+     - fine Doppler bin of the maximum
+   * - 0
+     - 0 Hz
+     - -1.5 to +2.0 bins
+     - 3 (8 maps), 4 (4)
+   * - 1
+     - -500 Hz
+     - -0.5 to +1.0 bins
+     - 3 (3), 4 (9)
+   * - 2
+     - +1,000 Hz
+     - 0.0 to +1.0 bins
+     - 4 (8), 5 (4)
+
+The samples are real, so each carries the reflection at +f and at -f. The
+fine array's complex carrier brings the +f part to 0 Hz and the -f part to
+2f, which at f = 4.092 MHz is half the sample rate, a term that changes sign
+from one sample to the next. Within a chip it cancels. Near a chip edge,
+where the received code and the interpolated replica differ, it does not,
+and because a chip is exactly 16 samples long every edge of the block meets
+it with the same sign. The edge terms of about 500 chip changes then add up
+instead of averaging out. Their phase against the wanted term is twice the
+reflection's carrier phase, and their size changes across the delay bins,
+so they move the top of the fine peak with the cosine of twice that phase.
+The term turns through one whole turn in the 1 ms block, and cancels, once
+the carrier is 500 Hz from a quarter of the sample rate. The shift falls
+off on the way there. The reset runs lie 200 Hz below that frequency and
+the stall run 300 Hz above it, so they are partly in the corner, and over
+the same seeds their fine maxima spread from -1.0 to +1.0 and -1.5 to +0.5
+bins without a miss. The workload, window and settings runs lie 1,000 Hz
+or more away.
+
+We checked this in four ways, each on a copy of the bench or outside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - measurement
+     - result
+   * - tracker run in Verilator, seeds 1 to 80, fine maximum fitted with
+       a triangle and regressed on the cosine and sine of twice the carrier
+       phase at the block's first sample
+     - Period 0 moves by 0.47 to 0.52 bin with that phase, periods 1 and 2
+       by 0.05 to 0.18. With that term taken out, period 0 spreads as the
+       others do (standard deviation 0.35 to 0.38 bin against 0.34 to
+       0.41). Seeds 35, 44, 58 and 69 miss, all in period 0.
+   * - tracker run in Verilator, seeds 1 to 60, predicted Doppler and every
+       reflection raised by 370 Hz
+     - Period 0 (now +370 Hz) spreads from -0.5 to +1.0 bins. Period 1
+       (now -130 Hz) spreads from -1.0 to +2.0 bins and misses in 2 runs.
+   * - window run in Verilator, seeds 1 to 60, reflection moved onto
+       4.092 MHz
+     - The five periods together spread from -1.5 to +2.0 bins, and 4 runs
+       miss.
+   * - noise-free correlation in floating point, with the specification's
+       replica and interpolator and an exact carrier, over 16 carrier
+       phases
+     - The fitted peak moves from -0.2 to +1.4 bins at 0 Hz, -0.1 to +1.3
+       at -130 Hz, 0.0 to +1.2 at -200 Hz, +0.3 to +1.0 at +300 Hz and
+       +0.4 to +0.9 at +370 Hz. At -500 Hz, +1,000 Hz and +1,500 Hz it
+       stays within 0.04 of +0.67. With the -f part taken out of the
+       samples it stays at +0.67 at every frequency.
+
+The Doppler bins of period 0 show the same corner. A fine bin within
+125 Hz of a quarter of the sample rate starts on a boundary of the carrier
+table and drifts less than one step of it in the block, so bins 3, 4 and 5
+use the same four table entries (bin 3 one entry lower) and hold nearly the
+same map. Bins 4 and 5 of period 0 were equal to the last bit in all 80
+Verilator runs, and the maximum falls in bin 3 or 4 about equally.
+
+The RTL and the model agree in every cycle of these runs, so the design
+does what the specification says, and a reflection at zero Doppler is a
+real case, so the stimulus stays as it is. The 1.6-bin limit is the
+bench's own and assumes that the -f part averages out, which it does not
+within a few hundred hertz of a quarter of the sample rate. We keep the
+limit. The sweep run of ``bench.mk`` lies in the same corner (predicted
+Doppler -500 Hz, coarse Doppler bin 5) and passes with its seed 11, but
+with seeds 1 to 12 it misses with four-state seeds 1 and 3 and with
+Verilator seeds 4, 7, 8 and 10, by up to 1.8 bins. These misses stay
+listed until the bench predicts the shift, for instance from a noise-free
+correlation of each block's own stimulus, or the specification states a
+fine-delay accuracy for this case.
 
 Runs outside the sign-off bench
 -------------------------------
@@ -531,3 +632,15 @@ fine maximum at bin L - 7.5 to L - 6.5. At L = 12 that is 4.5 to 5.5 bins
 from the lower edge, clear of the three-bin margin; at L = 10 it would be
 2.5 to 3.5 bins, inside it. The sweep of finding R8 (d + 0.90 to d + 1.10)
 is clear at either size.
+
+The fine array mixes the real samples with a complex carrier, and nothing
+removes the image of the reflection at -f. Where the carrier lies within a
+few hundred hertz of a quarter of the sample rate, the image reaches the
+correlation at about half the sample rate, and with chips of exactly 16
+samples it does not average out over the code. The top of the fine peak
+then moves with twice the carrier phase, by up to 0.8 bin (0.04 chip) on
+either side without noise, and in the bench runs the maximum was seen up to
+2 bins (0.1 chip) from the reflection. In the same corner fine Doppler bins
+3 to 5 hold nearly the same map. The specification states no accuracy for
+the fine delay, so no rule is broken, but a receiver that needs the fine
+peak to better than 0.1 chip would have to avoid or calibrate this corner.
