@@ -201,7 +201,7 @@ the same seeds their fine maxima spread from -1.0 to +1.0 and -1.5 to +0.5
 bins without a miss. The workload, window and settings runs lie 1,000 Hz
 or more away.
 
-We checked this in four ways, each on a copy of the bench or outside it:
+We checked this in five ways, each on a copy of the bench or outside it:
 
 .. list-table::
    :header-rows: 1
@@ -216,10 +216,18 @@ We checked this in four ways, each on a copy of the bench or outside it:
        by 0.05 to 0.18. With that term taken out, period 0 spreads as the
        others do (standard deviation 0.35 to 0.38 bin against 0.34 to
        0.41). Seeds 35, 44, 58 and 69 miss, all in period 0.
+   * - tracker run in Verilator, seeds 1 to 60, weaker reflection of
+       periods 0 and 1 left out
+     - Period 0 still spreads from -0.5 to +2.0 bins and misses in 3 runs,
+       with the maximum in fine Doppler bin 3 in 29 runs. Periods 1 and 2
+       spread from -0.5 to +1.0 bins.
    * - tracker run in Verilator, seeds 1 to 60, predicted Doppler and every
        reflection raised by 370 Hz
      - Period 0 (now +370 Hz) spreads from -0.5 to +1.0 bins. Period 1
        (now -130 Hz) spreads from -1.0 to +2.0 bins and misses in 2 runs.
+       The spread follows the carrier and not the first block, so the first
+       block's window, epoch and settings copy and the interpolator's start
+       are not the cause.
    * - window run in Verilator, seeds 1 to 60, reflection moved onto
        4.092 MHz
      - The five periods together spread from -1.5 to +2.0 bins, and 4 runs
