@@ -158,7 +158,8 @@ In the tracker run the predicted Doppler is 0 and period 0's reflection
 lies in coarse Doppler bin 4, so its carrier is exactly the IF of
 4.092 MHz, a quarter of the sample rate. Periods 1 and 2 lie 500 Hz below
 and 1,000 Hz above it. Over seeds 1 to 12 in the four-state simulator the
-fine maximum of period 0 spreads twice as far as in the other periods. The
+fine maximum of period 0 spreads more than twice as far as in the other
+periods. The
 positions below were printed by a line added to a copy of the bench for
 this measurement.
 
@@ -248,9 +249,9 @@ use the same four table entries (bin 3 one entry lower) and hold nearly the
 same map. Bins 4 and 5 of period 0 were equal to the last bit in all 80
 Verilator runs, and the maximum falls in bin 3 or 4 about equally.
 
-The RTL and the model agree in every cycle of these runs, so the design
-does what the specification says, and a reflection at zero Doppler is a
-real case, so the stimulus stays as it is. The 1.6-bin limit is the
+The RTL and the model agree in every cycle of these runs, and the model
+follows the specification. A reflection at zero Doppler is a real case,
+and the stimulus stays as it is. The 1.6-bin limit is the
 bench's own and assumes that the -f part averages out, which it does not
 within a few hundred hertz of a quarter of the sample rate. We keep the
 limit. The sweep run of ``bench.mk`` lies in the same corner (predicted
