@@ -113,8 +113,11 @@ test-check-floorplan: $(FLOW_BUILD)/7_detail_place.odb
 	grep -q '^FLOORPLAN CHECK FAIL' $(FLOW_BUILD)/check_floorplan_faults.log
 	@echo "floorplan check caught every fault of tests/cases/floorplan_faults.tcl"
 
-# equivalence of the last netlist with the RTL, scan held off
+# equivalence of the last netlist with the RTL, scan held off and the
+# spares that nothing uses left out
 EQ_NETLIST ?= $(FLOW_BUILD)/ddmc.v
+EQ_TAKEN ?=
+EQ_NAMES ?=
 EQ_DIR = $(realpath $(FLOW_BUILD))/equivalence
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIBS = $(wildcard $(FLOW_BUILD)/views/*.lib)
@@ -124,7 +127,8 @@ equivalence: $(NETLIST) $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(EQUIV_REF) --top ddmc --lib $(SLOW_LIB) $(addprefix --lib ,$(SRAM_LIBS)) --remove-port scan_out \
 	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL)
-	tclsh flow/strip_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v scan_out
+	tclsh flow/strip_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/scanned.v scan_out
+	tclsh flow/strip_spares.tcl $(EQ_DIR)/scanned.v $(EQ_DIR)/in/netlist.v $(EQ_TAKEN) $(EQ_NAMES)
 	cp -r $(FLOW_BUILD)/synth/stages $(EQ_DIR)/in/stages
 	cp $(SRAM_LIBS) $(EQ_DIR)/in/
 	sed "s|@LIBERTY@|$(SLOW_LIB)', $(foreach lib,$(notdir $(SRAM_LIBS)),'in/$(lib)',) '|; s|, ''||" $(EQUIV_JOB) > $(EQ_DIR)/job.yaml
@@ -216,14 +220,15 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off of both revisions on layouts rebuilt from the
-# sources, revision B by the ECO on the base, and the project's own checks
-# on both layouts.
+# The whole sign-off of the three revisions on layouts rebuilt from the
+# sources, revision B by the ECO on the base and revision C by the
+# metal-only change on revision B, and the project's own checks on each.
 signoff: $(GDS) check-sources
 	@status=0; \
 	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	$(MAKE) --no-print-directory signoff-revc || status=1; \
 	exit $$status
 
 .PHONY: signoff-revb revb-own-checks revb-utilization revb-figures
@@ -251,18 +256,49 @@ revb-figures: revb-design
 
 REVB_OWN_CHECKS := revb-checks revb-utilization revb-figures revb-cells test-revb-cells revb-spares test-revb-spares
 revb-own-checks:
-	@mkdir -p $(REVB_CHECKS); passed=0; failed=0; \
-	for check in $(REVB_OWN_CHECKS); do \
+	@$(call run_checks,$(REVB_CHECKS),$(REVB_OWN_CHECKS))
+
+# revision C: sign-off, then the own checks on its layout
+.PHONY: signoff-revc revc-own-checks revc-utilization revc-figures
+signoff-revc: revc-gds revc-design
+	@status=0; \
+	signoff run signoff/ddmc_revc.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory revc-own-checks || status=1; \
+	exit $$status
+
+revc-utilization: $(REVC_DB)
+	@mkdir -p $(REVC_CHECKS)/utilization
+	PLACED=$(REVC_DEF) NETLIST=$(REVC_NETLIST) VIEWS=$(FLOW_BUILD)/views LIMIT=none \
+	    $(PNR) scripts/utilization.tcl > $(REVC_CHECKS)/utilization/utilization.log 2>&1; \
+	    status=$$?; grep -E '^(utilization|UTILIZATION)' $(REVC_CHECKS)/utilization/utilization.log; \
+	    test $$status -eq 0 && grep -q '^UTILIZATION REPORTED' $(REVC_CHECKS)/utilization/utilization.log
+
+revc-figures: revc-design
+	@mkdir -p $(REVC_CHECKS)
+	signoff run signoff/ddmc_revc.toml -j 4 --only bench --out $(REVC_CHECKS)/bench > $(REVC_CHECKS)/bench.log 2>&1 || \
+	    { tail -20 $(REVC_CHECKS)/bench.log; exit 1; }
+	tclsh scripts/figures.tcl signoff/ddmc.limits.toml $(REVC_CHECKS)/bench/bench
+
+REVC_OWN_CHECKS := revc-checks revc-utilization revc-figures revc-cells revc-spares test-revc-spares revc-layers \
+    revc-equivalence
+revc-own-checks:
+	@$(call run_checks,$(REVC_CHECKS),$(REVC_OWN_CHECKS))
+
+# each check in turn, one line each: $(call run_checks,FOLDER,TARGETS)
+define run_checks
+mkdir -p $(1); passed=0; failed=0; \
+	for check in $(2); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$check > $(REVB_CHECKS)/$$check.log 2>&1; then \
+	    if $(MAKE) --no-print-directory $$check > $(1)/$$check.log 2>&1; then \
 	        result=PASS; passed=$$((passed + 1)); \
 	    else \
 	        result=FAIL; failed=$$((failed + 1)); \
 	    fi; \
-	    printf '%s %-18s %4d s  %s\n' $$result $$check $$(($$(date +%s) - start)) $(REVB_CHECKS)/$$check.log; \
+	    printf '%s %-18s %4d s  %s\n' $$result $$check $$(($$(date +%s) - start)) $(1)/$$check.log; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
 
 include checks.mk
 include bench.mk

@@ -44,16 +44,19 @@ $(ECO_POINTS): $(REVB_NETLIST) $(ECO_BASE)/synth/ddmc.v tools/eco_points.tcl | $
 	@tail -1 $(REVB_FLOW)/points.log
 
 # The patch is proved against the revision-B netlist, scan outputs aside,
-# before it goes near the layout. Each difference found feeds its values back as a sample; a
+# before it goes near the layout. The base's spare cells are left out of
+# the netlist that the patch is cut from, so no cone reuses a spare's tie
+# net and the proof pairs only real registers. Each difference found feeds its values back as a sample; a
 # point that still differs after two rounds is built from its whole cone.
 ECO_LIBS = $(ECO_SLOW_LIB) $(wildcard $(ECO_BASE)/views/*.lib)
-$(ECO_PATCH): $(ECO_POINTS) $(ECO_BASE)/ddmc.v flow/eco_cones.tcl flow/settings.tcl tools/eco_points.tcl
+$(ECO_PATCH): $(ECO_POINTS) $(ECO_BASE)/ddmc.v flow/eco_cones.tcl flow/strip_spares.tcl flow/settings.tcl tools/eco_points.tcl
 	: > $(REVB_FLOW)/samples.txt
 	: > $(REVB_FLOW)/plain.txt
 	: > $(REVB_FLOW)/cones.log
 	tclsh flow/strip_outputs.tcl $(REVB_NETLIST) $(REVB_FLOW)/revb_unscanned.v scan_out
+	tclsh flow/strip_spares.tcl $(ECO_BASE)/ddmc.v $(REVB_FLOW)/base_unspared.v
 	@for round in 1 2 3 4 5; do \
-	    tclsh flow/eco_cones.tcl $(ECO_BASE)/ddmc.v $(REVB_NETLIST) $(ECO_POINTS) $@.new \
+	    tclsh flow/eco_cones.tcl $(REVB_FLOW)/base_unspared.v $(REVB_NETLIST) $(ECO_POINTS) $@.new \
 	        $(REVB_FLOW)/eco_patched.v $(REVB_FLOW)/samples.txt $(REVB_FLOW)/plain.txt >> $(REVB_FLOW)/cones.log 2>&1 || \
 	        { tail -20 $(REVB_FLOW)/cones.log; exit 1; }; \
 	    tclsh flow/strip_outputs.tcl $(REVB_FLOW)/eco_patched.v $(REVB_FLOW)/eco_unscanned.v scan_out || exit 1; \

@@ -34,10 +34,14 @@ $(REVC_EDIT_DB): $(ECO_DB) $(REVC_EDITS) flow/metal_edit.tcl $(COMMON) flow/sett
 	@grep '^metal edit:' $(REVC_FLOW)/16_metal_edit.log
 
 # The edited netlist must equal the resynthesized revision-C netlist, scan
-# outputs aside, before any wire moves.
-$(REVC_PROOF): $(REVC_EDIT_DB) $(REVC_NETLIST) tools/eco_points.tcl
+# outputs and unused spares aside, before any wire moves. The comparison
+# reads synthesis's netlist layout, one pin a line.
+$(REVC_PROOF): $(REVC_EDIT_DB) $(REVC_NETLIST) tools/eco_points.tcl flow/strip_spares.tcl flow/netlist_lines.py
 	rm -f $@
-	tclsh flow/strip_outputs.tcl $(REVC_FLOW)/16_metal_edit.v $(REVC_FLOW)/edit_unscanned.v scan_out
+	tclsh flow/strip_outputs.tcl $(REVC_FLOW)/16_metal_edit.v $(REVC_FLOW)/edit_scanned.v scan_out
+	tclsh flow/strip_spares.tcl $(REVC_FLOW)/edit_scanned.v $(REVC_FLOW)/edit_spared.v \
+	    $(REVC_FLOW)/16_metal_edit_spares.txt $(REVC_FLOW)/16_metal_edit_registers.txt
+	python3 flow/netlist_lines.py $(REVC_FLOW)/edit_spared.v $(REVC_FLOW)/edit_unscanned.v
 	tclsh flow/strip_outputs.tcl $(REVC_NETLIST) $(REVC_FLOW)/revc_unscanned.v scan_out
 	tclsh tools/eco_points.tcl $(REVC_FLOW)/edit_unscanned.v $(REVC_FLOW)/revc_unscanned.v $(REVC_FLOW)/proof \
 	    $(ECO_SLOW_LIB) $(wildcard $(ECO_BASE)/views/*.lib) > $(REVC_FLOW)/proof.log 2>&1 || { tail -20 $(REVC_FLOW)/proof.log; exit 1; }
@@ -80,7 +84,8 @@ revc-layers: $(REVC_DB)
 
 # equivalence of the layout's netlist with the revision-C RTL, scan held off
 revc-equivalence: $(REVC_DB)
-	$(REVC_MAKE) NETLIST=$(REVC_NETLIST) RTL="$(REVC_RTL)" EQ_NETLIST=$(REVC_FLOW)/ddmc.v equivalence
+	$(REVC_MAKE) NETLIST=$(REVC_NETLIST) RTL="$(REVC_RTL)" EQ_NETLIST=$(REVC_FLOW)/ddmc.v \
+	    EQ_TAKEN=$(abspath $(REVC_FLOW)/16_metal_edit_spares.txt) EQ_NAMES=$(abspath $(REVC_FLOW)/16_metal_edit_registers.txt) equivalence
 
 # no cell added, removed, moved or resized against revision B
 revc-cells: $(REVC_DB)

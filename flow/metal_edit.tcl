@@ -63,6 +63,14 @@ proc disconnect {name pin} {
     }
 }
 
+proc net_of {name pin} {
+    set net [[pin_of $name $pin] getNet]
+    if {$net eq "NULL"} {
+        error "metal edit: $name/$pin is on no net"
+    }
+    return [$net getName]
+}
+
 # A net that does not exist yet is made under the change's own name.
 proc connect {name pin net_name} {
     global changed
@@ -75,8 +83,23 @@ proc connect {name pin net_name} {
         }
         set net [odb::dbNet_create $block $net_name]
     }
+    if {[$net isDoNotTouch] && [string match spare_* $net_name]} {
+        $net setDoNotTouch 0
+        lappend ::tie_nets $net
+    }
     [pin_of $name $pin] connect $net
     dict set changed $net_name 1
+}
+
+# A taken spare flop stands for a register of the new netlist, whose name
+# the proof gives it.
+set registers {}
+proc register {name register_name} {
+    global registers taken
+    if {$name ni $taken || ![[[instance $name] getMaster] isSequential]} {
+        error "metal edit: $name is not a taken spare flop"
+    }
+    lappend registers [list $name $register_name]
 }
 
 source $::env(ECO_EDITS)
@@ -109,6 +132,11 @@ puts $channel [join [lsort [dict keys $changed]] "\n"]
 close $channel
 set channel [open $build/${::env(ECO_STAGE)}_spares.txt w]
 puts $channel [join [lsort $taken] "\n"]
+close $channel
+set channel [open $build/${::env(ECO_STAGE)}_registers.txt w]
+foreach pair $registers {
+    puts $channel $pair
+}
 close $channel
 
 save_stage $::env(ECO_STAGE)

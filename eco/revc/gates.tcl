@@ -1,0 +1,127 @@
+# Revision C in spare cells: gate edits on revision B's routed layout
+#
+# Nets of revision B that the change reuses:
+#   _012690_ IRQ_ENABLE decode, net10860 its write enable
+#   _024973_ IRQ_STATUS decode, _024980_ its write strobe
+#   _006816_ ahb_hwdata[5] near the register file
+#   net4583  irq's present register input (the OR of the four old bits)
+#   _041966_ one active-low group of ahb_hrdata[5]'s read terms (a41oi A3)
+#   net12995 the core reset of the IRQ registers
+# Unused inputs of a taken spare stay on its cluster's tie-low net, so an
+# o21ai with A2 low is a NAND and with B1 high a NOR, and an a21oi with B1
+# low is a NAND.
+
+set rv {u_peak_tracker.result_valid}
+set d0 {u_peak_tracker.result_delay[0]}
+set d1 {u_peak_tracker.result_delay[1]}
+set d2 {u_peak_tracker.result_delay[2]}
+set d3 {u_peak_tracker.result_delay[3]}
+set d4 {u_peak_tracker.result_delay[4]}
+
+# new registers
+take spare_25_flop_0
+take spare_25_flop_1
+register spare_25_flop_0 {u_regfile.irq_status[5]$_DFF_PN0_}
+register spare_25_flop_1 {u_regfile.irq_enable[5]$_DFFE_PN0P_}
+set status [net_of spare_25_flop_0 Q]
+set enable [net_of spare_25_flop_1 Q]
+connect spare_25_flop_0 RESET_B net12995
+connect spare_25_flop_1 RESET_B net12995
+
+# EDGE beside the tracker: result_valid and the pair at d = 0 or d = 22
+# (d0 and d3 low, d1, d2 and d4 all equal)
+take spare_50_xor2
+take spare_50_nor2
+take spare_43_xor2
+take spare_43_nor2
+take spare_43_nand2
+take spare_43_inv_0
+take spare_43_o21ai
+connect spare_43_xor2 A $d1
+connect spare_43_xor2 B $d2
+connect spare_43_xor2 X revc_d12_differ
+connect spare_50_xor2 A $d2
+connect spare_50_xor2 B $d4
+connect spare_50_xor2 X revc_d24_differ
+connect spare_43_nor2 A revc_d12_differ
+connect spare_43_nor2 B revc_d24_differ
+connect spare_43_nor2 Y revc_d124_equal
+connect spare_50_nor2 A $d0
+connect spare_50_nor2 B $d3
+connect spare_50_nor2 Y revc_d03_low
+connect spare_43_inv_0 A revc_d03_low
+connect spare_43_inv_0 Y revc_d03_any
+connect spare_43_nand2 A $rv
+connect spare_43_nand2 B revc_d124_equal
+connect spare_43_nand2 Y revc_valid_equal_n
+connect spare_43_o21ai A1 revc_valid_equal_n
+connect spare_43_o21ai A2 revc_d03_any
+connect spare_43_o21ai B1 spare_43_high
+connect spare_43_o21ai Y revc_edge
+
+# IRQ_STATUS[5]: set by EDGE, cleared by a write of 1, the event winning
+take spare_25_nand2
+take spare_25_a21oi
+take spare_25_inv_0
+connect spare_25_nand2 A _024980_
+connect spare_25_nand2 B _006816_
+connect spare_25_nand2 Y revc_clear5_n
+connect spare_25_a21oi A1 $status
+connect spare_25_a21oi A2 revc_clear5_n
+connect spare_25_a21oi B1 revc_edge
+connect spare_25_a21oi Y revc_status5_next_n
+connect spare_25_inv_0 A revc_status5_next_n
+connect spare_25_inv_0 Y revc_status5_next
+connect spare_25_flop_0 D revc_status5_next
+
+# IRQ_ENABLE[5]
+take spare_25_mux2
+connect spare_25_mux2 A0 $enable
+connect spare_25_mux2 A1 _006816_
+connect spare_25_mux2 S net10860
+connect spare_25_mux2 X revc_enable5_next
+connect spare_25_flop_1 D revc_enable5_next
+
+# irq takes bit 5
+take spare_21_a21oi
+take spare_21_inv_0
+connect spare_21_a21oi A1 $status
+connect spare_21_a21oi A2 $enable
+connect spare_21_a21oi B1 net4583
+connect spare_21_a21oi Y revc_irq_next_n
+connect spare_21_inv_0 A revc_irq_next_n
+connect spare_21_inv_0 Y revc_irq_next
+connect {u_regfile.irq$_DFF_PN0_} D revc_irq_next
+
+# read data bit 5: one more active-low term into the a41oi's A3 group
+take spare_29_nand2
+take spare_29_o21ai
+take spare_29_a21oi
+take spare_29_inv_0
+take spare_29_nor2
+connect spare_29_nand2 A _012690_
+connect spare_29_nand2 B $enable
+connect spare_29_nand2 Y revc_read_enable5_n
+connect spare_29_o21ai A1 _024973_
+connect spare_29_o21ai B1 $status
+connect spare_29_o21ai Y revc_read_status5_n
+connect spare_29_a21oi A1 revc_read_enable5_n
+connect spare_29_a21oi A2 revc_read_status5_n
+connect spare_29_a21oi Y revc_read5
+connect spare_29_inv_0 A _041966_
+connect spare_29_inv_0 Y revc_read_group_n
+connect spare_29_nor2 A revc_read_group_n
+connect spare_29_nor2 B revc_read5
+connect spare_29_nor2 Y revc_read_group
+connect _093566_ A3 revc_read_group
+
+# ID revision 0x0B to 0x0C at the tie cells' pins: bit 0's read term takes
+# a low tie (revision B's ECO had made that input read_phase), bits 1 and
+# 2 move to the other output of their cells
+connect _073683_ B2 _005516_
+set bit1 [net_of u_regfile.u_revision.u_tie_1 HI]
+disconnect u_regfile.u_revision.u_tie_1 HI
+connect u_regfile.u_revision.u_tie_1 LO $bit1
+set bit2 [net_of u_regfile.u_revision.u_tie_2 LO]
+disconnect u_regfile.u_revision.u_tie_2 LO
+connect u_regfile.u_revision.u_tie_2 HI $bit2
