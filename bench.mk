@@ -45,3 +45,45 @@ test-bench-extra:
 	! $(MAKE) --no-print-directory -f bench.mk bench-sweep BENCH_EXTRA_OUT=$(BENCH_EXTRA_OUT)/bad BENCH_PERIOD="+period_ns=9.4339 +bad_input"
 	grep -q 'fine peak at' $(BENCH_EXTRA_OUT)/bad/sweep.log
 	@echo "both extra runs failed on their bad input"
+
+# Revision C's edge run, on the patched copy that make revc-sources writes
+REVC_SOURCES ?= build/revc/src
+REVB_SOURCES ?= build/revb/src
+patched_rtl = $(1)/rtl/ddmc_pkg.sv $(filter-out %/ddmc_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv)))
+REVC_RTL = $(call patched_rtl,$(REVC_SOURCES))
+REVC_BENCH = BENCH_RTL="$(REVC_RTL)" BENCH_MODEL=$(REVC_SOURCES)/model/ddmc_model.sv \
+    BENCH_TB="$(addprefix $(REVC_SOURCES)/tb/,ddmc_tb_pkg.sv ddmc_frontend.sv ddmc_tb.sv)"
+REVC_BAD_OUT := $(BENCH_EXTRA_OUT)/revc-bad
+REVC_BAD_RUN = $(MAKE) --no-print-directory -f bench.mk bench-edge-run BENCH_EXTRA_OUT=$(REVC_BAD_OUT)/$(1) \
+    BENCH_PERIOD="+period_ns=9.4339 $(2)"
+
+.PHONY: bench-edge bench-edge-run test-bench-revc
+bench-edge:
+	@$(MAKE) --no-print-directory -f bench.mk bench-edge-run $(REVC_BENCH)
+
+bench-edge-run:
+	$(call bench_run,edge,+test=edge +seed=13)
+
+# The edge run must fail on each of its bad inputs with that input's own
+# message, and on revision B's design and model, which agree with each
+# other but have no EDGE bit and read revision 0x0B.
+test-bench-revc:
+	! $(call REVC_BAD_RUN,1,+bad_input=1) $(REVC_BENCH)
+	grep -q 'block 2: PEAK is .*, expected pair 22/' $(REVC_BAD_OUT)/1/edge.log
+	! $(call REVC_BAD_RUN,2,+bad_input=2) $(REVC_BENCH)
+	grep -q 'block 1: irq not 0 up to W + 5 and 0 from W + 6' $(REVC_BAD_OUT)/2/edge.log
+	! $(call REVC_BAD_RUN,3,+bad_input=3) $(REVC_BENCH)
+	grep -q 'block 2: irq not 1 up to W + 5' $(REVC_BAD_OUT)/3/edge.log
+	grep -q 'clearing write not in the cycle of the EDGE event' $(REVC_BAD_OUT)/3/edge.log
+	! $(call REVC_BAD_RUN,4,+bad_input=4) $(REVC_BENCH)
+	grep -q 'block 1: IRQ_STATUS.EDGE is 1 in W + 4' $(REVC_BAD_OUT)/4/edge.log
+	! $(call REVC_BAD_RUN,5,+bad_input=5) $(REVC_BENCH)
+	grep -q 'IRQ_STATUS.EDGE after a clearing write reads' $(REVC_BAD_OUT)/5/edge.log
+	grep -q 'irq high after EDGE is cleared' $(REVC_BAD_OUT)/5/edge.log
+	! $(call REVC_BAD_RUN,revb,) $(REVC_BENCH) BENCH_RTL="$(call patched_rtl,$(REVB_SOURCES))" \
+	    BENCH_MODEL=$(REVB_SOURCES)/model/ddmc_model.sv
+	grep -q 'ID reads dd3c0b' $(REVC_BAD_OUT)/revb/edge.log
+	grep -q 'IRQ_ENABLE field width reads 0000001f' $(REVC_BAD_OUT)/revb/edge.log
+	grep -q 'block 1: IRQ_STATUS.EDGE is 0, expected 1 for pair 0' $(REVC_BAD_OUT)/revb/edge.log
+	grep -q 'irq does not follow IRQ_ENABLE.EDGE' $(REVC_BAD_OUT)/revb/edge.log
+	@echo "the edge run failed on each bad input and on revision B"
