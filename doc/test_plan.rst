@@ -472,6 +472,178 @@ an estimate. The sign-off bench check on the patched sources passed every
 run but reported 49 s of simulation for the list, with the machine's load
 at 11. ``seconds`` in the patched ``design.json`` is 35.
 
+Revision C cases
+----------------
+
+Revision C's patch of the bench, applied after revision B's with revision
+C's RTL and model patches, expects ``ID`` to read 0xDD3C0C00 + L in every
+run (0xDD3C0C0C at L = 12). It reruns the eleven runs of revision B as they
+are and adds the edge run, which makes twelve, the most that sign-off
+takes. The eleven keep revision B's stimulus and random draws exactly.
+Their own checks of ``IRQ_STATUS`` mask bit 5 and none of them enables
+it, so ``EDGE`` reaches them only through the comparison with the model.
+Of the eleven, only the margin run raises ``EDGE``, once, where its 1/32
+contest takes the pair (22, 23) in Doppler bin 7.
+
+The model sets ``EDGE`` at the end of W + 4, where W is the block's last
+coarse map write, in the same edge as ``PEAK`` takes the block's pair, so
+the bit and the new ``PEAK`` both read from W + 5. This is our reading of
+"in the cycle after ``PEAK`` is updated", and it matches the other events,
+whose bits set in the same edge as their counters. The RTL does the same.
+
+The edge run maps four blocks, each its own period, from the clean source
+of revision B's contests with no carrier (``IF`` and ``DOPPLER`` 0, so
+Doppler bin 4 holds the reflection), coarse shift 2 and ``MARGIN`` 0. Each
+reflection's chips start 6 samples past delay bin j, which gives bins j
+and j + 1 100/256 and 36/256 of full power. The pair (j, j + 1) then has
+136/256 against 100/256 for (j - 1, j), so the bench expects ``d = j``,
+M = 4 and the lower bin greater, and ``EDGE`` exactly when ``d`` is 0 or
+2L - 2. It works these out from where it puts each reflection and checks
+``PEAK`` and ``IRQ_STATUS`` against them. The other Doppler bins are
+500 Hz or more off the reflection and keep less of its power. The blocks,
+their pairs and the maps are the same for every seed (seeds 1 to 8 were
+run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 8 12 50
+
+   * - block
+     - reflection
+     - pair
+     - ``EDGE``
+     - enabled
+     - checked
+   * - 0
+     - bin 1 + 6/16
+     - 1
+     - no
+     - yes
+     - bit 0 when read in W + 5 and after, ``irq`` low from W to W + 12
+   * - 1
+     - bin 0 + 6/16
+     - 0
+     - yes
+     - no
+     - bit 0 when read in W + 4 (not early) and 1 after, ``irq`` low
+       throughout; writing ``IRQ_ENABLE`` = 0x20 afterwards raises ``irq``
+   * - 2
+     - bin 22 + 6/16
+     - 22
+     - yes
+     - yes
+     - bit still set from block 1, and written 1 to clear in a write whose
+       data phase is in W + 4, the cycle of the event: ``irq`` must stay
+       high from W to W + 12 and the bit read 1 afterwards. A clear that
+       won, or an event one cycle late, would drop ``irq``. The bench also
+       checks from the model's AHB decode that the data phase fell in
+       W + 4. A second clearing write then clears the bit and ``irq``.
+   * - 3
+     - bin 21 + 6/16
+     - 21
+     - no
+     - yes
+     - bit 0 when read in W + 5 and after, ``irq`` low from W to W + 12
+
+Every block also reads ``PEAK`` as its count, M = 4, upper 0 and its ``d``,
+and its coarse and fine maps are checked as in every run (seven of the
+eight, since the run ends before the last fine map). Before the first block
+the run writes 0xFFFFFFFF to ``IRQ_ENABLE`` and reads 0x3F back.
+
+Each new check was seen to fail. ``make -f bench.mk test-bench-revc``
+runs the edge run in the four-state simulator on the sources of ``make
+revc-sources`` with each bad input below, and once on revision B's RTL and
+model (``make revb-sources``) with revision C's bench, and passes only if
+every one of them fails with its own message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - bad input
+     - change
+     - checks that failed
+   * - ``+bad_input=1``
+     - each reflection in the bin of the other outcome (0, 1, 21 and 22
+       for blocks 0 to 3), the expectations unchanged
+     - ``PEAK`` in all four blocks, ``EDGE`` in all four, ``irq`` in
+       blocks 0, 2 and 3, the coarse and fine peak positions
+   * - ``+bad_input=2``
+     - ``EDGE`` left enabled at the lower edge
+     - ``irq`` of block 1
+   * - ``+bad_input=3``
+     - the clearing write of block 2 one cycle early
+     - ``irq`` of block 2 (low for one cycle) and the data-phase cycle
+   * - ``+bad_input=4``
+     - the read of block 1 one cycle late (W + 5)
+     - ``EDGE`` in W + 4
+   * - ``+bad_input=5``
+     - the clearing write after block 2 writes 0x1F
+     - ``EDGE`` after the clearing write, ``irq`` after it, and ``EDGE``
+       and ``irq`` of block 3
+   * - revision B's RTL and model
+     - no ``EDGE`` and revision 0x0B, with the model agreeing with the
+       design
+     - ``ID``, the width of ``IRQ_ENABLE``, ``EDGE`` of blocks 1 and 2,
+       ``irq`` of block 2 and ``irq`` after the enable write
+
+Five altered copies of revision C's RTL also failed the edge run in the
+four-state simulator, each on the bench's own checks as well as on the
+comparison with the model (``make -f bench.mk bench-edge`` with
+``REVC_SOURCES`` pointing at each copy). The copies were made by hand in
+the build folder and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change to the RTL
+     - own checks that failed
+   * - upper edge at ``d = 2L - 1``
+     - ``EDGE`` and ``irq`` of block 2
+   * - lower edge at ``d`` of 0 or 1
+     - ``EDGE`` and ``irq`` of block 0
+   * - a clearing write wins over the event
+     - ``EDGE`` and ``irq`` of block 2
+   * - ``irq`` ignores ``IRQ_ENABLE.EDGE``
+     - ``irq`` of block 1
+   * - ``EDGE`` one cycle late
+     - ``irq`` of block 2 (low for one cycle)
+
+Results on revision C's RTL, from ``make revc-sources revc-design`` and
+``signoff run signoff/ddmc_revc.toml -j 4 --only bench --out
+build/revc_bench -D revc=build/revc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - twelve runs
+     - every run BENCH PASS (16 of 16 bench items)
+   * - figures
+     - ``pass_cycles`` 16,432, ``block_cycles`` 65,731, ``handoff_cycles`` 7
+   * - the eleven runs of revision B
+     - logs the same, line for line and in their check counts, as revision
+       B's sign-off bench on revision B's RTL
+   * - edge run
+     - ``PEAK`` d of 1, 0, 22 and 21, ``EDGE`` 0, 1, 1, 0; 350,419 checks
+   * - simulation time
+     - 41.5 s for the twelve runs, over the 40 s that sign-off advises,
+       with the machine's load at 15 to 19; the edge run is 1.6 s of it
+       (3.1 s at a load of 26)
+
+Revision B's eleven runs took 36.3 s in the same check at a load of about 6,
+so the twelve should take about 38 s on a quieter machine, which is an
+estimate. ``seconds`` in the patched ``design.json`` is 37. The four-state
+simulator ran the edge run in 2.5 s and ``test-bench-revc`` in 15 s.
+
+What the own checks do not cover: ``EDGE`` rising from 0 with its enable
+on is seen only through the comparison with the model, since the block
+whose event is enabled already has the bit set; ``EDGE`` in a period of
+more than one block is not in the edge run (every block updates ``PEAK``,
+and the model and the RTL raise it for each); and only L = 12 was run.
+
 Points the model settles
 ------------------------
 

@@ -213,7 +213,7 @@ diff -ruN a/tb/ddmc_tb.sv b/tb/ddmc_tb.sv
      finish_run();
 --- a/design.json
 +++ b/design.json
-@@ -61,7 +61,7 @@
+@@ -62,7 +62,7 @@
      "inc": [],
      "data": [],
      "timescale": "1ns/1ps",
@@ -222,7 +222,7 @@ diff -ruN a/tb/ddmc_tb.sv b/tb/ddmc_tb.sv
      "plusargs": [
        "+test=workload +seed=1",
        "+test=window +seed=2",
-@@ -73,7 +73,8 @@
+@@ -74,7 +74,8 @@
        "+test=reset_sample +seed=8",
        "+test=reset_both +seed=9",
        "+test=margin +seed=12",
