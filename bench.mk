@@ -73,13 +73,13 @@ test-bench-revc:
 	! $(call REVC_BAD_RUN,2,+bad_input=2) $(REVC_BENCH)
 	grep -q 'block 1: irq not 0 up to W + 5 and 0 from W + 6' $(REVC_BAD_OUT)/2/edge.log
 	! $(call REVC_BAD_RUN,3,+bad_input=3) $(REVC_BENCH)
-	grep -q 'block 2: irq not 1 up to W + 5' $(REVC_BAD_OUT)/3/edge.log
+	grep -q 'block 2: irq not 0 up to W + 5 and 1 from W + 6' $(REVC_BAD_OUT)/3/edge.log
 	grep -q 'clearing write not in the cycle of the EDGE event' $(REVC_BAD_OUT)/3/edge.log
 	! $(call REVC_BAD_RUN,4,+bad_input=4) $(REVC_BENCH)
 	grep -q 'block 1: IRQ_STATUS.EDGE is 1 in W + 4' $(REVC_BAD_OUT)/4/edge.log
 	! $(call REVC_BAD_RUN,5,+bad_input=5) $(REVC_BENCH)
-	grep -q 'IRQ_STATUS.EDGE after a clearing write reads' $(REVC_BAD_OUT)/5/edge.log
-	grep -q 'irq high after EDGE is cleared' $(REVC_BAD_OUT)/5/edge.log
+	grep -q 'block 1: IRQ_STATUS.EDGE after a clearing write reads' $(REVC_BAD_OUT)/5/edge.log
+	grep -q 'block 1: irq high after EDGE is cleared' $(REVC_BAD_OUT)/5/edge.log
 	! $(call REVC_BAD_RUN,revb,) $(REVC_BENCH) BENCH_RTL="$(call patched_rtl,$(REVB_SOURCES))" \
 	    BENCH_MODEL=$(REVB_SOURCES)/model/ddmc_model.sv
 	grep -q 'ID reads dd3c0b' $(REVC_BAD_OUT)/revb/edge.log

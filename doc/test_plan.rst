@@ -486,16 +486,16 @@ Of the eleven, only the margin run raises ``EDGE``, once, where its 1/32
 contest takes the pair (22, 23) in Doppler bin 7.
 
 The model sets ``EDGE`` at the end of W + 4, where W is the block's last
-coarse map write, in the same edge as ``PEAK`` takes the block's pair, so
+coarse map write, at the same clock edge as ``PEAK`` takes the block's pair, so
 the bit and the new ``PEAK`` both read from W + 5. This is our reading of
 "in the cycle after ``PEAK`` is updated", and it matches the other events,
-whose bits set in the same edge as their counters. The RTL does the same.
+whose bits set at the same edge as their counters. The RTL does the same.
 
 The edge run maps four blocks, each its own period, from the clean source
 of revision B's contests with no carrier (``IF`` and ``DOPPLER`` 0, so
 Doppler bin 4 holds the reflection), coarse shift 2 and ``MARGIN`` 0. Each
-reflection's chips start 6 samples past delay bin j, which gives bins j
-and j + 1 100/256 and 36/256 of full power. The pair (j, j + 1) then has
+reflection's chips start 6 samples past delay bin j, which puts 100/256
+of full power in bin j and 36/256 in bin j + 1. The pair (j, j + 1) then has
 136/256 against 100/256 for (j - 1, j), so the bench expects ``d = j``,
 M = 4 and the lower bin greater, and ``EDGE`` exactly when ``d`` is 0 or
 2L - 2. It works these out from where it puts each reflection and checks
@@ -526,18 +526,20 @@ run).
      - yes
      - no
      - bit 0 when read in W + 4 (not early) and 1 after, ``irq`` low
-       throughout; writing ``IRQ_ENABLE`` = 0x20 afterwards raises ``irq``
+       throughout; writing ``IRQ_ENABLE`` = 0x20 afterwards raises
+       ``irq``, and a clearing write then clears the bit and ``irq``
    * - 2
      - bin 22 + 6/16
      - 22
      - yes
      - yes
-     - bit still set from block 1, and written 1 to clear in a write whose
-       data phase is in W + 4, the cycle of the event: ``irq`` must stay
-       high from W to W + 12 and the bit read 1 afterwards. A clear that
-       won, or an event one cycle late, would drop ``irq``. The bench also
-       checks from the model's AHB decode that the data phase fell in
-       W + 4. A second clearing write then clears the bit and ``irq``.
+     - a clearing write of bit 5 whose data phase is in W + 4, the cycle
+       of the event: the event wins, so ``irq`` must be low up to W + 5
+       and high from W + 6 to W + 12, and the bit read 1 afterwards. A
+       clear that won keeps ``irq`` low, and an event a cycle early or
+       late moves its rise. The bench also checks from the model's AHB
+       decode that the data phase fell in W + 4. The bit is cleared again
+       before block 3.
    * - 3
      - bin 21 + 6/16
      - 21
@@ -572,15 +574,14 @@ every one of them fails with its own message.
      - ``EDGE`` left enabled at the lower edge
      - ``irq`` of block 1
    * - ``+bad_input=3``
-     - the clearing write of block 2 one cycle early
-     - ``irq`` of block 2 (low for one cycle) and the data-phase cycle
+     - the clearing write of block 2 one cycle late (W + 5)
+     - ``irq`` and ``EDGE`` of block 2 and the data-phase cycle
    * - ``+bad_input=4``
      - the read of block 1 one cycle late (W + 5)
      - ``EDGE`` in W + 4
    * - ``+bad_input=5``
-     - the clearing write after block 2 writes 0x1F
-     - ``EDGE`` after the clearing write, ``irq`` after it, and ``EDGE``
-       and ``irq`` of block 3
+     - the clearing write after block 1 writes 0x1F
+     - ``EDGE`` and ``irq`` after that write, and ``irq`` of block 2
    * - revision B's RTL and model
      - no ``EDGE`` and revision 0x0B, with the model agreeing with the
        design
@@ -608,7 +609,7 @@ the build folder and are not kept.
    * - ``irq`` ignores ``IRQ_ENABLE.EDGE``
      - ``irq`` of block 1
    * - ``EDGE`` one cycle late
-     - ``irq`` of block 2 (low for one cycle)
+     - ``irq`` of block 2 (rising a cycle late)
 
 Results on revision C's RTL, from ``make revc-sources revc-design`` and
 ``signoff run signoff/ddmc_revc.toml -j 4 --only bench --out
@@ -627,22 +628,26 @@ build/revc_bench -D revc=build/revc``:
      - logs the same, line for line and in their check counts, as revision
        B's sign-off bench on revision B's RTL
    * - edge run
-     - ``PEAK`` d of 1, 0, 22 and 21, ``EDGE`` 0, 1, 1, 0; 350,419 checks
+     - ``PEAK`` d of 1, 0, 22 and 21, ``EDGE`` 0, 1, 1, 0; 350,421 checks
    * - simulation time
-     - 41.5 s for the twelve runs, over the 40 s that sign-off advises,
-       with the machine's load at 15 to 19; the edge run is 1.6 s of it
-       (3.1 s at a load of 26)
+     - 39.7 s for the twelve runs, with the machine's load at 19 to 21
 
-Revision B's eleven runs took 36.3 s in the same check at a load of about 6,
-so the twelve should take about 38 s on a quieter machine, which is an
-estimate. ``seconds`` in the patched ``design.json`` is 37. The four-state
-simulator ran the edge run in 2.5 s and ``test-bench-revc`` in 15 s.
+The time depends mostly on the load of the machine. An earlier version of
+the edge run gave 41.5 s for the twelve at a load of 15 to 19, over the
+40 s that sign-off advises, and revision B's eleven took 36.3 s in the
+same check at a load of about 6. Run one after another, the edge run took
+1.6 s at a load of 12 and 3.1 s at 26, against 34 s and 48 s for the
+eleven, so the twelve should take about 38 s on a quieter machine, which
+is an estimate. ``seconds`` in the patched ``design.json`` is 37. The
+four-state simulator ran the edge run in 2.3 s and ``test-bench-revc`` in
+13 s.
 
-What the own checks do not cover: ``EDGE`` rising from 0 with its enable
-on is seen only through the comparison with the model, since the block
-whose event is enabled already has the bit set; ``EDGE`` in a period of
-more than one block is not in the edge run (every block updates ``PEAK``,
-and the model and the RTL raise it for each); and only L = 12 was run.
+What the own checks do not cover: a clearing write one cycle before the
+event, which leaves the same bit and ``irq`` as one in its cycle, so only
+the data-phase check shows it; ``EDGE`` in a period of more than one block
+(every block updates ``PEAK``, and the model and the RTL raise ``EDGE`` for
+each, but the edge run has one block a period); and sizes other than
+L = 12.
 
 Points the model settles
 ------------------------

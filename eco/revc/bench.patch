@@ -41,14 +41,14 @@ diff -ruN a/tb/ddmc_tb.sv b/tb/ddmc_tb.sv
 +  endtask
 +
 +  // Four blocks, each its own period: d = 1, then d = 0 with EDGE disabled,
-+  // then d = 2L-2 with a clearing write in the cycle of its event while the
-+  // bit is still set, then d = 2L-3. Each pair follows from where the
-+  // reflection lies. Each bad input must fail the run:
++  // then d = 2L-2 with EDGE enabled and a clearing write in the cycle of its
++  // event, then d = 2L-3. Each pair follows from where the reflection lies.
++  // Each bad input must fail the run:
 +  //   +bad_input=1  every reflection in the bin meant for the other outcome
 +  //   +bad_input=2  EDGE left enabled at the lower edge
-+  //   +bad_input=3  the clearing write at the upper edge one cycle early
++  //   +bad_input=3  the clearing write at the upper edge one cycle late
 +  //   +bad_input=4  the read in W + 4 at the lower edge one cycle late
-+  //   +bad_input=5  the clearing write after the upper edge without bit 5
++  //   +bad_input=5  the clearing write after the lower edge without bit 5
 +  task automatic test_edge();
 +    int        reflection_bins [4];
 +    int        placed [4];
@@ -118,10 +118,10 @@ diff -ruN a/tb/ddmc_tb.sv b/tb/ddmc_tb.sv
 +      irq_before = enabled && status;
 +      status_before = status;
 +
-+      // With the bit set and enabled, a clearing write whose data phase is
-+      // in the cycle of the event must leave irq high throughout.
++      // A clearing write whose data phase is in the cycle of the event: the
++      // event wins, so the bit sets and irq rises in W + 6 as without it.
 +      if (k == 2) begin
-+        void'(bus_push(BUS_WRITE, REG_IRQ_STATUS, 32'h20, 3'd2, event_cycle - (edge_bad_case == 3 ? 2 : 1)));
++        void'(bus_push(BUS_WRITE, REG_IRQ_STATUS, 32'h20, 3'd2, event_cycle - (edge_bad_case == 3 ? 0 : 1)));
 +        status = 0;
 +      end
 +
@@ -170,11 +170,11 @@ diff -ruN a/tb/ddmc_tb.sv b/tb/ddmc_tb.sv
 +        repeat (3) @(posedge clk);
 +        check(dut_irq === (enabled && status), "irq does not follow IRQ_ENABLE.EDGE");
 +      end
-+      if (k == 2) begin
-+        bus_write(REG_IRQ_STATUS, edge_bad_case == 5 ? 32'h1F : 32'h20);
++      if (k == 1 || k == 2) begin
++        bus_write(REG_IRQ_STATUS, k == 1 && edge_bad_case == 5 ? 32'h1F : 32'h20);
 +        status = 0;
-+        read_expect(REG_IRQ_STATUS, 0, 32'h20, "IRQ_STATUS.EDGE after a clearing write");
-+        check(dut_irq === 1'b0, "irq high after EDGE is cleared");
++        read_expect(REG_IRQ_STATUS, 0, 32'h20, $sformatf("block %0d: IRQ_STATUS.EDGE after a clearing write", k));
++        check(dut_irq === 1'b0, $sformatf("block %0d: irq high after EDGE is cleared", k));
 +      end
 +      poll_enable = 1;
 +    end
