@@ -1,9 +1,9 @@
 include = ["signoff/ddmc.limits.toml", "signoff/ddmc.sources.toml"]
 design = "$revc/flow/design.json"
 
-# Revision C: a metal-only change on revision B's routed layout, against
-# the same locked limits. Its design file is the patched copy's, with the
-# paths made to point into that copy (make revc-design).
+# Revision C: a metal-only ECO on revision B's routed layout, against the
+# same locked limits. Its design file is the patched copy's, with the paths
+# made to point into that copy (make revc-design).
 
 # A flat block of about 85,000 cells and ten SRAMs: every tool gets twice
 # its usual time.
@@ -18,13 +18,13 @@ synth = "$revc/synth/ddmc.v"
 def = "$revc/flow/ddmc.def"
 gds = "$revc/flow/ddmc.gds"
 
-# Only wires and vias change: every cell of revision B stays where it is,
-# fill included, and the grid layers and the tree are untouched.
+# The patch takes spare cells and rewires tie cells, so every cell stays
+# where revision B has it, and it routes on met1 to met3 alone.
 [frozen]
 start = "$revb/flow/ddmc.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["met5", "via4"]
-reason = "Revision C takes its gates and registers from spares already placed and tied in revision B's layout, and changes only the nets that reach them, so no cell is added, removed, moved or resized."
+layers = ["met4", "via3", "met5", "via4"]
+reason = "Revision C is made in metal alone on revision B's layout: the new logic uses spare gates and flip-flops that are already placed, clocked and stitched, and the ID revision changes at the tie cells' output pins. Only the changed nets are routed again, on met1 to met3, so met4, met5 and their vias stay as revision B has them."
 
 [[mode]]
 name = "func"
