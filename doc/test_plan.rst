@@ -630,17 +630,20 @@ build/revc_bench -D revc=build/revc``:
    * - edge run
      - ``PEAK`` d of 1, 0, 22 and 21, ``EDGE`` 0, 1, 1, 0; 350,421 checks
    * - simulation time
-     - 39.7 s for the twelve runs, with the machine's load at 19 to 21
+     - 37.4 s to 47.0 s for the twelve runs over three checks, with the
+       machine's load at 15 to 21
 
-The time depends mostly on the load of the machine. An earlier version of
-the edge run gave 41.5 s for the twelve at a load of 15 to 19, over the
-40 s that sign-off advises, and revision B's eleven took 36.3 s in the
-same check at a load of about 6. Run one after another, the edge run took
-1.6 s at a load of 12 and 3.1 s at 26, against 34 s and 48 s for the
-eleven, so the twelve should take about 38 s on a quieter machine, which
-is an estimate. ``seconds`` in the patched ``design.json`` is 37. The
-four-state simulator ran the edge run in 2.3 s and ``test-bench-revc`` in
-13 s.
+The time depends more on the load of the machine than on the edge run.
+Run straight after each other at a load of 16 to 18, revision B's bench
+took 42.8 s for its eleven runs and revision C's 37.4 s for its twelve.
+Run one after another outside sign-off, the edge run took 1.6 s at a load
+of 12 and 3.1 s at 26, against 34 s and 48 s for the eleven. Revision B's
+eleven took 36.3 s in sign-off at a load of about 6, so the twelve should
+take about 38 s on a quieter machine, which is an estimate. The set is
+over the 40 s that sign-off advises whenever the machine is as loaded as
+it was for the 47.0 s check. ``seconds`` in the patched ``design.json`` is
+37. The four-state simulator ran the edge run in 2.3 s and
+``test-bench-revc`` in 13 s.
 
 What the own checks do not cover: a clearing write one cycle before the
 event, which leaves the same bit and ``irq`` as one in its cycle, so only
