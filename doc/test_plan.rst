@@ -632,6 +632,13 @@ build/revc_bench -D revc=build/revc``:
    * - simulation time
      - 37.4 s to 47.0 s for the twelve runs over three checks, with the
        machine's load at 15 to 21
+   * - coverage (``--only coverage``)
+     - lines 97.7% (1,253 of 1,282), branches 94.7% (559 of 590); the
+       list of what was not reached has no line of revision C's patch
+   * - mutants (``--only mutants``)
+     - 28 of 30 caught over all modules and 19 of 20 in control logic; the
+       three survivors are the three listed above as mutants that no test
+       can catch, and no mutant fell in revision C's lines
 
 The time depends more on the load of the machine than on the edge run.
 Run straight after each other at a load of 16 to 18, revision B's bench
