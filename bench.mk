@@ -47,12 +47,12 @@ test-bench-extra:
 	@echo "both extra runs failed on their bad input"
 
 # Revision C's edge run, on the patched copy that make revc-sources writes
-REVC_SOURCES ?= build/revc/src
-REVB_SOURCES ?= build/revb/src
+REVC_BUILD ?= build/revc/src
+REVB_BUILD ?= build/revb/src
 patched_rtl = $(1)/rtl/ddmc_pkg.sv $(filter-out %/ddmc_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv)))
-REVC_RTL = $(call patched_rtl,$(REVC_SOURCES))
-REVC_BENCH = BENCH_RTL="$(REVC_RTL)" BENCH_MODEL=$(REVC_SOURCES)/model/ddmc_model.sv \
-    BENCH_TB="$(addprefix $(REVC_SOURCES)/tb/,ddmc_tb_pkg.sv ddmc_frontend.sv ddmc_tb.sv)"
+REVC_RTL = $(call patched_rtl,$(REVC_BUILD))
+REVC_BENCH = BENCH_RTL="$(REVC_RTL)" BENCH_MODEL=$(REVC_BUILD)/model/ddmc_model.sv \
+    BENCH_TB="$(addprefix $(REVC_BUILD)/tb/,ddmc_tb_pkg.sv ddmc_frontend.sv ddmc_tb.sv)"
 REVC_BAD_OUT := $(BENCH_EXTRA_OUT)/revc-bad
 REVC_BAD_RUN = $(MAKE) --no-print-directory -f bench.mk bench-edge-run BENCH_EXTRA_OUT=$(REVC_BAD_OUT)/$(1) \
     BENCH_PERIOD="+period_ns=9.4339 $(2)"
@@ -80,8 +80,8 @@ test-bench-revc:
 	! $(call REVC_BAD_RUN,5,+bad_input=5) $(REVC_BENCH)
 	grep -q 'block 1: IRQ_STATUS.EDGE after a clearing write reads' $(REVC_BAD_OUT)/5/edge.log
 	grep -q 'block 1: irq high after EDGE is cleared' $(REVC_BAD_OUT)/5/edge.log
-	! $(call REVC_BAD_RUN,revb,) $(REVC_BENCH) BENCH_RTL="$(call patched_rtl,$(REVB_SOURCES))" \
-	    BENCH_MODEL=$(REVB_SOURCES)/model/ddmc_model.sv
+	! $(call REVC_BAD_RUN,revb,) $(REVC_BENCH) BENCH_RTL="$(call patched_rtl,$(REVB_BUILD))" \
+	    BENCH_MODEL=$(REVB_BUILD)/model/ddmc_model.sv
 	grep -q 'ID reads dd3c0b' $(REVC_BAD_OUT)/revb/edge.log
 	grep -q 'IRQ_ENABLE field width reads 0000001f' $(REVC_BAD_OUT)/revb/edge.log
 	grep -q 'block 1: IRQ_STATUS.EDGE is 0, expected 1 for pair 0' $(REVC_BAD_OUT)/revb/edge.log

@@ -591,7 +591,7 @@ every one of them fails with its own message.
 Five altered copies of revision C's RTL also failed the edge run in the
 four-state simulator, each on the bench's own checks as well as on the
 comparison with the model (``make -f bench.mk bench-edge`` with
-``REVC_SOURCES`` pointing at each copy). The copies were made by hand in
+``REVC_BUILD`` pointing at each copy). The copies were made by hand in
 the build folder and are not kept.
 
 .. list-table::
