@@ -51,19 +51,25 @@ $(REVC_PROOF): $(REVC_EDIT_DB) $(REVC_NETLIST) tools/eco_points.tcl flow/strip_s
 
 revc-proof: $(REVC_PROOF)
 
-# the changed nets routed alone, every other wire held, then spliced back
-$(REVC_SCRATCH): $(REVC_PROOF) flow/metal_route.tcl
-	FLOW_BUILD=$(REVC_FLOW) ECO_STAGE=16_metal_edit ECO_ROUTED=$@ \
-	    $(PNR) flow/metal_route.tcl > $(REVC_FLOW)/16_metal_route.log 2>&1 || { tail -20 $(REVC_FLOW)/16_metal_route.log; exit 1; }
-
-$(REVC_SPLICED): $(REVC_SCRATCH) flow/splice_nets.py
-	python3 flow/splice_nets.py $(REVC_FLOW)/16_metal_edit.def $(REVC_SCRATCH) $(REVC_FLOW)/16_metal_edit_nets.txt $@
-
-# The view scripts read the last stage under the base's name.
-$(REVC_DB): $(REVC_SPLICED) flow/metal_finish.tcl
-	FLOW_BUILD=$(REVC_FLOW) ECO_STAGE=16_metal_edit ECO_SPLICED=$(REVC_SPLICED) ECO_ROUTED_STAGE=17_metal_route \
-	    $(PNR) flow/metal_finish.tcl > $(REVC_FLOW)/17_metal_route.log 2>&1 || { tail -20 $(REVC_FLOW)/17_metal_route.log; exit 1; }
-	@grep '^metal finish:' $(REVC_FLOW)/17_metal_route.log
+# The changed nets are routed alone, every other wire held, spliced back
+# and checked; a rule broken next to a held wire keeps the next round away
+# from that spot.
+METAL_ROUNDS := $(shell echo 'source flow/settings.tcl; puts $$eco(metal_rounds)' | tclsh)
+$(REVC_DB): $(REVC_PROOF) flow/metal_route.tcl flow/splice_nets.py flow/metal_finish.tcl
+	rm -f $(REVC_FLOW)/16_metal_edit_avoid.txt
+	@for round in $$(seq 1 $(METAL_ROUNDS)); do \
+	    echo "metal round $$round"; \
+	    FLOW_BUILD=$(REVC_FLOW) ECO_STAGE=16_metal_edit ECO_ROUTED=$(REVC_SCRATCH) $(PNR) flow/metal_route.tcl \
+	        > $(REVC_FLOW)/16_metal_route_$$round.log 2>&1 || { tail -20 $(REVC_FLOW)/16_metal_route_$$round.log; exit 1; }; \
+	    python3 flow/splice_nets.py $(REVC_FLOW)/16_metal_edit.def $(REVC_SCRATCH) $(REVC_FLOW)/16_metal_edit_nets.txt \
+	        $(REVC_SPLICED) || exit 1; \
+	    if FLOW_BUILD=$(REVC_FLOW) ECO_STAGE=16_metal_edit ECO_SPLICED=$(REVC_SPLICED) ECO_ROUTED_STAGE=17_metal_route \
+	        $(PNR) flow/metal_finish.tcl > $(REVC_FLOW)/17_metal_route_$$round.log 2>&1; then \
+	        grep '^metal finish:' $(REVC_FLOW)/17_metal_route_$$round.log; break; \
+	    fi; \
+	    grep '^metal finish:' $(REVC_FLOW)/17_metal_route_$$round.log; \
+	    if [ $$round -eq $(METAL_ROUNDS) ]; then echo "the change still breaks rules after $$round rounds"; exit 1; fi; \
+	done
 	cp $(REVC_FLOW)/17_metal_route.def $(REVC_DEF)
 	cp $(REVC_FLOW)/17_metal_route.v $(REVC_FLOW)/ddmc.v
 	ln -sfn 17_metal_route.odb $(REVC_FLOW)/12_post_route.odb

@@ -54,6 +54,24 @@ foreach net [$block getNets] {
 }
 puts "metal route: $held nets held with $shapes shapes, [dict size $changed] to route"
 
+# Spots where an earlier round broke a rule next to a held wire are kept
+# out of this one.
+set spots 0
+if {[file exists $build/$::env(ECO_STAGE)_avoid.txt]} {
+    set channel [open $build/$::env(ECO_STAGE)_avoid.txt r]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        lassign $line layer x1 y1 x2 y2
+        set pad $eco(avoid_pad)
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {round(($x1 - $pad) * $dbu)}] [expr {round(($y1 - $pad) * $dbu)}] \
+            [expr {round(($x2 + $pad) * $dbu)}] [expr {round(($y2 + $pad) * $dbu)}]
+        incr spots
+    }
+    close $channel
+}
+puts "metal route: $spots spots kept out"
+
 # The change routes below met4 where it can, so met4 and via3 stay as
 # they are, as met5 and via4 always do.
 lassign [split $eco(metal_layers) -] bottom top

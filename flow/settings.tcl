@@ -194,6 +194,8 @@ set eco(leaf_tries) 12
 set eco(post_margin) 0.1
 set eco(setup_margin) 0.3
 set eco(metal_layers) met1-met3
+set eco(avoid_pad) 0.5
+set eco(metal_rounds) 3
 set eco(partners) {
     {^u_peak_tracker\.row_threshold(\[\d+\]\[\d+\])$} {u_peak_tracker.row_sum\1}
     {^u_peak_tracker\.result_threshold(\[\d+\])$} {u_peak_tracker.result_sum\1}

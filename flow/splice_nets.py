@@ -71,7 +71,7 @@ def main():
         new_lines = routed[slice(*routed_nets[key])]
         if pins(old) != pins("\n".join(new_lines)):
             sys.exit("splice: net %s joins other pins in the routed DEF" % name)
-        if "ROUTED" not in "\n".join(new_lines):
+        if "ROUTED" not in "\n".join(new_lines) and len(pins(old)) > 1:
             sys.exit("splice: net %s has no wiring in %s" % (name, routed_path))
         replacement[edited_nets[key][0]] = (edited_nets[key][1], new_lines)
 

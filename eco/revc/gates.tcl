@@ -3,7 +3,7 @@
 # Nets of revision B that the change reuses:
 #   _012690_ IRQ_ENABLE decode, net10860 its write enable
 #   _024973_ IRQ_STATUS decode, _024980_ its write strobe
-#   _006816_ ahb_hwdata[5] near the register file
+#   net17275 ahb_hwdata[5] inverted, near the register file
 #   net4583  irq's present register input (the OR of the four old bits)
 #   _041966_ one active-low group of ahb_hrdata[5]'s read terms (a41oi A3)
 #   net12995 the core reset of the IRQ registers
@@ -59,12 +59,17 @@ connect spare_43_o21ai A2 revc_d03_any
 connect spare_43_o21ai B1 spare_43_high
 connect spare_43_o21ai Y revc_edge
 
+# ahb_hwdata[5] again from its inverted copy, whose wiring keeps off met4
+take spare_25_inv_1
+connect spare_25_inv_1 A net17275
+connect spare_25_inv_1 Y revc_hwdata5
+
 # IRQ_STATUS[5]: set by EDGE, cleared by a write of 1, the event winning
 take spare_25_nand2
 take spare_25_a21oi
 take spare_25_inv_0
 connect spare_25_nand2 A _024980_
-connect spare_25_nand2 B _006816_
+connect spare_25_nand2 B revc_hwdata5
 connect spare_25_nand2 Y revc_clear5_n
 connect spare_25_a21oi A1 $status
 connect spare_25_a21oi A2 revc_clear5_n
@@ -77,7 +82,7 @@ connect spare_25_flop_0 D revc_status5_next
 # IRQ_ENABLE[5]
 take spare_25_mux2
 connect spare_25_mux2 A0 $enable
-connect spare_25_mux2 A1 _006816_
+connect spare_25_mux2 A1 revc_hwdata5
 connect spare_25_mux2 S net10860
 connect spare_25_mux2 X revc_enable5_next
 connect spare_25_flop_1 D revc_enable5_next
@@ -115,10 +120,11 @@ connect spare_29_nor2 B revc_read5
 connect spare_29_nor2 Y revc_read_group
 connect _093566_ A3 revc_read_group
 
-# ID revision 0x0B to 0x0C at the tie cells' pins: bit 0's read term takes
-# a low tie (revision B's ECO had made that input read_phase), bits 1 and
-# 2 move to the other output of their cells
-connect _073683_ B2 _005516_
+# ID revision 0x0B to 0x0C at the tie cells' pins: the decode input of
+# bit 0's read term takes a low tie, since revision B's ECO made its other
+# input read_phase and removed bit 0's own tie cell; bits 1 and 2 move to
+# the other output of their cells
+connect _073683_ B1 _005516_
 set bit1 [net_of u_regfile.u_revision.u_tie_1 HI]
 disconnect u_regfile.u_revision.u_tie_1 HI
 connect u_regfile.u_revision.u_tie_1 LO $bit1
