@@ -51,6 +51,36 @@ proc save_stage {name} {
     write_verilog $build/$name.v
 }
 
+# Layout state after a step, for comparing two starts of a stage: every
+# instance with its place, every net with its pins, and a DEF for the
+# wires. Nothing is written unless STEP_DUMP names a folder.
+proc dump_step {stage name} {
+    global dump_count
+    if {![info exists ::env(STEP_DUMP)] || $::env(STEP_DUMP) eq ""} return
+    set folder $::env(STEP_DUMP)/$stage
+    file mkdir $folder
+    incr dump_count
+    set prefix $folder/[format %02d $dump_count]_$name
+    set block [ord::get_db_block]
+    set channel [open $prefix.txt w]
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        puts $channel "inst [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]"
+    }
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        puts $channel "net [$net getName] [$net getSigType] [lsort $pins]"
+    }
+    close $channel
+    write_def $prefix.def
+}
+
 # Slew, load and fan-out repair. Sign-off holds every net to its limits,
 # those that scan_en holds constant in each mode too, so scan_en is let
 # free for the repair and held low again after it.

@@ -47,6 +47,7 @@ foreach {layer share} $route(adjustments) {
     set_global_routing_layer_adjustment $layer $share
 }
 global_route -start_incremental
+dump_step 13_eco read
 
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -255,6 +256,7 @@ foreach sink $patch(sinks) {
     $iterm disconnect
     $iterm connect [patch_net $net]
 }
+dump_step 13_eco patch
 
 # Dead logic: gates and repair buffers whose outputs reach nothing any
 # more, and the antenna diodes on their nets.
@@ -335,6 +337,7 @@ puts "eco: [llength $added] cells added, [llength $removed] removed"
 set channel [open $build/eco_removed.txt w]
 puts $channel [join [lsort $removed] \n]
 close $channel
+dump_step 13_eco sweep
 
 # New registers sit beside the base register that they work with, by the
 # rules of eco(partners); one without a partner moves with the gates.
@@ -429,6 +432,7 @@ foreach inst [concat [dict keys $fixed] $added] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
+dump_step 13_eco seed_places
 
 # clock root of a clock pin: the port, or the clock gate by name
 set roots [dict create]
@@ -570,6 +574,7 @@ foreach record $new_registers {
 }
 puts "eco: $tried leaf trials, $over_target new registers on a leaf over the slew target"
 puts "eco: new registers on [dict size $leaf_added] clock leaves"
+dump_step 13_eco clock_leaves
 
 # Each new register joins the scan chain of the nearest base register of
 # its domain, just ahead of it, in a chain with room.
@@ -609,6 +614,7 @@ foreach record $new_registers {
     lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
     puts "eco: [$inst getName] on [[[$inst findITerm CLK] getNet] getName], scan ahead of [$nearest getName]"
 }
+dump_step 13_eco scan
 
 # Only the new cells move: the rest of the base is locked meanwhile. The
 # new gates are placed by timing among the locked cells, in the room that
@@ -639,6 +645,7 @@ if {[llength $ties]} {
     set_placement_padding -instances [get_cells $ties] -left $detail(tie_padding) -right $detail(tie_padding)
 }
 detailed_placement
+dump_step 13_eco placement
 
 # distance from each new cell to the pins it drives, in um
 proc spread {label values} {
@@ -742,6 +749,7 @@ foreach net [$block getNets] {
 set before_repair [llength [$block getInsts]]
 estimate_parasitics -placement
 repair_nets
+dump_step 13_eco repair_nets
 
 # Setup repair may resize only new cells, so the drivers of the patch's
 # nets in the base are held too from here.
@@ -755,6 +763,7 @@ foreach inst [$block getInsts] {
 # it rebuilds no logic, so the patch stays the proved one.
 repair_timing -setup -setup_margin $eco(setup_margin) -sequence {size swap buffer} -skip_last_gasp
 repair_timing -hold -hold_margin $cts(hold_margin)
+dump_step 13_eco repair_timing
 foreach object $held {
     $object setDoNotTouch 0
 }
@@ -770,6 +779,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+dump_step 13_eco legalized
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -789,6 +799,7 @@ dict for {name pins} $after {
 
 puts "eco: $changed nets changed"
 global_route -end_incremental -guide_file $build/13_eco.guide -congestion_report_file $build/13_congestion.rpt
+dump_step 13_eco global_route
 
 # The router gives up a call early where much is left; a further call
 # goes on from its wires.
@@ -802,10 +813,12 @@ for {set pass 1} {$pass <= $eco(route_passes)} {incr pass} {
     if {$violations == 0} break
 }
 check_antennas -report_file $build/13_antenna.rpt
+dump_step 13_eco detailed_route
 
 filler_placement $finish(fillers)
 global_connect
 check_placement -verbose
+dump_step 13_eco fillers
 
 set report [open $build/eco_scan.rpt w]
 set chain 0

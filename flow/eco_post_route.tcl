@@ -50,6 +50,7 @@ foreach {layer share} $route(adjustments) {
     set_global_routing_layer_adjustment $layer $share
 }
 global_route -start_incremental
+dump_step $stage read
 
 # Only the ECO's cells and nets change: every base cell and every net
 # without an ECO cell on it is held.
@@ -87,8 +88,11 @@ foreach inst [$block getInsts] {
     dict set names_before [$inst getName] 1
 }
 repair_timing -setup -setup_margin $eco(post_margin) -sequence {size swap} -skip_last_gasp
+dump_step $stage repair_setup
 repair_nets
+dump_step $stage repair_nets
 repair_timing -hold -hold_margin $cts(hold_margin)
+dump_step $stage repair_hold
 foreach object $held {
     $object setDoNotTouch 0
 }
@@ -110,6 +114,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+dump_step $stage legalized
 
 # Wires of every net whose pins changed or moved are taken up, so the
 # router lays them anew.
@@ -126,6 +131,7 @@ dict for {name pins} $after {
 }
 puts "eco post route: $changed nets changed"
 global_route -end_incremental -guide_file $build/$stage.guide
+dump_step $stage global_route
 
 lassign [split $common(signal_layers) -] bottom top
 for {set pass 1} {$pass <= $eco(route_passes)} {incr pass} {
@@ -137,10 +143,12 @@ for {set pass 1} {$pass <= $eco(route_passes)} {incr pass} {
     if {$violations == 0} break
 }
 check_antennas -report_file $build/${stage}_antenna.rpt
+dump_step $stage detailed_route
 
 filler_placement $finish(fillers)
 global_connect
 check_placement -verbose
+dump_step $stage fillers
 
 save_stage $stage
 write_def $build/ddmc.def
