@@ -39,8 +39,10 @@ synth: $(NETLIST)
 # the settings of some stages, one line each
 settings = echo 'source flow/settings.tcl; foreach part {$(1)} { puts [list [set part] [lsort -stride 2 [array get [set part]]]] }' | tclsh
 
-# Sign-off's parasitics of the first routed layout, for the post-route repair
-POST_ROUTE_INPUT := build/signoff/post_route_input
+# Sign-off's parasitics of the first routed layout, for the post-route repair.
+# They go beside the build folder, so each FLOW_BUILD needs a parent folder
+# of its own: a shared one would hand one layout's parasitics to another.
+POST_ROUTE_INPUT := $(dir $(FLOW_BUILD))signoff/post_route_input
 export SIGNOFF_PARASITICS := $(POST_ROUTE_INPUT)/parasitics
 POST_ROUTE_SPEF := $(SIGNOFF_PARASITICS)/ss_100C_1v60.spef $(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef
 $(POST_ROUTE_SPEF) &: $(FLOW_BUILD)/11_finish.odb

@@ -74,14 +74,16 @@ $(ECO_FIRST_DB): $(ECO_PATCH) $(ECO_BASE_DB) flow/eco.tcl $(COMMON) flow/setting
 # Post-route repair on sign-off's parasitics, in two rounds: rerouting the
 # nets that the first round changed cost up to 0.27 ns (r26, r27), which
 # the second round wins back. Each round reads sign-off's parasitics of the
-# layout before it.
+# layout before it, extracted from that stage's own DEF. In a folder where
+# a later stage has run, ddmc.def is that stage's, and a round on its
+# parasitics differs from a clean start (r35).
 ECO_POST_INPUT := $(dir $(REVB_FLOW))signoff/eco_post_input
 ECO_SECOND_DB := $(REVB_FLOW)/14_eco_post_route.odb
 ECO_DB := $(REVB_FLOW)/15_eco_post_route.odb
 
 $(ECO_POST_INPUT)_%/parasitics/ss_100C_1v60.spef: $(REVB_FLOW)/%.odb $(REVB_FLOW)/design.json
 	rm -rf $(ECO_POST_INPUT)_$* && mkdir -p $(dir $(ECO_POST_INPUT))
-	signoff run signoff/ddmc_revb.toml -j $(SIGNOFF_CORES) -D revb=$(dir $(REVB_FLOW)) --only electrical --out $(ECO_POST_INPUT)_$* \
+	signoff run signoff/ddmc_revb.toml -j $(SIGNOFF_CORES) -D revb=$(dir $(REVB_FLOW)) -D layout=$* --only electrical --out $(ECO_POST_INPUT)_$* \
 	    > $(ECO_POST_INPUT)_$*.log 2>&1 || true
 	@test -s $@ && test -s $(ECO_POST_INPUT)_$*/parasitics/ff_n40C_1v95.spef || \
 	    { tail -20 $(ECO_POST_INPUT)_$*.log; exit 1; }

@@ -13,10 +13,13 @@ patience = 2
 [vars]
 revb = "build/revb"
 base = "build/flow"
+# The post-route rounds name the stage whose layout they read, because
+# ddmc.def is whatever stage ran last.
+layout = "ddmc"
 
 [files]
 synth = "$revb/synth/ddmc.v"
-def = "$revb/flow/ddmc.def"
+def = "$revb/flow/$layout.def"
 gds = "$revb/flow/ddmc.gds"
 
 # The new cells and moved ones stay within 2% of the base's placed cells,
