@@ -33,5 +33,9 @@ for cell in layout.each_cell():
 if missing:
     raise RuntimeError("no layout for %s" % ", ".join(sorted(missing)[:10]))
 
-layout.write(os.path.join(build, "ddmc.gds"))
+# No time stamps in the stream, so that the same layout gives the same file.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(os.path.join(build, "ddmc.gds"), save)
 print("gds: %s, %d cells" % (os.path.join(build, "ddmc.gds"), layout.cells()))
