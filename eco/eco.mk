@@ -22,7 +22,7 @@ ECO_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 REVB_MAKE = $(MAKE) --no-print-directory -f Makefile FLOW_BUILD=$(REVB_FLOW) ECO_BASE=$(ECO_BASE) \
     -o $(REVB_FLOW)/12_post_route.odb -o $(REVB_NETLIST)
 
-.PHONY: revb revb-layout revb-gds revb-views revb-equivalence revb-cells test-revb-cells revb-checks revb-design revb-frozen
+.PHONY: revb revb-layout revb-gds revb-views revb-equivalence revb-cells test-revb-cells test-eco-spares revb-checks revb-design revb-frozen
 
 revb: revb-gds revb-views revb-cells
 
@@ -131,6 +131,23 @@ test-revb-cells: $(ECO_DB)
 	grep -q '^ECO CELLS FAIL' $(REVB_CHECKS)/moved.log
 	grep -q '^cells moved  *[1-9]' $(REVB_CHECKS)/moved.log
 	@echo "eco cells caught the moved cells"
+
+# The ECO on a copy of the base with spare cells: one named spare_ and one
+# held dont_touch in front of gates that the ECO removes, and a spare
+# cluster with open outputs. All four must still be there after the stage,
+# the held ones still dont_touch.
+ECO_SPARES = $(REVB_CHECKS)/spares
+test-eco-spares: $(ECO_FIRST_DB)
+	rm -rf $(ECO_SPARES) && mkdir -p $(ECO_SPARES)
+	ln -s $(abspath $(REVB_FLOW)/views) $(ECO_SPARES)/views
+	FLOW_BUILD=$(ECO_SPARES) ECO_BASE_DB=$(ECO_BASE_DB) ECO_REMOVED=$(REVB_FLOW)/eco_removed.txt SPARES_DB=$(ECO_SPARES)/base.odb \
+	    $(PNR) tests/cases/eco_spares.tcl > $(ECO_SPARES)/base.log 2>&1 || { tail -20 $(ECO_SPARES)/base.log; exit 1; }
+	FLOW_BUILD=$(ECO_SPARES) ECO_BASE_DB=$(ECO_SPARES)/base.odb ECO_PATCH=$(ECO_PATCH) $(PNR) flow/eco.tcl \
+	    > $(ECO_SPARES)/13_eco.log 2>&1 || { tail -20 $(ECO_SPARES)/13_eco.log; exit 1; }
+	grep -q '4 spare or dont_touch cells in the layout, 2 of them reached and kept' $(ECO_SPARES)/13_eco.log || \
+	    { grep '^eco: sweep' $(ECO_SPARES)/13_eco.log; exit 1; }
+	FLOW_BUILD=$(ECO_SPARES) ECO_DB=$(ECO_SPARES)/13_eco.odb $(PNR) tests/cases/eco_spares_check.tcl > $(ECO_SPARES)/check.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|ECO SPARES)' $(ECO_SPARES)/check.log; exit $$status
 
 # the design file of revision B, with its paths into the patched copy
 $(REVB_FLOW)/design.json: $(REVB_BUILD)/.patched | $(REVB_FLOW)

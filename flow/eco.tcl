@@ -259,7 +259,10 @@ foreach sink $patch(sinks) {
 dump_step 13_eco patch
 
 # Dead logic: gates and repair buffers whose outputs reach nothing any
-# more, and the antenna diodes on their nets.
+# more, and the antenna diodes on their nets. The sweep starts only from
+# the replaced cones, at the drivers that the patch cut off and those of
+# the rewired register pins. Spare cells drive nothing and look dead, so a
+# cell named spare_* or held dont_touch is never removed.
 proc live_loads {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -284,6 +287,9 @@ proc is_dead {inst} {
     }
     return [expr {$outputs > 0}]
 }
+proc is_kept {inst} {
+    expr {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]}
+}
 proc driver_names {net} {
     set names {}
     foreach iterm [$net getITerms] {
@@ -297,15 +303,40 @@ set is_new [dict create]
 foreach inst $added {
     dict set is_new $inst 1
 }
-set removed {}
-set pending $cut
+
+# sweep start
+set candidates $cut
 foreach net $old_nets {
-    lappend pending {*}[driver_names $net]
+    lappend candidates {*}[driver_names $net]
 }
+set starts {}
+foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: sweep start $name is not in the layout"
+    }
+    if {![dict exists $is_new $inst]} {
+        lappend starts $name
+    }
+}
+
+set spares 0
+foreach inst [$block getInsts] {
+    if {[is_kept $inst]} {
+        incr spares
+    }
+}
+set kept [dict create]
+set removed {}
+set pending $starts
 while {[llength $pending]} {
     set pending [lassign $pending name]
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [dict exists $is_new $inst] || ![is_dead $inst]} continue
+    if {[is_kept $inst]} {
+        dict set kept $name 1
+        continue
+    }
     set inputs {}
     set outputs {}
     foreach iterm [$inst getITerms] {
@@ -325,14 +356,20 @@ while {[llength $pending]} {
     foreach net $outputs {
         foreach iterm [$net getITerms] {
             set diode [$iterm getInst]
+            if {[is_kept $diode]} {
+                dict set kept [$diode getName] 1
+                continue
+            }
             lappend removed "[$diode getName] [[$diode getMaster] getName]"
             odb::dbInst_destroy $diode
         }
-        if {![llength [$net getBTerms]]} {
+        if {![llength [$net getBTerms]] && ![llength [$net getITerms]]} {
             odb::dbNet_destroy $net
         }
     }
 }
+puts "eco: sweep from [llength $starts] cells of the replaced cones; $spares spare or dont_touch cells in the layout,\
+    [dict size $kept] of them reached and kept"
 puts "eco: [llength $added] cells added, [llength $removed] removed"
 set channel [open $build/eco_removed.txt w]
 puts $channel [join [lsort $removed] \n]
@@ -726,9 +763,11 @@ foreach inst $added {
         }
     }
 }
+# Cells and nets that the base holds dont_touch (spare cells) are left out
+# of the list, so that releasing it keeps their flag.
 set held {}
 foreach inst [$block getInsts] {
-    if {[dict exists $is_new $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[dict exists $is_new $inst] || [[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} continue
     set drives_touched 0
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $touched [$iterm getNet]]} {
@@ -741,7 +780,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $touched $net]} {
+    if {![$net isSpecial] && ![dict exists $touched $net] && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
         lappend held $net
     }

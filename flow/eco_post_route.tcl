@@ -67,15 +67,17 @@ set held {}
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $is_new $inst] || [[$inst getMaster] getType] ne "CORE"} continue
-    $inst setDoNotTouch 1
-    lappend held $inst
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $touched $net]} {
+    if {![$net isSpecial] && ![dict exists $touched $net] && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
         lappend held $net
     }
