@@ -47,6 +47,7 @@ foreach {layer share} $route(adjustments) {
     set_global_routing_layer_adjustment $layer $share
 }
 global_route -start_incremental
+dump_step 13_eco read
 
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -255,9 +256,13 @@ foreach sink $patch(sinks) {
     $iterm disconnect
     $iterm connect [patch_net $net]
 }
+dump_step 13_eco patch
 
 # Dead logic: gates and repair buffers whose outputs reach nothing any
-# more, and the antenna diodes on their nets.
+# more, and the antenna diodes on their nets. The sweep starts only from
+# the replaced cones, at the drivers that the patch cut off and those of
+# the rewired register pins. Spare cells drive nothing and look dead, so a
+# cell named spare_* or held dont_touch is never removed.
 proc live_loads {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -282,6 +287,9 @@ proc is_dead {inst} {
     }
     return [expr {$outputs > 0}]
 }
+proc is_kept {inst} {
+    expr {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]}
+}
 proc driver_names {net} {
     set names {}
     foreach iterm [$net getITerms] {
@@ -295,15 +303,40 @@ set is_new [dict create]
 foreach inst $added {
     dict set is_new $inst 1
 }
-set removed {}
-set pending $cut
+
+# sweep start
+set candidates $cut
 foreach net $old_nets {
-    lappend pending {*}[driver_names $net]
+    lappend candidates {*}[driver_names $net]
 }
+set starts {}
+foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: sweep start $name is not in the layout"
+    }
+    if {![dict exists $is_new $inst]} {
+        lappend starts $name
+    }
+}
+
+set spares 0
+foreach inst [$block getInsts] {
+    if {[is_kept $inst]} {
+        incr spares
+    }
+}
+set kept [dict create]
+set removed {}
+set pending $starts
 while {[llength $pending]} {
     set pending [lassign $pending name]
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [dict exists $is_new $inst] || ![is_dead $inst]} continue
+    if {[is_kept $inst]} {
+        dict set kept $name 1
+        continue
+    }
     set inputs {}
     set outputs {}
     foreach iterm [$inst getITerms] {
@@ -323,18 +356,25 @@ while {[llength $pending]} {
     foreach net $outputs {
         foreach iterm [$net getITerms] {
             set diode [$iterm getInst]
+            if {[is_kept $diode]} {
+                dict set kept [$diode getName] 1
+                continue
+            }
             lappend removed "[$diode getName] [[$diode getMaster] getName]"
             odb::dbInst_destroy $diode
         }
-        if {![llength [$net getBTerms]]} {
+        if {![llength [$net getBTerms]] && ![llength [$net getITerms]]} {
             odb::dbNet_destroy $net
         }
     }
 }
+puts "eco: sweep from [llength $starts] cells of the replaced cones; $spares spare or dont_touch cells in the layout,\
+    [dict size $kept] of them reached and kept"
 puts "eco: [llength $added] cells added, [llength $removed] removed"
 set channel [open $build/eco_removed.txt w]
 puts $channel [join [lsort $removed] \n]
 close $channel
+dump_step 13_eco sweep
 
 # New registers sit beside the base register that they work with, by the
 # rules of eco(partners); one without a partner moves with the gates.
@@ -429,6 +469,7 @@ foreach inst [concat [dict keys $fixed] $added] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
+dump_step 13_eco seed_places
 
 # clock root of a clock pin: the port, or the clock gate by name
 set roots [dict create]
@@ -570,6 +611,7 @@ foreach record $new_registers {
 }
 puts "eco: $tried leaf trials, $over_target new registers on a leaf over the slew target"
 puts "eco: new registers on [dict size $leaf_added] clock leaves"
+dump_step 13_eco clock_leaves
 
 # Each new register joins the scan chain of the nearest base register of
 # its domain, just ahead of it, in a chain with room.
@@ -609,6 +651,7 @@ foreach record $new_registers {
     lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
     puts "eco: [$inst getName] on [[[$inst findITerm CLK] getNet] getName], scan ahead of [$nearest getName]"
 }
+dump_step 13_eco scan
 
 # Only the new cells move: the rest of the base is locked meanwhile. The
 # new gates are placed by timing among the locked cells, in the room that
@@ -639,6 +682,7 @@ if {[llength $ties]} {
     set_placement_padding -instances [get_cells $ties] -left $detail(tie_padding) -right $detail(tie_padding)
 }
 detailed_placement
+dump_step 13_eco placement
 
 # distance from each new cell to the pins it drives, in um
 proc spread {label values} {
@@ -719,9 +763,11 @@ foreach inst $added {
         }
     }
 }
+# Cells and nets that the base holds dont_touch (spare cells) are left out
+# of the list, so that releasing it keeps their flag.
 set held {}
 foreach inst [$block getInsts] {
-    if {[dict exists $is_new $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[dict exists $is_new $inst] || [[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} continue
     set drives_touched 0
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $touched [$iterm getNet]]} {
@@ -734,7 +780,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $touched $net]} {
+    if {![$net isSpecial] && ![dict exists $touched $net] && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
         lappend held $net
     }
@@ -742,6 +788,7 @@ foreach net [$block getNets] {
 set before_repair [llength [$block getInsts]]
 estimate_parasitics -placement
 repair_nets
+dump_step 13_eco repair_nets
 
 # Setup repair may resize only new cells, so the drivers of the patch's
 # nets in the base are held too from here.
@@ -755,6 +802,7 @@ foreach inst [$block getInsts] {
 # it rebuilds no logic, so the patch stays the proved one.
 repair_timing -setup -setup_margin $eco(setup_margin) -sequence {size swap buffer} -skip_last_gasp
 repair_timing -hold -hold_margin $cts(hold_margin)
+dump_step 13_eco repair_timing
 foreach object $held {
     $object setDoNotTouch 0
 }
@@ -770,6 +818,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+dump_step 13_eco legalized
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -789,6 +838,7 @@ dict for {name pins} $after {
 
 puts "eco: $changed nets changed"
 global_route -end_incremental -guide_file $build/13_eco.guide -congestion_report_file $build/13_congestion.rpt
+dump_step 13_eco global_route
 
 # The router gives up a call early where much is left; a further call
 # goes on from its wires.
@@ -802,10 +852,12 @@ for {set pass 1} {$pass <= $eco(route_passes)} {incr pass} {
     if {$violations == 0} break
 }
 check_antennas -report_file $build/13_antenna.rpt
+dump_step 13_eco detailed_route
 
 filler_placement $finish(fillers)
 global_connect
 check_placement -verbose
+dump_step 13_eco fillers
 
 set report [open $build/eco_scan.rpt w]
 set chain 0
