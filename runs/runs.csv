@@ -24,3 +24,16 @@ r25_signoff,8cd2836,3e157ff,fillers and GDS,0.298,0.000,0.138,0,0,-,sign-off; cl
 r23_base_room,3e157ff,3e157ff,fillers and GDS,0.298,0.000,0.138,0,0,-,sign-off slack (extracted); record only failed
 r26_revb_fold,5500ae9,5500ae9 with eco/rtl.patch,fillers and GDS,-0.061,-0.100,0.138,0,0,746580,sign-off; SIGNOFF FAIL ddmc_revb (setup -0.061 ns; clock slew 234.5 ps at tt); 1298 cells added (1.81%)
 r34_release,28cef5d,3e157ff (revision B with eco/rtl.patch),fillers and GDS,0.298 / 0.060,0.000,0.138,0,0,-,sign-off; clean checkout; SIGNOFF PASS ddmc and ddmc_revb; revision B 1264 cells added (1.76%)
+r35_eco1,2c5b873 (GDS script of d2d02c7),3e157ff (revision B with eco/rtl.patch),fillers and GDS,0.003,0.000,0.137,-,0,-,router extraction; clean start with step lists; every step equal to r35_eco2; round 1 read -1.025 ns
+r35_eco2,2c5b873 (GDS script of d2d02c7),3e157ff (revision B with eco/rtl.patch),fillers and GDS,0.003,0.000,0.137,-,0,-,router extraction; clean start with step lists; DEF bf03852f and GDS 7ddc2066 as r35_eco1
+r35_replay_old,b7f70aa,3e157ff (revision B with eco/rtl.patch),first post-route round,-0.160,-0.579,0.137,-,0,-,router extraction; copy of r35_eco1 resumed without round 1's parasitics; round 1 read -0.452 ns from ddmc.def (round 2's layout) as r33 did; 14_eco_post_route.def equal to r33's
+r35_replay_new,b1a2edb,3e157ff (revision B with eco/rtl.patch),first post-route round,-0.015,-0.034,0.137,-,0,-,router extraction; copy of r35_eco2 resumed the same way; round 1 read -1.025 ns from 13_eco.def; 14_eco_post_route.def equal to the clean starts'
+r35_base_stopped,25200f6,-,stopped at the post-route parasitics,-,-,-,-,-,-,not timed; netlist copied from a shared folder that another build had just rewritten
+r35_base1,25200f6,3e157ff,fillers and GDS,0.342,0.000,0.137,-,0,3249921,router extraction; clean start; DEF and netlist equal to the routed base of build/flow
+r35_base2,25200f6,3e157ff,fillers and GDS,0.342,0.000,0.137,-,0,3249921,router extraction; clean start; every stage database equal to r35_base1; DEF 7dd12434 and GDS e4f28c00 as r35_base1
+r35_eco3,25200f6,3e157ff (revision B with eco/rtl.patch),fillers and GDS,0.003,0.000,0.137,-,0,-,router extraction; clean start; removed cells equal to r35_eco1; DEF bf03852f and GDS 7ddc2066 as r35_eco1
+r35_eco4,25200f6,3e157ff (revision B with eco/rtl.patch),fillers and GDS,0.003,0.000,0.137,-,0,-,router extraction; clean start; DEF bf03852f and GDS 7ddc2066 as r35_eco3
+r35_spares,25200f6,3e157ff (revision B with eco/rtl.patch),13_eco (fillers),-0.553,-8.654,0.137,-,0,-,router extraction; make test-eco-spares on a base with four spare and dont_touch cells; ECO SPARES PASS
+r35_spares_old_sweep,b7f70aa,3e157ff (revision B with eco/rtl.patch),stopped in the sweep,-,-,-,-,-,-,not timed; ODB-0362 on the dont_touch cell held_buf
+r35_spares_no_name_rule,25200f6 with the spare_ name rule taken out,3e157ff (revision B with eco/rtl.patch),13_eco (fillers),-0.237,-0.834,0.137,-,0,-,router extraction; spare_1_buf removed; ECO SPARES FAIL as intended
+r35_spares_old_holds,25200f6 with the old dont_touch holds,3e157ff (revision B with eco/rtl.patch),13_eco (fillers),-0.553,-8.654,0.137,-,0,-,router extraction; three cells lost dont_touch; ECO SPARES FAIL as intended

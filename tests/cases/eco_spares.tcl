@@ -6,7 +6,7 @@ read_db $::env(ECO_BASE_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# two gates that the ECO removes, from its run without spares
+# gates that the ECO removes, from its run without spares
 set channel [open $::env(ECO_REMOVED) r]
 set gates {}
 foreach line [split [string trim [read $channel]] \n] {
