@@ -55,7 +55,13 @@ Layout stage
 
 The stage reads the routed base, copies the patch's cells and nets into
 it by register name, rewires the changed register pins and sweeps the gates,
-repair buffers and antenna diodes that then drive nothing. New registers
+repair buffers and antenna diodes that then drive nothing. The sweep
+starts only at the gates of the replaced cones (the drivers that the patch
+cut off and those of the rewired register pins) and walks back from
+there. Spare cells drive nothing either, so a cell named ``spare_*`` or
+held dont_touch is never removed, and the stage logs how many it reached
+and kept. The stage holds base cells dont_touch during its repairs and
+releases only those that it held, so spare cells keep their flag. New registers
 take the scan twin of their master. Each one is placed beside the base
 register that it works with (``eco(partners)``: a row threshold beside
 its row sum, the result threshold beside the result sum). It then joins a
@@ -93,7 +99,8 @@ format, traced from the layout itself.
 Two post-route rounds follow, ``14_eco_post_route`` and
 ``15_eco_post_route``, both by ``flow/eco_post_route.tcl``. Each reads
 sign-off's parasitics of the layout before it (``signoff run --only
-electrical``), sizes the ECO's cells for setup with 0.1 ns of margin,
+electrical -D layout=STAGE``, which extracts that stage's own DEF and not
+``ddmc.def``, the last one written), sizes the ECO's cells for setup with 0.1 ns of margin,
 repairs slew and hold, and routes the changed nets again. Rerouting those
 nets cost up to 0.27 ns in r26 and r27, so one round was not enough.
 
@@ -109,6 +116,8 @@ make target            result
 ``revb-cells``         cells added, moved, resized and removed, against 2%
 ``test-revb-cells``    the same count on a copy with every 40th cell moved,
                        which must fail
+``test-eco-spares``    the layout stage on a copy of the base with spare and
+                       dont_touch cells, which must all stay (r35)
 ``revb-checks``        scan shift, four-state reset and clock report on the
                        revision-B layout
 ``revb-design``        the revision-B design file for sign-off
@@ -122,7 +131,7 @@ and a goal on the share of added and moved cells.
 Figures
 -------
 
-The ECO's whole history is in the run records r20 to r34. The table gives
+The ECO's whole history is in the run records r20 to r35. The table gives
 the runs that decided its shape, each signed off in full.
 
 ==========================================  ============  ============  ============  ============
