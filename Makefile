@@ -281,7 +281,7 @@ revc-figures: revc-design
 	    { tail -20 $(REVC_CHECKS)/bench.log; exit 1; }
 	tclsh scripts/figures.tcl signoff/ddmc.limits.toml $(REVC_CHECKS)/bench/bench
 
-REVC_OWN_CHECKS := revc-checks revc-utilization revc-figures revc-cells revc-spares test-revc-spares revc-layers \
+REVC_OWN_CHECKS := revc-checks revc-utilization revc-figures revc-cells revc-spares test-revc-spares revc-layers revc-spare-table \
     revc-equivalence
 revc-own-checks:
 	@$(call run_checks,$(REVC_CHECKS),$(REVC_OWN_CHECKS))

@@ -16,7 +16,7 @@ REVC_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 REVC_MAKE = $(MAKE) --no-print-directory -f Makefile FLOW_BUILD=$(REVC_FLOW) ECO_BASE=$(ECO_BASE) \
     -o $(REVC_FLOW)/12_post_route.odb -o $(REVC_NETLIST)
 
-.PHONY: revc revc-layout revc-gds revc-views revc-equivalence revc-layers revc-spares test-revc-spares \
+.PHONY: revc-spare-table revc revc-layout revc-gds revc-views revc-equivalence revc-layers revc-spares test-revc-spares \
     revc-checks revc-cells revc-proof
 
 revc: revc-gds revc-views revc-layers
@@ -115,3 +115,11 @@ revc-checks: $(REVC_DB)
 	    SCAN_OUT=$(REVC_CHECKS)/scan scan-shift
 	$(REVC_MAKE) CHECKS=$(REVC_CHECKS) RESET_NETLIST=$(REVC_FLOW)/ddmc.v RESET_OUT=$(REVC_CHECKS)/reset reset-check-netlist
 	$(REVC_MAKE) CHECKS=$(REVC_CHECKS) CLOCK_DEF=$(REVC_DEF) CLOCK_OUT=$(REVC_CHECKS)/clock clock-report
+
+# the change's gates by type against the free spares near the registers
+# that it reads and writes
+REVC_ANCHORS := 'u_regfile.irq$$_DFF_PN0_' 'u_regfile.ahb_hrdata[5]$$_DFFE_PN0P_' 'u_regfile.irq_status[4]$$_DFF_PN0_' \
+    'u_peak_tracker.result_valid$$_DFF_PN0_' 'u_peak_tracker.result_delay[0]$$_DFFE_PP_'
+revc-spare-table: $(REVC_EDIT_DB)
+	python3 scripts/spare_table.py $(REVB_DEF) $(ECO_BASE)/spares.txt $(REVC_FLOW)/16_metal_edit_spares.txt 150 \
+	    $(REVC_ANCHORS) | tee $(REVC_FLOW)/spare_table.txt

@@ -320,10 +320,10 @@ foreach name $candidates {
     }
 }
 
-set spares 0
+set protected 0
 foreach inst [$block getInsts] {
     if {[is_kept $inst]} {
-        incr spares
+        incr protected
     }
 }
 set kept [dict create]
@@ -368,7 +368,7 @@ while {[llength $pending]} {
         }
     }
 }
-puts "eco: sweep from [llength $starts] cells of the replaced cones; $spares spare or dont_touch cells in the layout,\
+puts "eco: sweep from [llength $starts] cells of the replaced cones; $protected spare or dont_touch cells in the layout,\
     [dict size $kept] of them reached and kept"
 puts "eco: [llength $added] cells added, [llength $removed] removed"
 set channel [open $build/eco_removed.txt w]
