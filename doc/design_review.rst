@@ -167,3 +167,79 @@ specification now settles them.
 
 No requirement was eased. Below L = 10 the fine window covers less than a
 chip (0.1 L chips), which the specification states with the chosen L.
+
+Spare cells and revision C
+--------------------------
+
+The plan for release 1.1 (spare cells in a respun base, revision B rerun on
+it, and revision C made in metal alone) was read in the same way. Each
+finding changed the plan before any of it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Revision C's frozen table listed the layers that change, but
+       sign-off's ``layers`` names those that must stay as they are, so the
+       patch's own met1 shapes would fail it and met5 and via4 over the
+       SRAMs would never be compared. The start must also be a DEF.
+     - serious
+     - The frozen table starts from revision B's final DEF and lists met4,
+       via3, met5 and via4. The patch routes on met1 to met3 only, and
+       reroutes no net whose revision-B wiring reaches met4.
+     - Sign-off of ``ddmc_revc`` (``frozen``), and the own layer report
+       (``make revc-layers``) in the run record.
+   * - S2
+     - Revision B's ECO, rerun unchanged, sweeps dead gates; every spare
+       gate drives nothing, so the sweep either stops on a dont_touch cell
+       or deletes the spares, and the frozen except list no longer matches.
+     - serious
+     - The sweep starts only from the gates of the replaced cones and never
+       removes a cell named ``spare_*`` or held dont_touch. The except list
+       is generated again from the respun base.
+     - ``make test-eco-spares`` (seen failing without each rule), revision
+       B's own spare check (``revb-spares``, seen failing on a layout with
+       a spare removed) and sign-off ``frozen``.
+   * - S3
+     - A patch found by resynthesized cones would be over 100 gates, more
+       than the clusters near the register file hold, and synthesis had
+       folded the ID's constant bits away.
+     - serious
+     - Revision C is a hand-written list of gate edits at the changed pins,
+       reusing revision B's decode and write-enable nets, proved against
+       the resynthesized revision-C netlist before any wire moves. The
+       respun base takes the revision byte from eight kept tie cells.
+     - The proof of ``make revc-proof``, sign-off ``equiv`` and ``make
+       revc-equivalence``, and the spare table by type in the run record.
+   * - S4
+     - dont_touch on a spare refuses the reconnection that revision C
+       needs, global connection skips dont_touch cells, and a dont_touch
+       flop stops the tree builder.
+     - minor
+     - Spare gates are joined to the supplies before dont_touch is set;
+       spare flops are never dont_touch; the revision-C script clears and
+       sets the flag on each spare that it takes.
+     - Sign-off ``grid`` and ``lvs`` of the respun base; the revision-C
+       edit stage, which stops on an edit of a dont_touch cell not taken.
+   * - S5
+     - Antenna repair in a metal-only round inserts diodes, which are new
+       cells, and a spare input on a long met3 run can break the antenna
+       rule.
+     - minor
+     - Each cluster holds two unconnected diodes; repair is by jumpers or
+       those diodes only, never new cells.
+     - Sign-off ``antenna`` and ``frozen`` (``base_layers``) of revision C.
+   * - S6
+     - The plan allowed spares in the free area kept for revision B's new
+       registers.
+     - minor
+     - That area stays free: the spare stage runs before legalization, and
+       every legalization of the base keeps the padding of the ECO room.
+     - Revision B's 2% figure and setup slack on the respun base, in the
+       run record.

@@ -170,8 +170,9 @@ Revision C's RTL is ``eco/revc/rtl.patch``, which make applies after every
 ``eco/*.patch``, so onto revision B's sources. It adds the ``EDGE`` event
 as bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` and rewires three of the
 revision tie cells for 0x0C. The event is decoded in the window unit from
-the tracker's result strobe and delay, so it sets in the same cycle in
-which ``PEAK`` first shows the block. Revision B's decode and write-enable
+the tracker's result strobe and delay, so the bit is set at the same edge
+that updates ``PEAK`` and shows from the cycle after it, together with the
+block's pair. Revision B's decode and write-enable
 logic serves both new bits, and every register of revision B keeps its
 name.
 
@@ -196,3 +197,64 @@ fewer cells (62,218 against 63,858). The cell figure comes from a full
 synthesis of each revision, whose choices differ far beyond the change, so
 it does not size the metal-only patch, which is written by hand at the
 changed pins.
+
+Revision C layout
+-----------------
+
+Revision C is made in metal alone on revision B's routed database: the
+same cells in the same places, fill included, with only wires and vias
+changed. A resynthesized cone would be far more than the spare clusters
+hold, so the patch is a hand-written list of gate edits in
+``eco/revc/gates.tcl``. It takes 19 spare gates and two spare flops, all
+within 150 um of the registers that they read or write, and reuses
+revision B's nets for the ``IRQ_ENABLE`` and ``IRQ_STATUS`` decodes, the
+write enable and write strobe, ``ahb_hwdata[5]``, the old ``irq`` input and
+one active-low group of ``ahb_hrdata[5]``'s read terms. The two flops stand
+for ``irq_status[5]`` and ``irq_enable[5]``: they keep their clock leaf and
+their place in the chains, and take a D input and the core reset. The
+revision byte changes at the tie cells, bits 1 and 2 by moving each net to
+the other output of its cell. Revision B's ECO had removed bit 0's tie
+cell and feeds that read term from ``read_phase``, so bit 0 is cleared by
+tying the term's decode input low.
+
+The layout targets run in order, each on the one before.
+
+=====================  ========================================================
+make target            result
+=====================  ========================================================
+``16_metal_edit.odb``  the edits on revision B's database
+                       (``flow/metal_edit.tcl``); each spare that is taken has
+                       its dont_touch cleared, is reconnected and set again
+``revc-proof``         the edited netlist, with the unused spares left out
+                       and the taken flops named as their registers, compared
+                       with the resynthesized revision-C netlist; no wire
+                       moves unless no point differs
+``revc-layout``        the changed nets routed alone (``flow/metal_route.tcl``)
+                       and spliced back into the edited DEF
+                       (``flow/splice_nets.py``), then checked for design
+                       rules round each changed net (``flow/metal_finish.tcl``)
+``revc-layers``        the nets rerouted and the layers that they use, old and
+                       new, against revision B's DEF
+``revc-spare-table``   the taken spares by type against the free ones near
+                       the change
+=====================  ========================================================
+
+The router rips up and reroutes neighbours of a net that it routes, and
+neither FIXED wiring nor dont_touch stops it. The routing session therefore
+starts from the edited DEF and turns every other net into special wiring,
+shape for shape, so that the router sees them as fixed and routes only the
+48 changed nets, on met1 to met3. Their wiring is then spliced into the
+edited DEF, where every other net keeps its own regular wiring. Special
+wiring loses some end-of-line context, so the router can leave a spacing
+fault next to a held wire. The finish step checks the rules in a window
+round each changed net, and a spot that fails is kept out of the next
+routing round: the first round left two faults and the second none.
+
+Nets whose revision-B wiring reaches met4 are not rerouted, because
+routing them again on met1 to met3 would change met4. ``ahb_hwdata[5]`` is
+therefore taken from its inverted copy, which runs on met1, through a spare
+inverter, and bit 0 of the revision is cleared at the decode input of its
+read term. met4, via3, met5 and via4 stay as revision B has them, and the
+frozen table of ``signoff/ddmc_revc.toml`` holds them so. Antenna faults
+would be mended by the clusters' diodes or by a jumper, never by a new
+cell; the change left none.

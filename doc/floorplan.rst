@@ -279,6 +279,47 @@ flops. The ``clk`` flops are cut into 23 strips of equal count from west to
 east, and each strip is stitched in 10 um bands from north to south,
 snaking east and west, so neighbours in a chain are neighbours on the die.
 
+Spare cells
+-----------
+
+From release 1.1 the base carries spare clusters, so that a later change
+can be made in metal alone. ``flow/spares.tcl`` places them right after the
+first global placement, before the chains are stitched. A cluster holds
+14 cells: a tie cell, a NAND2, a NOR2, two inverters, a 2:1 mux, an a21oi,
+an o21ai, an XOR2, a buf_8 strong enough to drive across a region, two
+diodes with their pins open, and two ``sdfrtp`` flops, the scan flop with
+asynchronous reset that the design's own registers use. Every gate input
+and each flop's D is tied low by the cluster's own tie cell, each flop's
+reset is tied high, and the gate outputs are left open.
+
+The clusters stand on a 200 um grid over the core, at every grid point
+that is in a row, outside the channel blockages and with at least 40 cells
+of the first placement within 50 um, so the empty west end of the core
+gets none. Over the boxes that hold the middle 90% of the register file's
+and of the peak tracker's cells the grid is 100 um, since those are where
+a change of the control logic is most likely to land. The respun base has
+55 clusters (42 on the coarse grid, 8 over the register file and 5 over
+the tracker), 770 cells in all, 1.06% of the placed cells.
+
+The gates are joined to the supplies and then set dont_touch, so no
+repair resizes or removes them. The flops are never dont_touch, because
+the tree builder refuses such a sink. They are clocked from ``clk`` and
+enter the tree like any other register, on the nearest leaf of their
+region, and the chains are stitched by location with them in place, so a
+flop that a change takes is already clocked, reset-ready and scanned. The
+clusters are held FIRM through the chains' incremental placement and
+released for legalization, where the padding of the ECO room keeps them
+out of the free sites beside the tracker and register-file registers that
+revision B uses.
+
+The floorplan check and the own check ``make spares`` hold every cluster
+of ``spares.txt`` (written by the spare stage) present, its inputs on its
+own tie cell, its gate outputs and diodes open, its flops clocked from
+``clk`` (on a clock leaf once the tree is built) and joined into a chain.
+``make test-spares`` and the floorplan check's fault case show that each
+of these fails on a layout with a spare removed, moved, untied, driving a
+net or off the clock.
+
 Results at placement
 --------------------
 

@@ -39,10 +39,11 @@ $(REVB_SYNTH)/rtl.f: $(REVB_SYNTH)/rtl.sum
 
 # The patch is placed among locked base cells and routed round their wires,
 # which cost its paths about 0.5 ns at the slow corner against a full
-# placement (runs r24 to r26). Revision B is therefore synthesized with that
-# much more setup uncertainty on clk; sign-off still times it against the
-# constraints as written.
-REVB_SYNTH_MARGIN := 0.5
+# placement (runs r24 to r26). Revision B is therefore synthesized with
+# more setup uncertainty on clk; sign-off still times it against the
+# constraints as written. On the respun base, whose clock arrives 0.6 ns
+# later, 0.5 ns left 270 endpoints failing and 0.8 ns the fewest (r38).
+REVB_SYNTH_MARGIN := 0.8
 $(REVB_SYNTH)/func.sdc: constraints/ddmc_func.sdc eco/apply.mk
 	@mkdir -p $(dir $@)
 	awk -v margin=$(REVB_SYNTH_MARGIN) '$$1 == "set_clock_uncertainty" && $$2 == "-setup" && $$4 == "[get_clocks" && $$5 == "clk]" \

@@ -121,6 +121,10 @@ set cts(trunk_step) 1500.0
 set cts(region_size) 100000
 set cts(region_span) 1e9
 set cts(ungated_size) 1200
+# The spare flops add 110 ungated sinks over the whole logic area, and the
+# branch falls into 5 regions where it fell into 6, one of them late, so
+# insertion rose from 3.95 to 4.55 ns (r36). A span of 1,600 um gave 11
+# regions but left the port registers 0.98 ns apart (r38).
 set cts(ungated_span) 2500.0
 set cts(branch_fanout) 4
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
