@@ -150,6 +150,8 @@ gds: $(GDS)
 # constraints and taps of the placed layout, before routing
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_CORES ?= 8
+# extra sign-off options of the whole runs, such as --record
+SIGNOFF_FLAGS ?=
 early: $(FLOW_BUILD)/7_detail_place.odb
 	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early
 
@@ -227,7 +229,7 @@ check:
 # metal-only change on revision B, and the project's own checks on each.
 signoff: $(GDS) check-sources
 	@status=0; \
-	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-revb || status=1; \
 	$(MAKE) --no-print-directory signoff-revc || status=1; \
@@ -236,7 +238,7 @@ signoff: $(GDS) check-sources
 .PHONY: signoff-revb revb-own-checks revb-utilization revb-figures
 signoff-revb: revb-gds revb-design revb-frozen
 	@status=0; \
-	signoff run signoff/ddmc_revb.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/ddmc_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory revb-own-checks || status=1; \
 	exit $$status
 
@@ -264,7 +266,7 @@ revb-own-checks:
 .PHONY: signoff-revc revc-own-checks revc-utilization revc-figures
 signoff-revc: revc-gds revc-design
 	@status=0; \
-	signoff run signoff/ddmc_revc.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/ddmc_revc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory revc-own-checks || status=1; \
 	exit $$status
 

@@ -2,10 +2,11 @@ Integration notes
 =================
 
 FIREBRAT-DDMC is one flat hard block for the receiver chip, with one
-instance. It ships in two revisions built on the same frozen layout:
-revision A (the base) and revision B, which adds the peak margin by a
-functional ECO. The chip takes one of them. Both revisions are signed off
-on the same frozen base. This page says what the chip must provide and
+instance. It comes in three revisions built on the same frozen layout:
+revision A (the base, from release 1.1 with spare cells), revision B,
+which adds the peak margin by a functional ECO, and revision C, which adds
+the ``EDGE`` interrupt in metal alone on revision B. The chip takes one of
+them. The README gives which of them are signed off. This page says what the chip must provide and
 what it gets back. Ports and registers are in the
 interface description.
 
@@ -135,7 +136,9 @@ Revisions
 ---------
 
 Software tells the revisions apart by the revision byte of ``ID``
-(bits 15:8): 0x0A for revision A, 0x0B for revision B. In revision B,
+(bits 15:8): 0x0A for revision A, 0x0B for revision B, 0x0C for revision
+C. Revision C adds bit 5 (``EDGE``) to ``IRQ_STATUS`` and ``IRQ_ENABLE``,
+and ``irq`` includes it; in revisions A and B that bit reads 0. In revision B,
 ``MARGIN`` (0x024) is read and write and its field ``K`` (bits 1:0) sets
 the peak margin of the period's settings. In revision A it reads 0 and
 ignores writes. With ``K = 0`` revision B behaves exactly as revision A.
@@ -156,7 +159,14 @@ ignores writes. With ``K = 0`` revision B behaves exactly as revision A.
    * - SPEF
      - in the nets that the ECO added or rerouted
    * - SDC
-     - no: both revisions use the same constraints
+     - no: every revision uses the same constraints
+
+Revision C differs from revision B in wires and vias only: the same cells
+in the same places, fill included, with 48 nets routed again on met1 to
+met3 and the masks of li1, mcon, met1, via, met2, via2 and met3 cut anew.
+Its LEF is revision B's; its netlist, SPEF and Liberty differ in the
+nets and arcs of the spare cells that it takes. A later metal change can
+use the 749 spare cells that are left.
 
 Scan
 ----
@@ -164,8 +174,9 @@ Scan
 ``scan_en`` high selects shift on every scan flip-flop and turns off every
 SRAM's chip selects. There are 24 chains: chain 0 on ``smp_clk``, chains 1
 to 23 on ``clk``. Hold ``scan_en`` low in functional operation. Revision B's
-new flip-flops join existing chains, so their lengths differ between the
-revisions. Each revision's scan report gives them.
+new flip-flops join existing chains, so their lengths differ between
+revisions A and B; revision C uses two spare flip-flops that were in the
+chains from the start, so its chains are revision B's. Each revision's scan report gives them.
 
 Hand-off views
 --------------
@@ -173,5 +184,6 @@ Hand-off views
 ``make views`` builds, for revision A under ``build/handoff``, the GDS, LEF,
 Liberty for each corner, the netlist, SPEF for each corner and both SDCs.
 ``make revb-views`` builds the same for revision B under
-``build/revb/handoff``. None of them is committed. The SRAMs' Liberty is
+``build/revb/handoff`` and ``make revc-views`` for revision C under
+``build/revc/handoff``. None of them is committed. The SRAMs' Liberty is
 typical only, so every figure on an SRAM path is an estimate.

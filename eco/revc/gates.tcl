@@ -1,12 +1,12 @@
 # Revision C in spare cells: gate edits on revision B's routed layout
 #
-# Nets of revision B that the change reuses:
-#   _012690_ IRQ_ENABLE decode, net10860 its write enable
+# Nets of revision B that the change reuses, by name or by a pin on them:
+#   _012690_ IRQ_ENABLE decode, its write enable at _061696_/A2
 #   _024973_ IRQ_STATUS decode, _024980_ its write strobe
-#   net17275 ahb_hwdata[5] inverted, near the register file
-#   net4583  irq's present register input (the OR of the four old bits)
+#   ahb_hwdata[5] inverted near the register file, at _055660_/A
+#   irq's present register input (the OR of the four old bits)
 #   _041966_ one active-low group of ahb_hrdata[5]'s read terms (a41oi A3)
-#   net12995 the core reset of the IRQ registers
+#   the core reset of the IRQ registers, at irq_status[4]
 # Unused inputs of a taken spare stay on its cluster's tie-low net, so an
 # o21ai with A2 low is a NAND and with B1 high a NOR, and an a21oi with B1
 # low is a NAND.
@@ -17,6 +17,10 @@ set d1 {u_peak_tracker.result_delay[1]}
 set d2 {u_peak_tracker.result_delay[2]}
 set d3 {u_peak_tracker.result_delay[3]}
 set d4 {u_peak_tracker.result_delay[4]}
+set enable_write [net_of _061696_ A2]
+set hwdata5_n [net_of _055660_ A]
+set irq_old [net_of {u_regfile.irq$_DFF_PN0_} D]
+set reset [net_of {u_regfile.irq_status[4]$_DFF_PN0_} RESET_B]
 
 # new registers
 take spare_25_flop_0
@@ -25,8 +29,8 @@ register spare_25_flop_0 {u_regfile.irq_status[5]$_DFF_PN0_}
 register spare_25_flop_1 {u_regfile.irq_enable[5]$_DFFE_PN0P_}
 set status [net_of spare_25_flop_0 Q]
 set enable [net_of spare_25_flop_1 Q]
-connect spare_25_flop_0 RESET_B net12995
-connect spare_25_flop_1 RESET_B net12995
+connect spare_25_flop_0 RESET_B $reset
+connect spare_25_flop_1 RESET_B $reset
 
 # EDGE beside the tracker: result_valid and the pair at d = 0 or d = 22
 # (d0 and d3 low, d1, d2 and d4 all equal)
@@ -61,7 +65,7 @@ connect spare_43_o21ai Y revc_edge
 
 # ahb_hwdata[5] again from its inverted copy, whose wiring keeps off met4
 take spare_25_inv_1
-connect spare_25_inv_1 A net17275
+connect spare_25_inv_1 A $hwdata5_n
 connect spare_25_inv_1 Y revc_hwdata5
 
 # IRQ_STATUS[5]: set by EDGE, cleared by a write of 1, the event winning
@@ -83,7 +87,7 @@ connect spare_25_flop_0 D revc_status5_next
 take spare_25_mux2
 connect spare_25_mux2 A0 $enable
 connect spare_25_mux2 A1 revc_hwdata5
-connect spare_25_mux2 S net10860
+connect spare_25_mux2 S $enable_write
 connect spare_25_mux2 X revc_enable5_next
 connect spare_25_flop_1 D revc_enable5_next
 
@@ -92,7 +96,7 @@ take spare_21_a21oi
 take spare_21_inv_0
 connect spare_21_a21oi A1 $status
 connect spare_21_a21oi A2 $enable
-connect spare_21_a21oi B1 net4583
+connect spare_21_a21oi B1 $irq_old
 connect spare_21_a21oi Y revc_irq_next_n
 connect spare_21_inv_0 A revc_irq_next_n
 connect spare_21_inv_0 Y revc_irq_next
