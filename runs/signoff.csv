@@ -11,26 +11,26 @@ ddmc,exceptions,10
 ddmc,hold_slack_ns,0.137803
 ddmc,max_delays_ns,59.4339
 ddmc,period_ns,9.4339
-ddmc,power_mw,187.348
+ddmc,power_mw,191.201
 ddmc,setup_slack_ns,0.298063
 ddmc,synth_cells,60073
 ddmc,timed_endpoints,51360
-ddmc,wire_length_um,2.71431e+06
+ddmc,wire_length_um,2.77935e+06
 ddmc_revb,bench_block_cycles,65731
 ddmc_revb,bench_handoff_cycles,7
 ddmc_revb,bench_pass_cycles,16432
-ddmc_revb,cell_area_um2,746358
+ddmc_revb,cell_area_um2,757735
 ddmc_revb,core_area_um2,5.25204e+06
 ddmc_revb,die_area_um2,5.35064e+06
 ddmc_revb,die_aspect_ratio,1.38737
-ddmc_revb,eco_cell_change_pct,1.75473
+ddmc_revb,eco_cell_change_pct,1.79157
 ddmc_revb,excepted_endpoints,144
 ddmc_revb,exceptions,10
-ddmc_revb,hold_slack_ns,0.137803
+ddmc_revb,hold_slack_ns,0.114836
 ddmc_revb,max_delays_ns,59.4339
 ddmc_revb,period_ns,9.4339
-ddmc_revb,power_mw,188.626
-ddmc_revb,setup_slack_ns,0.106847
-ddmc_revb,synth_cells,62500
-ddmc_revb,timed_endpoints,52360
-ddmc_revb,wire_length_um,2.81151e+06
+ddmc_revb,power_mw,192.471
+ddmc_revb,setup_slack_ns,-0.152993
+ddmc_revb,synth_cells,63617
+ddmc_revb,timed_endpoints,52550
+ddmc_revb,wire_length_um,2.83709e+06
