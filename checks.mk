@@ -160,18 +160,20 @@ SPARES_DEF ?= $(FLOW_BUILD)/ddmc.def
 SPARES_LIST ?= $(FLOW_BUILD)/spares.txt
 SPARES_OUT ?= $(CHECKS)/spares
 
+# $(call spare_check,OUT,REFERENCE,CASE)
+spare_check = mkdir -p $(1) && DEF=$(SPARES_DEF) SPARES=$(SPARES_LIST) REFERENCE=$(2) USED=$(SPARES_USED) CASE=$(3) \
+    $(OPENROAD) flow/check_spares.tcl > $(1)/spares.log 2>&1; \
+    status=$$?; grep -E '^(PASS|FAIL|SPARE)' $(1)/spares.log; \
+    test $$status -eq 0 && grep -q '^SPARE CHECK PASS' $(1)/spares.log
+
 spares: $(SPARES_DEF)
-	@mkdir -p $(SPARES_OUT)
-	DEF=$(SPARES_DEF) SPARES=$(SPARES_LIST) REFERENCE=$(SPARES_REFERENCE) USED=$(SPARES_USED) CASE=$(SPARES_CASE) \
-	    $(OPENROAD) flow/check_spares.tcl > $(SPARES_OUT)/spares.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|SPARE)' $(SPARES_OUT)/spares.log; \
-	    test $$status -eq 0 && grep -q '^SPARE CHECK PASS' $(SPARES_OUT)/spares.log
+	$(call spare_check,$(SPARES_OUT),$(SPARES_REFERENCE),)
 
 # A layout with one spare gone, one moved, one untied, one driving and a
-# spare flop off the clock must fail on each.
+# spare flop off the clock must fail on each. The check runs here, not
+# through another make, which would rebuild the layout that it reads.
 test-spares: $(SPARES_DEF)
-	! $(CHECKS_MAKE) spares SPARES_CASE=tests/cases/spare_faults.tcl SPARES_OUT=$(CHECKS)/spares_bad \
-	    SPARES_REFERENCE=$(SPARES_DEF)
+	! { $(call spare_check,$(CHECKS)/spares_bad,$(SPARES_DEF),tests/cases/spare_faults.tcl); }
 	grep -q '^FAIL spares .*missing spare_2_mux2' $(CHECKS)/spares_bad/spares.log
 	grep -q '^FAIL spare_ties .*spare_3_nor2/B' $(CHECKS)/spares_bad/spares.log
 	grep -q '^FAIL spare_outs .*spare_4_inv_0/Y' $(CHECKS)/spares_bad/spares.log
