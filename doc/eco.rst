@@ -205,8 +205,9 @@ Revision C is made in metal alone on revision B's routed database: the
 same cells in the same places, fill included, with only wires and vias
 changed. A resynthesized cone would be far more than the spare clusters
 hold, so the patch is a hand-written list of gate edits in
-``eco/revc/gates.tcl``. It takes 19 spare gates and two spare flops, all
-within 150 um of the registers that they read or write, and reuses
+``eco/revc/gates.tcl``. It takes 23 spare gates (three of them the
+clusters' strong buffers) and two spare flops, all within 150 um of the
+registers that they read or write, and reuses
 revision B's nets for the ``IRQ_ENABLE`` and ``IRQ_STATUS`` decodes, the
 write enable and write strobe, ``ahb_hwdata[5]``, the old ``irq`` input and
 one active-low group of ``ahb_hrdata[5]``'s read terms. The two flops stand
@@ -243,12 +244,13 @@ The router rips up and reroutes neighbours of a net that it routes, and
 neither FIXED wiring nor dont_touch stops it. The routing session therefore
 starts from the edited DEF and turns every other net into special wiring,
 shape for shape, so that the router sees them as fixed and routes only the
-48 changed nets, on met1 to met3. Their wiring is then spliced into the
+50 changed nets, on met1 to met3. Their wiring is then spliced into the
 edited DEF, where every other net keeps its own regular wiring. Special
 wiring loses some end-of-line context, so the router can leave a spacing
 fault next to a held wire. The finish step checks the rules in a window
 round each changed net, and a spot that fails is kept out of the next
-routing round: the first round left two faults and the second none.
+routing round. An earlier edit list needed two rounds; the final one is
+clean after the first.
 
 Nets whose revision-B wiring reaches met4 are not rerouted, because
 routing them again on met1 to met3 would change met4. ``ahb_hwdata[5]`` is
@@ -257,4 +259,7 @@ inverter, and bit 0 of the revision is cleared at the decode input of its
 read term. met4, via3, met5 and via4 stay as revision B has them, and the
 frozen table of ``signoff/ddmc_revc.toml`` holds them so. Antenna faults
 would be mended by the clusters' diodes or by a jumper, never by a new
-cell; the change left none.
+cell; the change left none. The EDGE logic sits in the one cluster nearest the
+tracker's result registers and leaves on its strong buffer, because an
+o21ai driving EDGE across to the register file gave 3.1 ns of slew
+against the 0.75 ns limit (r39).

@@ -37,3 +37,10 @@ r35_spares,25200f6,3e157ff (revision B with eco/rtl.patch),13_eco (fillers),-0.5
 r35_spares_old_sweep,b7f70aa,3e157ff (revision B with eco/rtl.patch),stopped in the sweep,-,-,-,-,-,-,not timed; ODB-0362 on the dont_touch cell held_buf
 r35_spares_no_name_rule,25200f6 with the spare_ name rule taken out,3e157ff (revision B with eco/rtl.patch),13_eco (fillers),-0.237,-0.834,0.137,-,0,-,router extraction; spare_1_buf removed; ECO SPARES FAIL as intended
 r35_spares_old_holds,25200f6 with the old dont_touch holds,3e157ff (revision B with eco/rtl.patch),13_eco (fillers),-0.553,-8.654,0.137,-,0,-,router extraction; three cells lost dont_touch; ECO SPARES FAIL as intended
+r36_spare_trial,40ae346 (scratch stages),3e157ff,finish (fillers),-,-,-,-,0,-,router; first spare stage on the 1.0 base's first placement; 49 clusters; no sign-off
+r36_spare_base,03f913f,d74ba22,fillers and GDS,0.325,0.000,0.115,0,0,-,sign-off; SIGNOFF FAIL ddmc on record only (power and wire length of 1.0); 55 clusters 770 spares; own checks 12 of 12
+r37_revb_respun,03f913f,d74ba22 (revision B with eco/rtl.patch),fillers and GDS,-0.483,-64.110,0.115,0,0,-,sign-off; SIGNOFF FAIL ddmc_revb on setup (270 endpoints); 1302 cells added (1.79%); layout rebuilt under the run by a second make
+r38a_revb_margin08,6bdeba7,d74ba22 (revision B with eco/rtl.patch),fillers and GDS,-0.153,-0.442,0.115,0,0,-,sign-off; SIGNOFF FAIL ddmc_revb on setup (3 endpoints); 1308 cells added (1.80%); own checks 7 of 7
+r38b_revb_margin10,03f913f with 1.0 ns margin,d74ba22 (revision B with eco/rtl.patch),first post-route round,-0.602,-8.319,-,-,0,-,router extraction; stopped after round 1; 1133 cells added in the first stage
+r38c_base_span1600,03f913f with a 1600 um ungated span,d74ba22,fillers and GDS,0.003,0.000,-0.019,0,0,-,router extraction; port registers 0.98 ns apart; span set back
+r39a_revc_first,e2db19d,d74ba22 (revision C with eco/revc/rtl.patch),fillers and GDS,-0.153,-0.442,0.115,0,0,-,sign-off --only electrical and slack; EDGE net slew 3.1 ns (0.75 limit); layout changed under a whole run that was stopped
