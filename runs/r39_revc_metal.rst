@@ -73,4 +73,26 @@ was rebuilt, equal to r38's bit for bit (DEF 596f6186).
 Sign-off
 --------
 
-@SIGNOFF@
+``make signoff-revc SIGNOFF_FLAGS=--record`` (32 minutes, then 6 minutes
+of own checks):
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+   PASS  electrical   19 of 19 items passed
+   OPEN  slack        47 of 48 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN ddmc_revc (not signed off): 29 passed; open: slack
+
+The open item is revision B's setup miss (-0.1529 ns at 3 endpoints, the
+threshold adder), which revision C does not touch. Hold +0.115 ns, power
+192.5 mW. Own checks 9 of 9 passed: scan shift through the 24 chains with
+the two taken flops (1,280 cycles at 25 MHz), the four-state reset check,
+the clock report, the bench figures (handoff 7 cycles), no cell added,
+removed, moved or resized against revision B, every spare in place and
+every untaken one tied (and the fault test), the layer report, the spare
+table, and the equivalence checker on the routed netlist against the
+revision-C RTL (EQUIVALENT). Utilization, a figure: 62.31% placed, the
+revision-C netlist 58.31% over the core.
