@@ -86,7 +86,10 @@ the room that the base keeps around the tracker and the register file
 (``place(eco_room)``). A new register whose data pin chooses between a new
 value and its own output takes an enable flop, whose scan twin
 (``sedfxtp``) holds the choice, so the patch needs no gate for it (150 of
-174 in r33). The patch's nets are repaired for slew and load, then for
+174 in r33). The registers named in ``eco(plain_registers)``, the period's
+two-bit copy of ``MARGIN.K``, keep the plain scan flop and its choice gate:
+they launch the threshold adder's paths, on which the enable flop's
+clock-to-output took 1.10 ns at ss in r38 (r40). The patch's nets are repaired for slew and load, then for
 setup by sizing, pin swaps and buffers, then for hold, with every other
 cell and net of the base held. The stage also writes ``eco_removed.txt``,
 the base cells that it removed, from which ``make revb-frozen`` writes sign-off's
@@ -100,9 +103,13 @@ Two post-route rounds follow, ``14_eco_post_route`` and
 ``15_eco_post_route``, both by ``flow/eco_post_route.tcl``. Each reads
 sign-off's parasitics of the layout before it (``signoff run --only
 electrical -D layout=STAGE``, which extracts that stage's own DEF and not
-``ddmc.def``, the last one written), sizes the ECO's cells for setup with 0.1 ns of margin,
+``ddmc.def``, the last one written), sizes the ECO's cells for setup with 0.25 ns of margin,
 repairs slew and hold, and routes the changed nets again. Rerouting those
-nets cost up to 0.27 ns in r26 and r27, so one round was not enough.
+nets cost up to 0.27 ns in r26 and r27, and 0.25 ns in r40, so one round was not enough.
+The repair runs while the fillers still stand, and they are removed just
+before the repaired cells are legalized: with the fillers removed first,
+the repair took back every sizing that it tried, and the third round of
+r38 changed nothing (r40).
 
 =====================  ========================================================
 make target            result

@@ -645,11 +645,24 @@ puts "eco cones: [dict size $candidates] nets of the base looked at, [llength $o
 # A new register whose data pin takes a choice between a new value and
 # its own output becomes an enable flop, whose scan twin holds the choice:
 # the patch then needs no gate for it. The proof below checks each one.
+# Registers named in eco(plain_registers) launch late paths and keep the
+# faster plain flop with its choice gate.
 set revb_loads [dict get $revb loads]
 set enabled 0
+set kept_plain 0
 foreach name $new_registers {
     lassign [dict get $instances $name] master pins
     if {![regexp {__dfxtp_\d+$} $master] || ![dict exists $pins D] || ![dict exists $pins Q]} continue
+    set plain 0
+    foreach pattern $eco(plain_registers) {
+        if {[string match $pattern $name]} {
+            set plain 1
+        }
+    }
+    if {$plain} {
+        incr kept_plain
+        continue
+    }
     set data [dict get $pins D]
     set held [dict get $pins Q]
     if {![dict exists $drivers $data] || [llength [dict get $revb_loads $data]] != 1} continue
@@ -692,7 +705,10 @@ foreach name $new_registers {
     dict set instances $name [list sky130_fd_sc_hd__edfxtp_1 [dict create CLK [dict get $pins CLK] D $value DE $select Q $held]]
     incr enabled
 }
-puts "eco cones: $enabled new registers take an enable flop"
+puts "eco cones: $enabled new registers take an enable flop, $kept_plain kept plain"
+if {[llength $eco(plain_registers)] && $kept_plain == 0} {
+    error "eco cones: no new register matches eco(plain_registers)"
+}
 
 # Build: whole cones first for the points that must have them, then the
 # new drivers, the other changed pins and the new registers.

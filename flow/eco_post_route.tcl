@@ -44,7 +44,6 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-remove_fillers
 set_routing_layers -signal $common(signal_layers) -clock $common(clock_layers)
 foreach {layer share} $route(adjustments) {
     set_global_routing_layer_adjustment $layer $share
@@ -98,6 +97,9 @@ dump_step $stage repair_hold
 foreach object $held {
     $object setDoNotTouch 0
 }
+# The fillers go only now: with them removed first, the repair took back
+# every sizing that it tried (r38's third round, r40).
+remove_fillers
 set added_here 0
 set channel [open $build/${stage}_added.txt w]
 foreach inst [$block getInsts] {

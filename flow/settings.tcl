@@ -190,12 +190,17 @@ set eco(leaf_new) 8
 # flops, so the patch needs no choice gate for them.
 set eco(twins) {edfxtp sedfxtp}
 set eco(enable_depth) 3
+# Registers that keep the plain scan flop behind a choice gate: the
+# period's copy of MARGIN.K launches the threshold adder's paths, and the
+# enable flop's clock-to-output there was 1.10 ns at ss (r38, r40).
+set eco(plain_registers) {u_sequencer.coarse_margin*}
 set eco(leaf_slew) 0.4
 set eco(leaf_slew_target) 0.18
 set eco(leaf_reach) 60
 set eco(leaf_tries) 12
-# Rerouting the repaired nets cost 0.08 ns in r26.
-set eco(post_margin) 0.1
+# Rerouting the repaired nets cost 0.08 ns in r26 and 0.25 ns in r40,
+# where the repair reached +0.25 ns and the routed round +0.004 ns.
+set eco(post_margin) 0.25
 set eco(setup_margin) 0.3
 set eco(metal_layers) met1-met3
 set eco(avoid_pad) 0.5
