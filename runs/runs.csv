@@ -44,3 +44,7 @@ r38a_revb_margin08,6bdeba7,d74ba22 (revision B with eco/rtl.patch),fillers and G
 r38b_revb_margin10,03f913f with 1.0 ns margin,d74ba22 (revision B with eco/rtl.patch),first post-route round,-0.602,-8.319,-,-,0,-,router extraction; stopped after round 1; 1133 cells added in the first stage
 r38c_base_span1600,03f913f with a 1600 um ungated span,d74ba22,fillers and GDS,0.003,0.000,-0.019,0,0,-,router extraction; port registers 0.98 ns apart; span set back
 r39a_revc_first,e2db19d,d74ba22 (revision C with eco/revc/rtl.patch),fillers and GDS,-0.153,-0.442,0.115,0,0,-,sign-off --only electrical and slack; EDGE net slew 3.1 ns (0.75 limit); layout changed under a whole run that was stopped
+r39_revc_metal,ec8bb31,d74ba22 (revision C with eco/revc/rtl.patch),metal-only route and GDS,-0.153,-0.442,0.115,-,0,-,sign-off; SIGNOFF OPEN ddmc_revc (29 passed; setup pending with revision B's paths); own checks 9 of 9
+r40_trial_round4,5ddab5a's post-route stage on r38's layout,d74ba22 (revision B with eco/rtl.patch),fillers and GDS,0.004,0.000,0.115,-,0,-,router extraction; a fourth post-route round with the fillers removed after the repair (27 cells resized); not kept
+r40_revb,5ddab5a,d74ba22 (revision B with eco/rtl.patch),fillers and GDS,0.190,0.000,0.115,-,0,-,sign-off; every group passed but slack on its stale pending row (since removed); 1357 cells added (1.86%); own checks 7 of 7
+r40_revc,5ddab5a,d74ba22 (revision C with eco/revc/rtl.patch),metal-only route and GDS,0.190,0.000,0.115,-,0,-,sign-off; SIGNOFF PASS ddmc_revc (30 passed); 50 nets edited and 48 rerouted; own checks 9 of 9

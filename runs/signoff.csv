@@ -19,25 +19,25 @@ ddmc,wire_length_um,2.77935e+06
 ddmc_revb,bench_block_cycles,65731
 ddmc_revb,bench_handoff_cycles,7
 ddmc_revb,bench_pass_cycles,16432
-ddmc_revb,cell_area_um2,757735
+ddmc_revb,cell_area_um2,758075
 ddmc_revb,core_area_um2,5.25204e+06
 ddmc_revb,die_area_um2,5.35064e+06
 ddmc_revb,die_aspect_ratio,1.38737
-ddmc_revb,eco_cell_change_pct,1.79157
+ddmc_revb,eco_cell_change_pct,1.85884
 ddmc_revb,excepted_endpoints,144
 ddmc_revb,exceptions,10
 ddmc_revb,hold_slack_ns,0.114836
 ddmc_revb,max_delays_ns,59.4339
 ddmc_revb,period_ns,9.4339
-ddmc_revb,power_mw,192.471
-ddmc_revb,setup_slack_ns,-0.152993
+ddmc_revb,power_mw,192.469
+ddmc_revb,setup_slack_ns,0.19038
 ddmc_revb,synth_cells,63617
-ddmc_revb,timed_endpoints,52550
-ddmc_revb,wire_length_um,2.83709e+06
+ddmc_revb,timed_endpoints,52546
+ddmc_revb,wire_length_um,2.84197e+06
 ddmc_revc,bench_block_cycles,65731
 ddmc_revc,bench_handoff_cycles,7
 ddmc_revc,bench_pass_cycles,16432
-ddmc_revc,cell_area_um2,757735
+ddmc_revc,cell_area_um2,758075
 ddmc_revc,core_area_um2,5.25204e+06
 ddmc_revc,die_area_um2,5.35064e+06
 ddmc_revc,die_aspect_ratio,1.38737
@@ -46,8 +46,8 @@ ddmc_revc,exceptions,10
 ddmc_revc,hold_slack_ns,0.114836
 ddmc_revc,max_delays_ns,59.4339
 ddmc_revc,period_ns,9.4339
-ddmc_revc,power_mw,192.48
-ddmc_revc,setup_slack_ns,-0.152898
+ddmc_revc,power_mw,192.478
+ddmc_revc,setup_slack_ns,0.190057
 ddmc_revc,synth_cells,63681
-ddmc_revc,timed_endpoints,52558
-ddmc_revc,wire_length_um,2.84044e+06
+ddmc_revc,timed_endpoints,52554
+ddmc_revc,wire_length_um,2.84526e+06
