@@ -586,7 +586,7 @@ A reset of one domain alone:
   is ready or in an array is finished and mapped. Filling restarts with the
   first epoch word after the reset, so the first block after it is whole.
   ``DROPS.RESETS`` increments once per reset seen, that is in each
-cycle in which the synchronized reset state rises.
+  cycle in which the synchronized reset state rises.
 * ``ahb_hresetn`` alone: every buffer becomes free, both arrays stop, every
   bank is free and the stream stops mid-map, so the formatter must discard
   a map without ``map_last``. All registers return to their reset values.
