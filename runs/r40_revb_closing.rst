@@ -14,8 +14,10 @@ Trial on r38's layout
 A repair session on r38's final database with sign-off's parasitics of it
 (sign-off's -0.153 ns read -0.154 ns there), every base cell and net held as
 in the post-route stage, tried the same setup repair (sizes and pin swaps,
-0.25 ns aimed at) in four ways (``runs/r40_trial.tcl``; its count of
-instances also drops by the fillers where they are removed):
+0.25 ns aimed at) in four ways. ``runs/r40_trial.tcl`` holds the trial's
+steps; the runs on r38's layout used an earlier form of it with the same
+steps (r38's layout has since been rebuilt), and the committed form ran on
+r40's layout below:
 
 .. list-table::
    :header-rows: 1
