@@ -48,3 +48,6 @@ r39_revc_metal,ec8bb31,d74ba22 (revision C with eco/revc/rtl.patch),metal-only r
 r40_trial_round4,5ddab5a's post-route stage on r38's layout,d74ba22 (revision B with eco/rtl.patch),fillers and GDS,0.004,0.000,0.115,-,0,-,router extraction; a fourth post-route round with the fillers removed after the repair (27 cells resized); not kept
 r40_revb,5ddab5a,d74ba22 (revision B with eco/rtl.patch),fillers and GDS,0.190,0.000,0.115,-,0,-,sign-off; every group passed but slack on its stale pending row (since removed); 1357 cells added (1.86%); own checks 7 of 7
 r40_revc,5ddab5a,d74ba22 (revision C with eco/revc/rtl.patch),metal-only route and GDS,0.190,0.000,0.115,-,0,-,sign-off; SIGNOFF PASS ddmc_revc (30 passed); 50 nets edited and 48 rerouted; own checks 9 of 9
+r41_release_base,1ee48a4,d74ba22,fillers and GDS,0.325,0.000,0.115,-,0,-,sign-off --release from a clean clone; SIGNOFF PASS ddmc (29 passed); own checks 12 of 12
+r41_release_revb,1ee48a4,d74ba22 (revision B with eco/rtl.patch),fillers and GDS,0.190,0.000,0.115,-,0,-,sign-off --release from a clean clone; SIGNOFF PASS ddmc_revb (30 passed); 1.86% cells; own checks 7 of 7
+r41_release_revc,1ee48a4,d74ba22 (revision C with eco/revc/rtl.patch),metal-only route and GDS,0.190,0.000,0.115,-,0,-,sign-off --release from a clean clone; SIGNOFF PASS ddmc_revc (30 passed); own checks 9 of 9
