@@ -231,6 +231,7 @@ signoff: $(GDS) check-sources
 	@status=0; \
 	signoff run signoff/ddmc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory power-table POWER_RUN=$(SIGNOFF_BUILD)/ddmc || status=1; \
 	$(MAKE) --no-print-directory signoff-revb || status=1; \
 	$(MAKE) --no-print-directory signoff-revc || status=1; \
 	exit $$status
@@ -240,6 +241,7 @@ signoff-revb: revb-gds revb-design revb-frozen
 	@status=0; \
 	signoff run signoff/ddmc_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory revb-own-checks || status=1; \
+	$(MAKE) --no-print-directory power-table POWER_RUN=$(SIGNOFF_BUILD)/ddmc_revb POWER_OUT=$(REVB_CHECKS)/power || status=1; \
 	exit $$status
 
 # own checks on the revision-B layout
@@ -268,6 +270,7 @@ signoff-revc: revc-gds revc-design
 	@status=0; \
 	signoff run signoff/ddmc_revc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory revc-own-checks || status=1; \
+	$(MAKE) --no-print-directory power-table POWER_RUN=$(SIGNOFF_BUILD)/ddmc_revc POWER_OUT=$(REVC_CHECKS)/power || status=1; \
 	exit $$status
 
 revc-utilization: $(REVC_DB)

@@ -181,10 +181,33 @@ test-spares: $(SPARES_DEF)
 	grep -q '^FAIL spare_places .*spare_6_buf' $(CHECKS)/spares_bad/spares.log
 	@echo "spare check caught every fault of tests/cases/spare_faults.tcl"
 
+# cell power by class and unit, from a whole sign-off run's power table
+.PHONY: power-table test-power-table
+POWER_RUN ?= build/signoff/ddmc
+POWER_OUT ?= $(CHECKS)/power
+
+power-table:
+	@mkdir -p $(POWER_OUT)
+	python3 scripts/power_table.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/layout/final.v \
+	    --csv $(POWER_OUT)/power_table.csv > $(POWER_OUT)/power_table.txt; \
+	    status=$$?; cat $(POWER_OUT)/power_table.txt; \
+	    test $$status -eq 0 && grep -q '^POWER TABLE PASS' $(POWER_OUT)/power_table.txt
+
+# A table without its switching column must fail.
+test-power-table:
+	@mkdir -p $(CHECKS)/power_bad
+	! python3 scripts/power_table.py tests/cases/power_missing_column.tsv tests/cases/power_netlist.v \
+	    > $(CHECKS)/power_bad/missing.log 2>&1
+	grep -q '^POWER TABLE FAIL .*missing column switching_w' $(CHECKS)/power_bad/missing.log
+	python3 scripts/power_table.py tests/cases/power_complete.tsv tests/cases/power_netlist.v \
+	    > $(CHECKS)/power_bad/complete.log 2>&1
+	grep -q '^POWER TABLE PASS' $(CHECKS)/power_bad/complete.log
+	@echo "power table refused the table without its switching column"
+
 # every check above, one line each
 .PHONY: own-checks
 OWN_CHECK_TARGETS := scan-shift test-scan-shift reset-check test-reset-check utilization test-utilization \
-    clock-report test-clock-report figures test-figures spares test-spares
+    clock-report test-clock-report figures test-figures spares test-spares test-power-table
 
 own-checks:
 	@mkdir -p $(CHECKS); passed=0; failed=0; \
