@@ -14,7 +14,7 @@ RTL := rtl/ddmc_pkg.sv $(filter-out rtl/ddmc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 SDC := constraints/ddmc_func.sdc constraints/ddmc_shift.sdc
 VIEWS := $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all synth floorplan grid taps scan place cts global-route route finish post-route picture check-floorplan test-check-floorplan early FORCE
+.PHONY: all synth floorplan grid taps scan place cts global-route size-down route finish post-route picture check-floorplan test-check-floorplan early FORCE
 all: place
 
 $(FLOW_BUILD):
@@ -74,7 +74,8 @@ $(eval $(call stage,6_scan_stitch,scan_stitch,$(FLOW_BUILD)/5_spares.odb,common 
 $(eval $(call stage,7_detail_place,detail_place,$(FLOW_BUILD)/6_scan_stitch.odb,common place detail))
 $(eval $(call stage,8_clock_tree,clock_tree,$(FLOW_BUILD)/7_detail_place.odb,common place detail cts))
 $(eval $(call stage,9_global_route,global_route,$(FLOW_BUILD)/8_clock_tree.odb,common place detail cts route))
-$(eval $(call stage,10_detail_route,detail_route,$(FLOW_BUILD)/9_global_route.odb,common))
+$(eval $(call stage,9_size_down,size_down,$(FLOW_BUILD)/9_global_route.odb,common place detail cts route sizing))
+$(eval $(call stage,10_detail_route,detail_route,$(FLOW_BUILD)/9_size_down.odb,common))
 $(eval $(call stage,11_finish,finish,$(FLOW_BUILD)/10_detail_route.odb,common finish))
 $(eval $(call stage,12_post_route,post_route,$(FLOW_BUILD)/11_finish.odb $(POST_ROUTE_SPEF),common place detail cts finish post))
 
@@ -85,6 +86,7 @@ scan: $(FLOW_BUILD)/6_scan_stitch.odb
 place: $(FLOW_BUILD)/7_detail_place.odb
 cts: $(FLOW_BUILD)/8_clock_tree.odb
 global-route: $(FLOW_BUILD)/9_global_route.odb
+size-down: $(FLOW_BUILD)/9_size_down.odb
 route: $(FLOW_BUILD)/10_detail_route.odb
 finish: $(FLOW_BUILD)/11_finish.odb
 post-route: $(FLOW_BUILD)/12_post_route.odb

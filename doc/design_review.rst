@@ -243,3 +243,83 @@ finding changed the plan before any of it was built.
        every legalization of the base keeps the padding of the ECO room.
      - Revision B's 2% figure and setup slack on the respun base, in the
        run record.
+
+Power recovery (release 1.2)
+----------------------------
+
+The plan for release 1.2 (register and SRAM clock gates, a clock tree built
+for power, and sizing after closure on the respun base, with revisions B
+and C rerun on it) was read in the same way before any of it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A register gate hung on a leaf like any sink clocks its bank one
+       gate delay after the plain registers beside it. A gated
+       ``ahb_hrdata`` bank next to a plain ``ahb_hreadyout`` would carry
+       that delay into port-register skew, and short paths from
+       ``ahb_hwdata`` (minimum input delay zero) or scan hops from plain
+       flops into a gated bank lose the same amount of hold at ff.
+     - serious
+     - The tree balances through every gate, so a gate's clock input is
+       reached earlier by the gate's own delay. The enable is timed against
+       that earlier edge and comes from a register or a short decode.
+       Registers at ports stay plain.
+     - The own clock report (insertion, port-register skew), sign-off
+       ``slack`` for hold at ff in both modes on the respun base, and the
+       scan shift through every chain.
+   * - P2
+     - Leaves sized to the smallest buffer for 20 to 40 sinks leave no room
+       for the 140 or so flops that revision B adds (threshold registers
+       and margin copies) under a frozen tree. The bordering leaves then
+       break the SDC slew at ss, and no buffer may be added.
+     - serious
+     - The leaves that border revision B's free area are sized for their
+       base load plus revision B's flops. Revision B is run on a trial base
+       before the tree is accepted.
+     - Revision B's sign-off ``electrical`` and ``slack`` on the trial base
+       and on the release base.
+   * - P3
+     - Spare flops that join the nearest leaf can land behind a
+       register-file bank gate, where they clock only on a write to that
+       address. Revision C's ``IRQ_STATUS[5]`` flop, set on a ``PEAK``
+       update, would then take a spare that it cannot use, and the frozen
+       tree cannot clock it again.
+     - serious
+     - Spare flops join only ungated ``clk`` leaves, which the spare check
+       confirms by query. Revision C picks spare flops by clock net as well
+       as by distance.
+     - The spare check on the respun base, seen failing once on a spare
+       flop moved to a gated leaf, and revision C's equivalence and bench.
+   * - P4
+     - Revision B's RTL patch would put the new margin field and its
+       per-block copy inside gated banks (a register-file field and the
+       settings copy), while the ECO puts them on ungated leaves behind a
+       hold multiplexer. The RTL and the netlist would then clock them
+       differently.
+     - minor
+     - Revision B's patch writes its new registers as plain enable
+       registers outside every gated bank, clocked from ungated leaves in
+       both the RTL and the netlist.
+     - Revision B's sign-off ``equiv`` and the equivalence checker on its
+       routed netlist.
+   * - P5
+     - The budget did not add up. SRAM clock gating saves only SRAM power,
+       which lies outside the target, yet it was ranked second, and gating
+       outside the arrays can save at most about 10.3 mW before the loop
+       registers, the free-running counters and the gates' own power are
+       taken out, so the tree was left to find an unstated 8 mW.
+     - minor
+     - The 14.9 mW are split by measure (6.5, 3.0, 4.5 and 1.0 mW), SRAM
+       gating is listed outside the target, and the split is checked first
+       by a trial gating and a trial tree on release 1.1's placement.
+     - The trial run record on release 1.1's placement, and the power
+       table by unit and class before and after (``make power-table``,
+       r42 for the start).

@@ -154,6 +154,14 @@ set route(adjustments) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
 
+# sizing after closure
+# Routed slack came out about 0.08 ns under the global-route estimate on
+# the base (r36), and the post-route rounds need room to mend what the
+# router shifts, so the sizing leaves 0.2 ns. The sizing finds nothing to
+# give at 0.25 ns with the hold margin given as well.
+set sizing(recover_percent) 100
+set sizing(setup_margin) 0.2
+
 # detailed route and finish
 set finish(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
