@@ -19,8 +19,9 @@ report_worst_slack -min -digits 3
 set kept {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} continue
-    if {[string match *clkbuf* $master] || [string match *clkdlybuf* $master] || [string match *sdlclkp* $master]} {
+    if {[$inst isDoNotTouch]} continue
+    if {[string match spare_* [$inst getName]] || [string match *clkbuf* $master] || [string match *clkdlybuf* $master] ||
+        [string match *sdlclkp* $master]} {
         lappend kept [$inst getName]
     }
 }
