@@ -406,6 +406,7 @@ module ddmc
   ddmc_sequencer u_sequencer (
     .clk                    (clk),
     .core_rst_n             (core_rst_n),
+    .scan_en                (scan_en),
     .prn                    (prn),
     .delay                  (delay),
     .doppler                (doppler),

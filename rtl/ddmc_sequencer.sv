@@ -10,6 +10,7 @@ module ddmc_sequencer
 (
   input  logic                 clk,
   input  logic                 core_rst_n,
+  input  logic                 scan_en,
 
   // settings registers
   input  logic [4:0]           prn,
@@ -151,6 +152,11 @@ module ddmc_sequencer
   logic             waiting_first;
   logic             waiting_last;
 
+  logic             accept_clk;
+  logic             period_clk;
+  logic [1:0]       bank_clk;
+  logic             waiting_clk;
+
   logic             fine_active;
   logic [1:0]       fine_buffer;
   logic             fine_refilling;
@@ -183,24 +189,61 @@ module ddmc_sequencer
     end
   end
 
+  // clock gates of the registers loaded at an acceptance
+  ddmc_clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (accept_clk)
+  );
+
+  // The reset opens the gates of reset registers, so that a reset without
+  // an edge of its own still acts in simulation.
+  ddmc_clock_gate u_period_gate (
+    .clk         (clk),
+    .enable      (period_accepted | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (period_clk)
+  );
+
+  ddmc_clock_gate u_bank_0_gate (
+    .clk         (clk),
+    .enable      (period_accepted & ~new_bank),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[0])
+  );
+
+  ddmc_clock_gate u_bank_1_gate (
+    .clk         (clk),
+    .enable      (period_accepted & new_bank),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[1])
+  );
+
   // periods and banks
   // A flag rather than a compare of blocks_left marks the next block as a
   // period's first, because acceptance enables the whole settings copy.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       period_first <= 1'b1;
-      current_bank <= 1'b1;
       blocks_left <= 5'd0;
-      next_period <= 16'd0;
     end else if (accept) begin
       period_first <= block_last;
       if (period_first) begin
-        current_bank <= new_bank;
         blocks_left <= period_blocks - 5'd1;
-        next_period <= next_period + 16'd1;
       end else begin
         blocks_left <= blocks_left - 5'd1;
       end
+    end
+  end
+
+  always_ff @(posedge period_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      current_bank <= 1'b1;
+      next_period <= 16'd0;
+    end else begin
+      current_bank <= new_bank;
+      next_period <= next_period + 16'd1;
     end
   end
 
@@ -219,20 +262,18 @@ module ddmc_sequencer
   end
 
   // settings copy of the period's bank
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (period_accepted & (new_bank == 1'(b))) begin
-        bank_period[b] <= next_period;
-        bank_prn[b] <= prn;
-        bank_delay[b] <= delay;
-        bank_doppler[b] <= doppler;
-        bank_if[b] <= intermediate_frequency;
-        bank_carrier_low[b] <= 17'(intermediate_frequency[15:0]) + 17'(doppler[15:0]);
-        bank_code_rate[b] <= code_rate;
-        bank_scale_coarse[b] <= scale_coarse;
-        bank_scale_fine[b] <= scale_fine;
-        bank_integration[b] <= integration;
-      end
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    always_ff @(posedge bank_clk[b]) begin
+      bank_period[b] <= next_period;
+      bank_prn[b] <= prn;
+      bank_delay[b] <= delay;
+      bank_doppler[b] <= doppler;
+      bank_if[b] <= intermediate_frequency;
+      bank_carrier_low[b] <= 17'(intermediate_frequency[15:0]) + 17'(doppler[15:0]);
+      bank_code_rate[b] <= code_rate;
+      bank_scale_coarse[b] <= scale_coarse;
+      bank_scale_fine[b] <= scale_fine;
+      bank_integration[b] <= integration;
     end
   end
 
@@ -248,10 +289,8 @@ module ddmc_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      coarse_refill_prn <= block_prn;
-    end
+  always_ff @(posedge accept_clk) begin
+    coarse_refill_prn <= block_prn;
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -277,12 +316,10 @@ module ddmc_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      coarse_buffer <= ready_buffer;
-      coarse_offset <= ready_offset;
-      coarse_fraction <= ready_fraction;
-    end
+  always_ff @(posedge accept_clk) begin
+    coarse_buffer <= ready_buffer;
+    coarse_offset <= ready_offset;
+    coarse_fraction <= ready_fraction;
   end
 
   assign coarse_start_buffer = coarse_buffer;
@@ -325,12 +362,17 @@ module ddmc_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (coarse_block_done) begin
-      waiting_buffer <= coarse_buffer;
-      waiting_offset <= coarse_offset;
-      waiting_fraction <= coarse_fraction;
-    end
+  ddmc_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (coarse_block_done),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    waiting_buffer <= coarse_buffer;
+    waiting_offset <= coarse_offset;
+    waiting_fraction <= coarse_fraction;
   end
 
   // fine block. The table counts as refilling from the cycle of the pulse.
