@@ -699,6 +699,7 @@ module ddmc
   ddmc_window u_window (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .block_done     (coarse_block_done),
     .block_first    (coarse_block_first),
     .block_bank     (coarse_block_bank),

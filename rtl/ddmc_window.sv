@@ -9,6 +9,7 @@ module ddmc_window
 (
   input  logic             clk,
   input  logic             core_rst_n,
+  input  logic             scan_en,
 
   // coarse block end, from the coarse power unit
   input  logic             block_done,
@@ -65,7 +66,10 @@ module ddmc_window
   logic [31:0]        centre;
   logic [31:0]        doppler_step;
 
+  logic               selected_clk;
   logic               window_valid;
+  logic [1:0]         window_clk;
+  logic               peak_clk;
   logic               window_status_valid;
   logic               window_newest;
 
@@ -80,12 +84,17 @@ module ddmc_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_done) begin
-      selected_delay <= bank_delay[block_bank];
-      selected_carrier <= bank_if[block_bank] + bank_doppler[block_bank];
-      selected_doppler <= bank_doppler[block_bank];
-    end
+  ddmc_clock_gate u_selected_gate (
+    .clk         (clk),
+    .enable      (block_done),
+    .test_enable (scan_en),
+    .gated_clk   (selected_clk)
+  );
+
+  always_ff @(posedge selected_clk) begin
+    selected_delay <= bank_delay[block_bank];
+    selected_carrier <= bank_if[block_bank] + bank_doppler[block_bank];
+    selected_doppler <= bank_doppler[block_bank];
   end
 
   // window centre, reduced modulo the code period
@@ -123,14 +132,28 @@ module ddmc_window
   // window of the bank
   assign window_valid = result_valid & pending_first;
 
-  always_ff @(posedge clk) begin
-    if (window_valid) begin
-      window_centre[pending_bank] <= centre;
-      fine_carrier[pending_bank] <= selected_carrier + doppler_step;
-      fine_doppler[pending_bank] <= selected_doppler + doppler_step;
-      first_delay[pending_bank] <= result_delay;
-      first_doppler[pending_bank] <= result_doppler;
-      first_upper[pending_bank] <= result_upper;
+  ddmc_clock_gate u_window_0_gate (
+    .clk         (clk),
+    .enable      (window_valid & ~pending_bank),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk[0])
+  );
+
+  ddmc_clock_gate u_window_1_gate (
+    .clk         (clk),
+    .enable      (window_valid & pending_bank),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk[1])
+  );
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    always_ff @(posedge window_clk[b]) begin
+      window_centre[b] <= centre;
+      fine_carrier[b] <= selected_carrier + doppler_step;
+      fine_doppler[b] <= selected_doppler + doppler_step;
+      first_delay[b] <= result_delay;
+      first_doppler[b] <= result_doppler;
+      first_upper[b] <= result_upper;
     end
   end
 
@@ -144,22 +167,28 @@ module ddmc_window
     end
   end
 
-  // status of the last block
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // status of the last block; the reset opens the gate so that it acts
+  // in simulation without an edge of its own
+  ddmc_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (result_valid | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       peak_delay <= 5'd0;
       peak_doppler <= 3'd0;
       peak_upper <= 1'b0;
       peak_sum <= 32'd0;
       peak_count <= 16'd0;
-    end else if (result_valid) begin
+    end else begin
       peak_delay <= result_delay;
       peak_doppler <= result_doppler;
       peak_upper <= result_upper;
       peak_sum <= result_sum[32:1];
-      if (peak_count != 16'hFFFF) begin
-        peak_count <= peak_count + 16'd1;
-      end
+      peak_count <= peak_count + 16'(peak_count != 16'hFFFF);
     end
   end
 
