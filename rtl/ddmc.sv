@@ -685,6 +685,7 @@ module ddmc
   ddmc_peak_tracker u_peak_tracker (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .write_valid    (coarse_write_valid),
     .write_doppler  (coarse_write_doppler),
     .write_delay    (coarse_write_delay),

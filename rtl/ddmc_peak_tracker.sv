@@ -8,6 +8,7 @@ module ddmc_peak_tracker
 (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   // coarse map writes
   input  logic        write_valid,
@@ -30,6 +31,7 @@ module ddmc_peak_tracker
   logic [4:0]  input_delay;
   logic [31:0] input_value;
 
+  logic [DOPPLER_ROWS-1:0] last_clk;
   logic [31:0] last_value [DOPPLER_ROWS];
   logic [31:0] lower_value;
 
@@ -73,9 +75,16 @@ module ddmc_peak_tracker
   // pair sum with the bin one delay lower
   assign lower_value = last_value[input_doppler[1:0]];
 
-  always_ff @(posedge clk) begin
-    if (input_valid) begin
-      last_value[input_doppler[1:0]] <= input_value;
+  for (genvar r = 0; r < DOPPLER_ROWS; r++) begin : g_last
+    ddmc_clock_gate u_last_gate (
+      .clk         (clk),
+      .enable      (input_valid & (input_doppler[1:0] == 2'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (last_clk[r])
+    );
+
+    always_ff @(posedge last_clk[r]) begin
+      last_value[r] <= input_value;
     end
   end
 
