@@ -732,6 +732,7 @@ module ddmc
   ddmc_map_stream u_map_stream (
     .clk                  (clk),
     .core_rst_n           (core_rst_n),
+    .scan_en              (scan_en),
     .coarse_map_done      (coarse_map_done),
     .coarse_map_bank      (coarse_map_bank),
     .coarse_map_saturated (coarse_map_saturated),

@@ -10,6 +10,7 @@ module ddmc_map_stream
 (
   input  logic             clk,
   input  logic             core_rst_n,
+  input  logic             scan_en,
 
   // finished maps, from the power units
   input  logic             coarse_map_done,
@@ -82,6 +83,7 @@ module ddmc_map_stream
   logic [3:0]        occupancy;
 
   // buffer
+  logic [BUFFER_DEPTH-1:0] buffer_clk;
   logic [31:0]       buffer_data [BUFFER_DEPTH];
   logic              buffer_last [BUFFER_DEPTH];
   logic [1:0]        write_pointer;
@@ -230,10 +232,17 @@ module ddmc_map_stream
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer_data[write_pointer] <= push_data;
-      buffer_last[write_pointer] <= push_last;
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
+    ddmc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push & (write_pointer == 2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk[e])
+    );
+
+    always_ff @(posedge buffer_clk[e]) begin
+      buffer_data[e] <= push_data;
+      buffer_last[e] <= push_last;
     end
   end
 
