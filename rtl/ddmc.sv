@@ -770,6 +770,7 @@ module ddmc
   ddmc_regfile u_regfile (
     .clk                    (clk),
     .ahb_hresetn            (ahb_hresetn),
+    .scan_en                (scan_en),
     .ahb_hsel               (ahb_hsel),
     .ahb_haddr              (ahb_haddr),
     .ahb_htrans             (ahb_htrans),

@@ -8,6 +8,7 @@ module ddmc_regfile
 (
   input  logic        clk,
   input  logic        ahb_hresetn,
+  input  logic        scan_en,
 
   // AHB-Lite slave
   input  logic        ahb_hsel,
@@ -81,24 +82,21 @@ module ddmc_regfile
 
   localparam int IRQ_BITS = 5;
 
-  // saturating counts, restarting from 0 at a clear
+  // Saturating counts, restarting from 0 at a clear. Each count is clocked
+  // only in a cycle with its event or a clear, so there is no hold term.
   function automatic logic [7:0] count8(input logic [7:0] value, input logic event_in, input logic restart);
-    logic [7:0] incremented;
-    incremented = (&value) ? value : value + 8'd1;
     if (restart) begin
       count8 = 8'(event_in);
     end else begin
-      count8 = event_in ? incremented : value;
+      count8 = value + 8'(~&value);
     end
   endfunction
 
   function automatic logic [15:0] count16(input logic [15:0] value, input logic event_in, input logic restart);
-    logic [15:0] incremented;
-    incremented = (&value) ? value : value + 16'd1;
     if (restart) begin
       count16 = 16'(event_in);
     end else begin
-      count16 = event_in ? incremented : value;
+      count16 = value + 16'(~&value);
     end
   endfunction
 
@@ -174,6 +172,16 @@ module ddmc_regfile
   logic [15:0]         pass_cycles;
   logic [16:0]         block_cycles;
   logic [15:0]         handoff_cycles;
+
+  logic                periods_clk;
+  logic                overruns_clk;
+  logic                busy_banks_clk;
+  logic                early_epochs_clk;
+  logic                sample_resets_clk;
+  logic                epoch_words_clk;
+  logic                pass_cycles_clk;
+  logic                block_cycles_clk;
+  logic                handoff_cycles_clk;
 
   logic [7:0]          revision;
   logic [31:0]         read_value;
@@ -282,21 +290,95 @@ module ddmc_regfile
     end
   end
 
-  // counters
-  always_ff @(posedge clk or negedge ahb_hresetn) begin
+  // Counters, each on its own gated clock. The reset opens every gate here,
+  // so that a reset that starts low, without an edge, still acts in
+  // simulation.
+  ddmc_clock_gate u_periods_gate (
+    .clk         (clk),
+    .enable      (period_accepted | clear_pending | ~ahb_hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (periods_clk)
+  );
+
+  ddmc_clock_gate u_overruns_gate (
+    .clk         (clk),
+    .enable      (overrun_event | clear_pending | ~ahb_hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (overruns_clk)
+  );
+
+  ddmc_clock_gate u_busy_banks_gate (
+    .clk         (clk),
+    .enable      (busy_bank_event | clear_pending | ~ahb_hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (busy_banks_clk)
+  );
+
+  ddmc_clock_gate u_early_epochs_gate (
+    .clk         (clk),
+    .enable      (early_event | clear_pending | ~ahb_hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (early_epochs_clk)
+  );
+
+  ddmc_clock_gate u_sample_resets_gate (
+    .clk         (clk),
+    .enable      (sample_reset_event | clear_pending | ~ahb_hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (sample_resets_clk)
+  );
+
+  ddmc_clock_gate u_epoch_words_gate (
+    .clk         (clk),
+    .enable      (epoch_word_event | clear_pending | ~ahb_hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (epoch_words_clk)
+  );
+
+  always_ff @(posedge periods_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       periods_accepted <= 16'd0;
-      overruns <= 8'd0;
-      busy_banks <= 8'd0;
-      early_epochs <= 8'd0;
-      sample_resets <= 8'd0;
-      epoch_words <= 16'd0;
     end else begin
       periods_accepted <= count16(periods_accepted, period_accepted, clear_pending);
+    end
+  end
+
+  always_ff @(posedge overruns_clk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      overruns <= 8'd0;
+    end else begin
       overruns <= count8(overruns, overrun_event, clear_pending);
+    end
+  end
+
+  always_ff @(posedge busy_banks_clk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      busy_banks <= 8'd0;
+    end else begin
       busy_banks <= count8(busy_banks, busy_bank_event, clear_pending);
+    end
+  end
+
+  always_ff @(posedge early_epochs_clk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      early_epochs <= 8'd0;
+    end else begin
       early_epochs <= count8(early_epochs, early_event, clear_pending);
+    end
+  end
+
+  always_ff @(posedge sample_resets_clk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      sample_resets <= 8'd0;
+    end else begin
       sample_resets <= count8(sample_resets, sample_reset_event, clear_pending);
+    end
+  end
+
+  always_ff @(posedge epoch_words_clk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      epoch_words <= 16'd0;
+    end else begin
       epoch_words <= count16(epoch_words, epoch_word_event, clear_pending);
     end
   end
@@ -326,17 +408,50 @@ module ddmc_regfile
     end
   end
 
-  // cycle figures, largest seen
-  always_ff @(posedge clk or negedge ahb_hresetn) begin
+  // cycle figures, largest seen, each clocked at a figure or a clear
+  ddmc_clock_gate u_pass_cycles_gate (
+    .clk         (clk),
+    .enable      (coarse_pass_done | fine_pass_done | clear_pending | ~ahb_hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (pass_cycles_clk)
+  );
+
+  ddmc_clock_gate u_block_cycles_gate (
+    .clk         (clk),
+    .enable      (coarse_block_done | fine_block_done | clear_pending | ~ahb_hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (block_cycles_clk)
+  );
+
+  ddmc_clock_gate u_handoff_cycles_gate (
+    .clk         (clk),
+    .enable      (handoff_figure_valid | clear_pending | ~ahb_hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (handoff_cycles_clk)
+  );
+
+  always_ff @(posedge pass_cycles_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       pass_cycles <= 16'd0;
-      block_cycles <= 17'd0;
-      handoff_cycles <= 16'd0;
     end else begin
       pass_cycles <= 16'(largest(clear_pending ? 17'd0 : 17'(pass_cycles), coarse_pass_done,
                                  17'(coarse_pass_figure), fine_pass_done, 17'(fine_pass_figure)));
+    end
+  end
+
+  always_ff @(posedge block_cycles_clk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      block_cycles <= 17'd0;
+    end else begin
       block_cycles <= largest(clear_pending ? 17'd0 : block_cycles, coarse_block_done,
                               coarse_block_figure, fine_block_done, fine_block_figure);
+    end
+  end
+
+  always_ff @(posedge handoff_cycles_clk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      handoff_cycles <= 16'd0;
+    end else begin
       handoff_cycles <= 16'(largest(clear_pending ? 17'd0 : 17'(handoff_cycles), handoff_figure_valid,
                                     17'(handoff_figure), 1'b0, 17'd0));
     end
