@@ -263,6 +263,7 @@ module ddmc
   ddmc_buffer_manager u_buffer_manager (
     .clk                (clk),
     .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
     .word_held          (word_held),
     .word_toggle        (word_toggle),
     .sample_reset_n     (sample_reset_n),

@@ -9,6 +9,7 @@ module ddmc_buffer_manager
 (
   input  logic                 clk,
   input  logic                 core_rst_n,
+  input  logic                 scan_en,
 
   // from the sample domain
   input  logic [31:0]          word_held,
@@ -53,6 +54,7 @@ module ddmc_buffer_manager
   logic        sample_reset_synced;
   logic        sample_in_reset_previous;
   logic        received;
+  logic        word_clk;
 
   logic        epoch_pin;
   logic [15:0] position_count;
@@ -115,10 +117,15 @@ module ddmc_buffer_manager
 
   assign received = (toggle_delayed ^ toggle_reference) & ~sample_in_reset;
 
-  always_ff @(posedge clk) begin
-    if (received) begin
-      fill_data <= word_held;
-    end
+  ddmc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (received),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    fill_data <= word_held;
   end
 
   // epoch position within the word being packed, in 1/4096 sample
