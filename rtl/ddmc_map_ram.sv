@@ -16,6 +16,8 @@ module ddmc_map_ram (
 
   logic        write_select_n;
   logic        read_select_n;
+  logic        read_done;
+  logic        read_clk;
   logic [31:0] macro_read_data;
 
   // selects off during scan shift
@@ -36,9 +38,22 @@ module ddmc_map_ram (
     .dout1  (macro_read_data)
   );
 
-  // The macro drives dout1 after the falling edge, so its output goes
-  // straight into this register with no logic in between.
+  // read register, loaded in the cycle after a read
   always_ff @(posedge clk) begin
+    read_done <= ~read_select_n;
+  end
+
+  ddmc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  // The macro drives dout1 after the falling edge, so its output goes
+  // straight into this register with no logic in between. Between reads
+  // dout1 holds, so the register holds too.
+  always_ff @(posedge read_clk) begin
     read_data <= macro_read_data;
   end
 

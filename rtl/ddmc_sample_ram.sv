@@ -13,6 +13,8 @@ module ddmc_sample_ram (
 );
 
   logic        select_n;
+  logic        accessed;
+  logic        read_clk;
   logic [31:0] macro_read_data;
 
   // selects off during scan shift
@@ -32,9 +34,22 @@ module ddmc_sample_ram (
     .dout1  ()
   );
 
-  // The macro drives dout0 after the falling edge, so its output goes
-  // straight into this register with no logic in between.
+  // read register, loaded in the cycle after an access
   always_ff @(posedge clk) begin
+    accessed <= ~select_n;
+  end
+
+  ddmc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (accessed),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  // The macro drives dout0 after the falling edge, so its output goes
+  // straight into this register with no logic in between. Between
+  // accesses dout0 holds, so the register holds too.
+  always_ff @(posedge read_clk) begin
     read_data <= macro_read_data;
   end
 
