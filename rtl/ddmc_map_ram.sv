@@ -16,6 +16,8 @@ module ddmc_map_ram (
 
   logic        write_select_n;
   logic        read_select_n;
+  logic        port0_clk;
+  logic        port1_clk;
   logic        read_done;
   logic        read_clk;
   logic [31:0] macro_read_data;
@@ -24,15 +26,32 @@ module ddmc_map_ram (
   assign write_select_n = ~write_enable | scan_en;
   assign read_select_n = ~read_enable | scan_en;
 
+  // Each port is clocked only in a cycle that accesses it. The gates have
+  // no test enable, because the selects are already off in shift and no
+  // flop sits behind them.
+  ddmc_clock_gate u_port0_gate (
+    .clk         (clk),
+    .enable      (~write_select_n),
+    .test_enable (1'b0),
+    .gated_clk   (port0_clk)
+  );
+
+  ddmc_clock_gate u_port1_gate (
+    .clk         (clk),
+    .enable      (~read_select_n),
+    .test_enable (1'b0),
+    .gated_clk   (port1_clk)
+  );
+
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clk),
     .csb0   (write_select_n),
     .web0   (1'b0),
     .wmask0 (4'hF),
     .addr0  (write_address),
     .din0   (write_data),
     .dout0  (),
-    .clk1   (clk),
+    .clk1   (port1_clk),
     .csb1   (read_select_n),
     .addr1  (read_address),
     .dout1  (macro_read_data)

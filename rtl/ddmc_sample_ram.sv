@@ -13,6 +13,7 @@ module ddmc_sample_ram (
 );
 
   logic        select_n;
+  logic        port0_clk;
   logic        accessed;
   logic        read_clk;
   logic [31:0] macro_read_data;
@@ -20,15 +21,26 @@ module ddmc_sample_ram (
   // selects off during scan shift
   assign select_n = ~select | scan_en;
 
+  // The macro is clocked only in a cycle that accesses it. Its gate has no
+  // test enable, because the select is already off in shift and no flop
+  // sits behind it.
+  ddmc_clock_gate u_port0_gate (
+    .clk         (clk),
+    .enable      (~select_n),
+    .test_enable (1'b0),
+    .gated_clk   (port0_clk)
+  );
+
+  // Port 1 gets no clock at all.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clk),
     .csb0   (select_n),
     .web0   (~write_enable),
     .wmask0 (4'hF),
     .addr0  (address),
     .din0   (write_data),
     .dout0  (macro_read_data),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()
