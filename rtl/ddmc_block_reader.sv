@@ -8,6 +8,7 @@ module ddmc_block_reader
 (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        pass_begin,
   input  logic [3:0]  offset,
@@ -29,6 +30,7 @@ module ddmc_block_reader
   logic        extracting;
   logic [13:0] sample_index;
   logic [3:0]  slot;
+  logic        word_clk;
   logic [31:0] word;
 
   // reads
@@ -71,10 +73,15 @@ module ddmc_block_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending[1]) begin
-      word <= read_data;
-    end
+  ddmc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_pending[1]),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= read_data;
   end
 
   // sample sequence

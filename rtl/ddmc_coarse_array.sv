@@ -54,6 +54,12 @@ module ddmc_coarse_array
   logic start_accept;
   logic refill_accept;
   logic array_clk;
+  logic settings_clk;
+  logic fraction_clk;
+  logic seed_clk;
+  logic carrier_clk;
+  logic dump_clk;
+  logic carrier_load;
 
   logic        timer_end;
   logic [14:0] timer;
@@ -190,25 +196,46 @@ module ddmc_coarse_array
     end
   end
 
+  // Registers loaded once a block or a pass have gates of their own, fed
+  // from the array's gated clock.
+
   // block settings
-  always_ff @(posedge array_clk) begin
-    if (start_accept) begin
-      offset <= start_offset;
-      fraction <= start_fraction;
-      rate <= start_code_rate;
-      delay <= start_delay;
-      carrier <= start_carrier;
-    end
+  ddmc_clock_gate u_settings_gate (
+    .clk         (array_clk),
+    .enable      (start_accept),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    offset <= start_offset;
+    fraction <= start_fraction;
+    rate <= start_code_rate;
+    delay <= start_delay;
+    carrier <= start_carrier;
   end
 
   // code phase of column 0 at sample 0
-  always_ff @(posedge array_clk) begin
-    if (busy && timer_end) begin
-      fraction_offset <= 19'((22'(fraction) * 22'(rate)) >> 3);
-    end
-    if (busy && timer == 15'd0) begin
-      seed <= (pass[0] ? 34'sd0 : FIRST_HALF_PHASE) - {2'b0, delay} - {15'd0, fraction_offset};
-    end
+  ddmc_clock_gate u_fraction_gate (
+    .clk         (array_clk),
+    .enable      (busy && timer_end),
+    .test_enable (scan_en),
+    .gated_clk   (fraction_clk)
+  );
+
+  always_ff @(posedge fraction_clk) begin
+    fraction_offset <= 19'((22'(fraction) * 22'(rate)) >> 3);
+  end
+
+  ddmc_clock_gate u_seed_gate (
+    .clk         (array_clk),
+    .enable      (busy && timer == 15'd0),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed <= (pass[0] ? 34'sd0 : FIRST_HALF_PHASE) - {2'b0, delay} - {15'd0, fraction_offset};
   end
 
   assign window_start = {seed[33], seed[33:22]} - 13'(L - 1);
@@ -246,10 +273,19 @@ module ddmc_coarse_array
   // row carrier increments, shifted in before passes 0 and 2
   assign carrier_shift = busy && (timer <= 15'd3) && !pass[0];
 
-  always_ff @(posedge array_clk) begin
-    if (busy && timer_end && pass == 2'd3) begin
+  assign carrier_load = busy && timer_end && pass == 2'd3;
+
+  ddmc_clock_gate u_carrier_gate (
+    .clk         (array_clk),
+    .enable      (carrier_load || carrier_shift),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk) begin
+    if (carrier_load) begin
       carrier_next <= carrier + FIRST_ROW_STEP;
-    end else if (carrier_shift) begin
+    end else begin
       carrier_next <= carrier_next + COARSE_DOPPLER_STEP;
     end
   end
@@ -260,6 +296,7 @@ module ddmc_coarse_array
   ddmc_block_reader u_block_reader (
     .clk          (array_clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .pass_begin   (busy && timer_end),
     .offset       (offset),
     .read_enable  (read_enable),
@@ -355,11 +392,16 @@ module ddmc_coarse_array
     end
   end
 
-  always_ff @(posedge array_clk) begin
-    if (dumping) begin
-      dump_i <= accumulator_i[0];
-      dump_q <= accumulator_q[0];
-    end
+  ddmc_clock_gate u_dump_gate (
+    .clk         (array_clk),
+    .enable      (dumping),
+    .test_enable (scan_en),
+    .gated_clk   (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk) begin
+    dump_i <= accumulator_i[0];
+    dump_q <= accumulator_q[0];
   end
 
 endmodule

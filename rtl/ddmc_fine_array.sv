@@ -72,6 +72,12 @@ module ddmc_fine_array
   logic start_accept;
   logic refill_accept;
   logic array_clk;
+  logic settings_clk;
+  logic pass_clk;
+  logic remainder_clk;
+  logic carrier_clk;
+  logic dump_clk;
+  logic carrier_load;
 
   logic        timer_end;
   logic [14:0] timer;
@@ -210,33 +216,44 @@ module ddmc_fine_array
     end
   end
 
+  // Registers loaded once a block or a pass have gates of their own, fed
+  // from the array's gated clock.
+
   // block settings
-  always_ff @(posedge array_clk) begin
-    if (start_accept) begin
-      offset <= start_offset;
-      fraction <= start_fraction;
-      rate <= start_code_rate;
-      delay <= start_delay;
-      carrier <= start_carrier;
-    end
+  ddmc_clock_gate u_settings_gate (
+    .clk         (array_clk),
+    .enable      (start_accept),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    offset <= start_offset;
+    fraction <= start_fraction;
+    rate <= start_code_rate;
+    delay <= start_delay;
+    carrier <= start_carrier;
   end
 
+  ddmc_clock_gate u_pass_gate (
+    .clk         (array_clk),
+    .enable      (busy && timer_end),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
   // column delays, whole samples and the top bits of mu
-  always_ff @(posedge array_clk) begin
-    if (busy && timer_end) begin
-      for (int c = 0; c < L; c++) begin
-        mu_top[c] <= 3'(fraction_mu(c, int'(fraction)) >> 5);
-        late[c] <= (whole_delay(c, int'(fraction)) != whole_delay(c, 0));
-      end
+  always_ff @(posedge pass_clk) begin
+    for (int c = 0; c < L; c++) begin
+      mu_top[c] <= 3'(fraction_mu(c, int'(fraction)) >> 5);
+      late[c] <= (whole_delay(c, int'(fraction)) != whole_delay(c, 0));
     end
   end
 
   // replica phase at sample 0, one cycle before the first read
-  always_ff @(posedge array_clk) begin
-    if (busy && timer_end) begin
-      seed <= {14'd0, rate, 1'b0} + (next_pass[0] ? 34'sd0 : FIRST_HALF_PHASE) - {2'b0, delay};
-      rate_triple <= 21'(rate) + {1'b0, rate, 1'b0};
-    end
+  always_ff @(posedge pass_clk) begin
+    seed <= {14'd0, rate, 1'b0} + (next_pass[0] ? 34'sd0 : FIRST_HALF_PHASE) - {2'b0, delay};
+    rate_triple <= 21'(rate) + {1'b0, rate, 1'b0};
   end
 
   assign window_start = {seed[33], seed[33:22]} - 13'sd1;
@@ -248,21 +265,26 @@ module ddmc_fine_array
   assign fraction_eight = {1'b0, seed[21:0]} - {1'b0, rate, 3'd0};
   assign fraction_four = {1'b0, seed[21:0]} - {2'b0, rate, 2'd0};
 
-  always_ff @(posedge array_clk) begin
-    if (busy && timer == 15'd0) begin
-      if (!fraction_twelve[22]) begin
-        quotient_high <= 2'd3;
-        remainder <= fraction_twelve[21:0];
-      end else if (!fraction_eight[22]) begin
-        quotient_high <= 2'd2;
-        remainder <= fraction_eight[21:0];
-      end else if (!fraction_four[22]) begin
-        quotient_high <= 2'd1;
-        remainder <= fraction_four[21:0];
-      end else begin
-        quotient_high <= 2'd0;
-        remainder <= seed[21:0];
-      end
+  ddmc_clock_gate u_remainder_gate (
+    .clk         (array_clk),
+    .enable      (busy && timer == 15'd0),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_clk)
+  );
+
+  always_ff @(posedge remainder_clk) begin
+    if (!fraction_twelve[22]) begin
+      quotient_high <= 2'd3;
+      remainder <= fraction_twelve[21:0];
+    end else if (!fraction_eight[22]) begin
+      quotient_high <= 2'd2;
+      remainder <= fraction_eight[21:0];
+    end else if (!fraction_four[22]) begin
+      quotient_high <= 2'd1;
+      remainder <= fraction_four[21:0];
+    end else begin
+      quotient_high <= 2'd0;
+      remainder <= seed[21:0];
     end
   end
 
@@ -330,10 +352,19 @@ module ddmc_fine_array
   // row carrier increments, shifted in before passes 0 and 2
   assign carrier_shift = busy && (timer <= 15'd3) && !pass[0];
 
-  always_ff @(posedge array_clk) begin
-    if (busy && timer_end && pass == 2'd3) begin
+  assign carrier_load = busy && timer_end && pass == 2'd3;
+
+  ddmc_clock_gate u_carrier_gate (
+    .clk         (array_clk),
+    .enable      (carrier_load || carrier_shift),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk) begin
+    if (carrier_load) begin
       carrier_next <= carrier + FIRST_ROW_STEP;
-    end else if (carrier_shift) begin
+    end else begin
       carrier_next <= carrier_next + FINE_DOPPLER_STEP;
     end
   end
@@ -344,6 +375,7 @@ module ddmc_fine_array
   ddmc_block_reader u_block_reader (
     .clk          (array_clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .pass_begin   (busy && timer_end),
     .offset       (offset),
     .read_enable  (read_enable),
@@ -475,11 +507,16 @@ module ddmc_fine_array
     end
   end
 
-  always_ff @(posedge array_clk) begin
-    if (dumping) begin
-      dump_i <= accumulator_i[0];
-      dump_q <= accumulator_q[0];
-    end
+  ddmc_clock_gate u_dump_gate (
+    .clk         (array_clk),
+    .enable      (dumping),
+    .test_enable (scan_en),
+    .gated_clk   (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk) begin
+    dump_i <= accumulator_i[0];
+    dump_q <= accumulator_q[0];
   end
 
 endmodule
