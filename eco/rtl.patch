@@ -10,7 +10,7 @@ diff -ruN a/rtl/ddmc.sv b/rtl/ddmc.sv
    logic        coarse_busy;
    logic        fine_busy;
    logic        coarse_table_refilling;
-@@ -414,6 +416,7 @@
+@@ -416,6 +418,7 @@
      .scale_coarse           (scale_coarse),
      .scale_fine             (scale_fine),
      .integration            (integration),
@@ -18,7 +18,7 @@ diff -ruN a/rtl/ddmc.sv b/rtl/ddmc.sv
      .ready_valid            (ready_valid),
      .ready_buffer           (ready_buffer),
      .ready_offset           (ready_offset),
-@@ -454,6 +457,7 @@
+@@ -456,6 +459,7 @@
      .fine_start_first       (fine_start_first),
      .fine_start_last        (fine_start_last),
      .fine_start_shift       (fine_start_shift),
@@ -26,7 +26,7 @@ diff -ruN a/rtl/ddmc.sv b/rtl/ddmc.sv
      .coarse_block_done      (coarse_block_done),
      .fine_block_done        (fine_block_done),
      .window_ready           (window_ready),
-@@ -688,6 +692,7 @@
+@@ -691,6 +695,7 @@
      .write_doppler  (coarse_write_doppler),
      .write_delay    (coarse_write_delay),
      .write_value    (coarse_write_value),
@@ -34,7 +34,7 @@ diff -ruN a/rtl/ddmc.sv b/rtl/ddmc.sv
      .result_valid   (result_valid),
      .result_delay   (result_delay),
      .result_doppler (result_doppler),
-@@ -786,6 +791,7 @@
+@@ -792,6 +797,7 @@
      .scale_coarse           (scale_coarse),
      .scale_fine             (scale_fine),
      .integration            (integration),
@@ -56,7 +56,7 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
  module ddmc_peak_tracker
    import ddmc_pkg::*;
  (
-@@ -15,6 +17,9 @@
+@@ -16,6 +18,9 @@
    input  logic [4:0]  write_delay,
    input  logic [31:0] write_value,
  
@@ -66,7 +66,7 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
    // best pair of the block, held until the next block's first fold
    output logic        result_valid,
    output logic [4:0]  result_delay,
-@@ -25,6 +30,19 @@
+@@ -26,6 +31,19 @@
  
    localparam logic [4:0] LAST_DELAY = 5'(DELAY_BINS - 1);
  
@@ -86,7 +86,7 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
    logic        input_valid;
    logic [2:0]  input_doppler;
    logic [4:0]  input_delay;
-@@ -40,7 +58,10 @@
+@@ -42,7 +60,10 @@
    logic        pair_upper;
    logic [32:0] pair_sum;
  
@@ -97,7 +97,7 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
    logic [4:0]  row_delay [DOPPLER_ROWS];
    logic        row_upper [DOPPLER_ROWS];
  
-@@ -52,8 +73,12 @@
+@@ -54,8 +75,12 @@
    logic        fold_valid;
    logic [2:0]  fold_doppler;
    (* keep *) logic [32:0] fold_sum;
@@ -110,7 +110,7 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
  
    // input register
    always_ff @(posedge clk or negedge core_rst_n) begin
-@@ -95,12 +120,19 @@
+@@ -104,12 +129,19 @@
      pair_sum <= 33'(input_value) + 33'(lower_value);
    end
  
@@ -131,7 +131,7 @@ diff -ruN a/rtl/ddmc_peak_tracker.sv b/rtl/ddmc_peak_tracker.sv
        row_delay[pair_doppler[1:0]] <= pair_delay;
        row_upper[pair_doppler[1:0]] <= pair_upper;
      end
-@@ -118,16 +150,28 @@
+@@ -127,16 +159,28 @@
      fold_doppler <= pair_doppler;
    end
  
@@ -177,7 +177,7 @@ diff -ruN a/rtl/ddmc_pkg.sv b/rtl/ddmc_pkg.sv
 diff -ruN a/rtl/ddmc_regfile.sv b/rtl/ddmc_regfile.sv
 --- a/rtl/ddmc_regfile.sv
 +++ b/rtl/ddmc_regfile.sv
-@@ -32,6 +32,7 @@
+@@ -33,6 +33,7 @@
    output logic [3:0]  scale_coarse,
    output logic [3:0]  scale_fine,
    output logic [4:0]  integration,
@@ -185,7 +185,7 @@ diff -ruN a/rtl/ddmc_regfile.sv b/rtl/ddmc_regfile.sv
  
    // status
    input  logic        filling,
-@@ -130,6 +131,7 @@
+@@ -128,6 +129,7 @@
    localparam logic [9:0] ADDRESS_CODE_RATE = 10'h006;
    localparam logic [9:0] ADDRESS_SCALE = 10'h007;
    localparam logic [9:0] ADDRESS_INTEGRATION = 10'h008;
@@ -193,7 +193,7 @@ diff -ruN a/rtl/ddmc_regfile.sv b/rtl/ddmc_regfile.sv
    localparam logic [9:0] ADDRESS_IRQ_ENABLE = 10'h00A;
    localparam logic [9:0] ADDRESS_IRQ_STATUS = 10'h00B;
    localparam logic [9:0] ADDRESS_STATUS = 10'h00C;
-@@ -219,7 +221,7 @@
+@@ -227,7 +229,7 @@
                          & ((address == ADDRESS_PRN) | (address == ADDRESS_DELAY)
                           | (address == ADDRESS_DOPPLER) | (address == ADDRESS_IF)
                           | (address == ADDRESS_CODE_RATE) | (address == ADDRESS_SCALE)
@@ -202,7 +202,7 @@ diff -ruN a/rtl/ddmc_regfile.sv b/rtl/ddmc_regfile.sv
  
    always_ff @(posedge clk or negedge ahb_hresetn) begin
      if (!ahb_hresetn) begin
-@@ -232,6 +234,7 @@
+@@ -240,6 +242,7 @@
        scale_coarse <= 4'd0;
        scale_fine <= 4'd0;
        integration <= 5'd1;
@@ -210,7 +210,7 @@ diff -ruN a/rtl/ddmc_regfile.sv b/rtl/ddmc_regfile.sv
        irq_enable <= '0;
      end else if (write_phase) begin
        case (address)
-@@ -246,6 +249,7 @@
+@@ -254,6 +257,7 @@
            scale_fine <= ahb_hwdata[7:4];
          end
          ADDRESS_INTEGRATION: integration <= ahb_hwdata[4:0];
@@ -218,7 +218,7 @@ diff -ruN a/rtl/ddmc_regfile.sv b/rtl/ddmc_regfile.sv
          ADDRESS_IRQ_ENABLE: irq_enable <= ahb_hwdata[IRQ_BITS-1:0];
          default: ;
        endcase
-@@ -363,6 +367,7 @@
+@@ -478,6 +482,7 @@
        ADDRESS_CODE_RATE: read_value = {16'd0, code_rate};
        ADDRESS_SCALE: read_value = {24'd0, scale_fine, scale_coarse};
        ADDRESS_INTEGRATION: read_value = {27'd0, integration};
@@ -244,7 +244,7 @@ diff -ruN a/rtl/ddmc_revision.sv b/rtl/ddmc_revision.sv
 diff -ruN a/rtl/ddmc_sequencer.sv b/rtl/ddmc_sequencer.sv
 --- a/rtl/ddmc_sequencer.sv
 +++ b/rtl/ddmc_sequencer.sv
-@@ -20,6 +20,7 @@
+@@ -21,6 +21,7 @@
    input  logic [3:0]           scale_coarse,
    input  logic [3:0]           scale_fine,
    input  logic [4:0]           integration,
@@ -252,7 +252,7 @@ diff -ruN a/rtl/ddmc_sequencer.sv b/rtl/ddmc_sequencer.sv
  
    // buffer manager
    input  logic                 ready_valid,
-@@ -68,6 +69,7 @@
+@@ -69,6 +70,7 @@
    output logic                 fine_start_first,
    output logic                 fine_start_last,
    output logic [3:0]           fine_start_shift,
@@ -260,12 +260,14 @@ diff -ruN a/rtl/ddmc_sequencer.sv b/rtl/ddmc_sequencer.sv
  
    // last map writes of a block
    input  logic                 coarse_block_done,
-@@ -236,6 +238,14 @@
+@@ -277,6 +279,16 @@
      end
    end
  
 +  // The block in the coarse array always belongs to the newest period, so
-+  // one copy of the margin serves the tracker without a bank index.
++  // one copy of the margin serves the tracker without a bank index. It is a
++  // plain enable register on the free clock, outside the bank gates, so that
++  // the netlist of the change clocks it as the RTL does.
 +  always_ff @(posedge clk) begin
 +    if (period_accepted) begin
 +      coarse_margin <= margin;

@@ -9,7 +9,7 @@ diff -ruN a/rtl/ddmc.sv b/rtl/ddmc.sv
  
    // map stream
    logic        stream_read_bank;
-@@ -727,7 +728,8 @@
+@@ -731,7 +732,8 @@
      .peak_upper     (peak_upper),
      .peak_sum       (peak_sum),
      .peak_count     (peak_count),
@@ -19,7 +19,7 @@ diff -ruN a/rtl/ddmc.sv b/rtl/ddmc.sv
    );
  
    // map stream
-@@ -819,6 +821,7 @@
+@@ -825,6 +827,7 @@
      .peak_sum               (peak_sum),
      .peak_count             (peak_count),
      .window_status          (window_status),
@@ -41,7 +41,7 @@ diff -ruN a/rtl/ddmc_pkg.sv b/rtl/ddmc_pkg.sv
 diff -ruN a/rtl/ddmc_regfile.sv b/rtl/ddmc_regfile.sv
 --- a/rtl/ddmc_regfile.sv
 +++ b/rtl/ddmc_regfile.sv
-@@ -66,6 +66,7 @@
+@@ -67,6 +67,7 @@
    input  logic [31:0] peak_sum,
    input  logic [15:0] peak_count,
    input  logic [31:0] window_status,
@@ -49,16 +49,16 @@ diff -ruN a/rtl/ddmc_regfile.sv b/rtl/ddmc_regfile.sv
  
    // cycle figures of each array, valid with the last writes
    input  logic        coarse_pass_done,
-@@ -80,7 +81,7 @@
+@@ -81,7 +82,7 @@
    input  logic [15:0] handoff_figure
  );
  
 -  localparam int IRQ_BITS = 5;
 +  localparam int IRQ_BITS = 6;
  
-   // saturating counts, restarting from 0 at a clear
-   function automatic logic [7:0] count8(input logic [7:0] value, input logic event_in, input logic restart);
-@@ -272,7 +273,7 @@
+   // Saturating counts, restarting from 0 at a clear. Each count is clocked
+   // only in a cycle with its event or a clear, so there is no hold term.
+@@ -280,7 +281,7 @@
    assign saturated_event = (coarse_map_done & coarse_map_saturated) | (fine_map_done & fine_map_saturated);
  
    // interrupt
@@ -67,7 +67,7 @@ diff -ruN a/rtl/ddmc_regfile.sv b/rtl/ddmc_regfile.sv
                      period_done_event, map_sent_event};
    assign irq_clear = (write_phase & (address == ADDRESS_IRQ_STATUS)) ? ahb_hwdata[IRQ_BITS-1:0] : '0;
  
-@@ -368,8 +369,8 @@
+@@ -483,8 +484,8 @@
        ADDRESS_SCALE: read_value = {24'd0, scale_fine, scale_coarse};
        ADDRESS_INTEGRATION: read_value = {27'd0, integration};
        ADDRESS_MARGIN: read_value = {30'd0, margin};
@@ -100,7 +100,7 @@ diff -ruN a/rtl/ddmc_revision.sv b/rtl/ddmc_revision.sv
 diff -ruN a/rtl/ddmc_window.sv b/rtl/ddmc_window.sv
 --- a/rtl/ddmc_window.sv
 +++ b/rtl/ddmc_window.sv
-@@ -45,7 +45,10 @@
+@@ -46,7 +46,10 @@
    output logic             peak_upper,
    output logic [31:0]      peak_sum,
    output logic [15:0]      peak_count,
@@ -112,7 +112,7 @@ diff -ruN a/rtl/ddmc_window.sv b/rtl/ddmc_window.sv
  );
  
    localparam logic signed [33:0] CODE_PERIOD = 34'(CODE_PERIOD_Q22);
-@@ -176,4 +179,7 @@
+@@ -205,4 +208,7 @@
  
    assign window_status = window_status_valid ? window_centre[window_newest] : 32'd0;
  
