@@ -1,7 +1,7 @@
 # tclsh scripts/enable_duty.tcl LOG GATES
 # Table of each listed clock gate's enable duty in one bench run. Fails when
 # a listed gate or the core count is missing from the run's log, or when a
-# gate with flops behind it is open in more than half of the core cycles.
+# listed gate is open in more than half of the core cycles.
 lassign $argv log_file gates_file
 
 # counts from the run
@@ -46,7 +46,7 @@ while {[gets $channel line] >= 0} {
     }
     set fraction [expr {double($seen($gate)) / $core_cycles}]
     puts [format "$line_format" $gate $unit $bank $flops $enable $seen($gate) [format %.4f $fraction]]
-    if {$flops > 0 && $fraction > 0.5} {
+    if {$fraction > 0.5} {
         puts "FAIL $gate is open in [format %.1f [expr {100 * $fraction}]]% of the cycles"
         incr failures
     }
