@@ -263,6 +263,7 @@ module ddmc
   ddmc_buffer_manager u_buffer_manager (
     .clk                (clk),
     .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
     .word_held          (word_held),
     .word_toggle        (word_toggle),
     .sample_reset_n     (sample_reset_n),
@@ -406,6 +407,7 @@ module ddmc
   ddmc_sequencer u_sequencer (
     .clk                    (clk),
     .core_rst_n             (core_rst_n),
+    .scan_en                (scan_en),
     .prn                    (prn),
     .delay                  (delay),
     .doppler                (doppler),
@@ -684,6 +686,7 @@ module ddmc
   ddmc_peak_tracker u_peak_tracker (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .write_valid    (coarse_write_valid),
     .write_doppler  (coarse_write_doppler),
     .write_delay    (coarse_write_delay),
@@ -698,6 +701,7 @@ module ddmc
   ddmc_window u_window (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .block_done     (coarse_block_done),
     .block_first    (coarse_block_first),
     .block_bank     (coarse_block_bank),
@@ -729,6 +733,7 @@ module ddmc
   ddmc_map_stream u_map_stream (
     .clk                  (clk),
     .core_rst_n           (core_rst_n),
+    .scan_en              (scan_en),
     .coarse_map_done      (coarse_map_done),
     .coarse_map_bank      (coarse_map_bank),
     .coarse_map_saturated (coarse_map_saturated),
@@ -766,6 +771,7 @@ module ddmc
   ddmc_regfile u_regfile (
     .clk                    (clk),
     .ahb_hresetn            (ahb_hresetn),
+    .scan_en                (scan_en),
     .ahb_hsel               (ahb_hsel),
     .ahb_haddr              (ahb_haddr),
     .ahb_htrans             (ahb_htrans),
