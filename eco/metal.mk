@@ -27,11 +27,12 @@ $(REVC_FLOW)/views/.copied: $(ECO_BASE_DB) | $(REVC_FLOW)
 	ln -sfn $(abspath $(REVC_SYNTH)) $(REVC_FLOW)/synth
 	touch $@
 
-# the hand-written gate edits on revision B's database
+# the gate edits on revision B's database, with the nets and spares that
+# they find by query
 $(REVC_EDIT_DB): $(ECO_DB) $(REVC_EDITS) flow/metal_edit.tcl $(COMMON) flow/settings.tcl | $(REVC_FLOW)/views/.copied
 	FLOW_BUILD=$(REVC_FLOW) ECO_FROM=$(ECO_DB) ECO_EDITS=$(REVC_EDITS) ECO_STAGE=16_metal_edit \
 	    $(PNR) flow/metal_edit.tcl > $(REVC_FLOW)/16_metal_edit.log 2>&1 || { tail -20 $(REVC_FLOW)/16_metal_edit.log; exit 1; }
-	@grep '^metal edit:' $(REVC_FLOW)/16_metal_edit.log
+	@grep -E '^metal (query|edit):' $(REVC_FLOW)/16_metal_edit.log
 
 # The edited netlist must equal the resynthesized revision-C netlist, scan
 # outputs and unused spares aside, before any wire moves. The comparison

@@ -4,10 +4,16 @@ source [file dirname [info script]]/common.tcl
 read_views
 read_db $::env(ECO_FROM)
 read_constraints 1
+set_thread_count $eco(threads)
 set block [ord::get_db_block]
 
 set changed [dict create]
 set taken {}
+
+# Names in the database keep the escapes of their brackets.
+proc name_of {object} {
+    string map {\\ {}} [$object getName]
+}
 
 proc instance {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -58,7 +64,7 @@ proc disconnect {name pin} {
     set iterm [pin_of $name $pin]
     set net [$iterm getNet]
     if {$net ne "NULL"} {
-        dict set changed [$net getName] 1
+        dict set changed [name_of $net] 1
         $iterm disconnect
     }
 }
@@ -68,7 +74,7 @@ proc net_of {name pin} {
     if {$net eq "NULL"} {
         error "metal edit: $name/$pin is on no net"
     }
-    return [$net getName]
+    return [name_of $net]
 }
 
 # A net that does not exist yet is made under the change's own name.
@@ -102,6 +108,514 @@ proc register {name register_name} {
     lappend registers [list $name $register_name]
 }
 
+# Queries that find the nets and spares of an edit on a netlist whose
+# generated names differ from the one that the edit was written on
+
+proc signal_iterms {inst} {
+    set iterms {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            lappend iterms $iterm
+        }
+    }
+    return $iterms
+}
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "metal edit: no net $name"
+    }
+    return $net
+}
+
+# A register keeps its RTL name with a suffix that says its kind.
+proc find_register {name} {
+    global registers_by_name
+    if {![info exists registers_by_name]} {
+        set registers_by_name [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isSequential]} {
+                dict lappend registers_by_name [lindex [split [name_of $inst] \$] 0] [name_of $inst]
+            }
+        }
+    }
+    set found {}
+    if {[dict exists $registers_by_name $name]} {
+        set found [dict get $registers_by_name $name]
+    }
+    if {[llength $found] != 1} {
+        error "metal edit: [llength $found] registers named $name, one expected"
+    }
+    return [lindex $found 0]
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "metal edit: no port $name"
+    }
+    return [name_of [$bterm getNet]]
+}
+
+proc family {inst} {
+    regsub {_\d+$} [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]] {} name
+    return $name
+}
+
+proc distance {inst x y} {
+    lassign [$inst getLocation] inst_x inst_y
+    expr {abs($inst_x - $x) + abs($inst_y - $y)}
+}
+
+# middle of the instances that an edit reads or drives
+proc centre {names} {
+    set xs 0
+    set ys 0
+    foreach name $names {
+        lassign [[instance $name] getLocation] x y
+        incr xs $x
+        incr ys $y
+    }
+    list [expr {$xs / [llength $names]}] [expr {$ys / [llength $names]}]
+}
+
+# The Liberty function of a gate's output as a Tcl expression over the
+# values of its input nets. The nets are keyed by number there, since
+# their names hold brackets.
+set functions [dict create]
+set keys [dict create]
+proc key {net_name} {
+    global keys
+    if {![dict exists $keys $net_name]} {
+        dict set keys $net_name n[dict size $keys]
+    }
+    dict get $keys $net_name
+}
+proc gate_function {iterm} {
+    global functions
+    set master [[$iterm getInst] getMaster]
+    set key [$master getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $functions $key]} {
+        set function ""
+        foreach lib_pin [get_lib_pins -quiet */$key] {
+            set function [get_property $lib_pin function]
+            if {$function ne ""} break
+        }
+        dict set functions $key $function
+    }
+    set function [dict get $functions $key]
+    if {$function eq "" || [$master isSequential]} {
+        return ""
+    }
+    set inputs [dict create]
+    foreach input [signal_iterms [$iterm getInst]] {
+        if {[$input isOutputSignal]} continue
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        dict set inputs [[$input getMTerm] getName] [name_of $net]
+    }
+    set body [string map {* & + |} $function]
+    set expression ""
+    foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[^A-Za-z_]+} $body] {
+        if {[regexp {^[A-Za-z_]} $token]} {
+            if {![dict exists $inputs $token]} {
+                return ""
+            }
+            append expression "\$value([key [dict get $inputs $token]])"
+        } else {
+            append expression $token
+        }
+    }
+    list $expression [dict values $inputs]
+}
+
+proc driver {net_name} {
+    foreach iterm [[find_net $net_name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The combinational logic in front of a net, depth gates deep, stopping
+# at registers, ports and the nets in stops. Gates come in the order in
+# which they can be evaluated.
+proc cone {net_name depth {stops {}}} {
+    set ::cone_gates {}
+    set ::cone_leaves {}
+    set ::cone_depth [dict create]
+    cone_visit $net_name $depth $stops
+    list $::cone_gates $::cone_leaves
+}
+proc cone_visit {net_name depth stops} {
+    if {[dict exists $::cone_depth $net_name]} return
+    dict set ::cone_depth $net_name $depth
+    set iterm [driver $net_name]
+    set function [expr {$iterm eq "" || $net_name in $stops || $depth == 0 ? "" : [gate_function $iterm]}]
+    if {$function eq ""} {
+        lappend ::cone_leaves $net_name
+        return
+    }
+    foreach input [lindex $function 1] {
+        cone_visit $input [expr {$depth - 1}] $stops
+    }
+    lappend ::cone_gates [list [key $net_name] [lindex $function 0]]
+}
+
+# Every value of every net of a cone, one table row for each setting of
+# its leaves.
+proc cone_table {gates leaves} {
+    if {[llength $leaves] > 14} {
+        error "metal edit: a cone of [llength $leaves] inputs is too wide to evaluate"
+    }
+    set rows {}
+    for {set row 0} {$row < (1 << [llength $leaves])} {incr row} {
+        set bit 0
+        foreach leaf $leaves {
+            set value([key $leaf]) [expr {($row >> $bit) & 1}]
+            incr bit
+        }
+        foreach gate $gates {
+            set value([lindex $gate 0]) [expr [lindex $gate 1]]
+        }
+        lappend rows [array get value]
+    }
+    return $rows
+}
+
+# The select of a register's hold logic: the net of the cone in front of
+# D that, low, makes D repeat Q and, high, makes D independent of Q. The
+# one nearest D is taken.
+proc find_select {register} {
+    set d [net_of $register D]
+    set q [net_of $register Q]
+    lassign [cone $d 3] gates leaves
+    if {$q ni $leaves} {
+        error "metal edit: $register/Q is not within three gates of its D"
+    }
+    set rows [lmap row [cone_table $gates $leaves] { dict create {*}$row }]
+    set flip [expr {1 << [lsearch -exact $leaves $q]}]
+    set best ""
+    foreach candidate [dict keys $::cone_depth] {
+        if {$candidate in [list $q $d]} continue
+        set seen {}
+        set holds 1
+        for {set index 0} {$index < [llength $rows]} {incr index} {
+            set values [lindex $rows $index]
+            set flipped [lindex $rows [expr {$index ^ $flip}]]
+            set select [dict get $values [key $candidate]]
+            if {[dict get $flipped [key $candidate]] != $select ||
+                ($select == 0 && [dict get $values [key $d]] != [dict get $values [key $q]]) ||
+                ($select == 1 && [dict get $values [key $d]] != [dict get $flipped [key $d]])} {
+                set holds 0
+                break
+            }
+            dict set seen $select 1
+        }
+        if {$holds && [dict size $seen] == 2 &&
+            ($best eq "" || [dict get $::cone_depth $candidate] > [dict get $::cone_depth $best])} {
+            set best $candidate
+        }
+    }
+    if {$best eq ""} {
+        error "metal edit: no select found in the logic in front of $register/D"
+    }
+    return $best
+}
+
+# The input of a gate that, low, hides the gate's input on pin.
+proc and_partner {iterm} {
+    set inst [$iterm getInst]
+    set pin_net [name_of [$iterm getNet]]
+    set output ""
+    foreach candidate [signal_iterms $inst] {
+        if {[$candidate isOutputSignal]} {
+            set output $candidate
+        }
+    }
+    set function [gate_function $output]
+    if {$function eq ""} {
+        return ""
+    }
+    lassign $function expression inputs
+    set partners {}
+    foreach partner $inputs {
+        if {$partner eq $pin_net} continue
+        set hides 1
+        foreach row [cone_table [list [list out $expression]] $inputs] {
+            array set value $row
+            if {$value([key $partner]) != 0} continue
+            set value([key $pin_net]) [expr {1 - $value([key $pin_net])}]
+            if {[expr $expression] != $value(out)} {
+                set hides 0
+                break
+            }
+        }
+        if {$hides} {
+            lappend partners $partner
+        }
+    }
+    if {[llength $partners] != 1} {
+        return ""
+    }
+    return [lindex $partners 0]
+}
+
+# Buffered and inverted copies of a net: {net inverted} pairs.
+proc copies {net_name {depth 6}} {
+    set found [list [list $net_name 0]]
+    set front [list [list $net_name 0]]
+    for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+        set next {}
+        foreach pair $front {
+            lassign $pair name inverted
+            foreach iterm [[find_net $name] getITerms] {
+                if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+                set inst [$iterm getInst]
+                foreach output [signal_iterms $inst] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    set function [gate_function $output]
+                    if {[llength [lindex $function 1]] != 1} continue
+                    set copy [name_of [$output getNet]]
+                    if {[lindex $function 0] eq "\$value([key $name])"} {
+                        set pair [list $copy $inverted]
+                    } elseif {[lindex $function 0] eq "!\$value([key $name])"} {
+                        set pair [list $copy [expr {!$inverted}]]
+                    } else {
+                        continue
+                    }
+                    if {[lsearch -exact -index 0 $found $copy] < 0} {
+                        lappend found $pair
+                        lappend next $pair
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# The net ANDed with a register's output in the gates that reach
+# reader/D within depth gates. Every such term must name the same net.
+proc read_partner {register reader {depth 5}} {
+    lassign [cone [net_of $reader D] $depth] gates leaves
+    set reaches [dict keys $::cone_depth]
+    set partners {}
+    foreach pair [copies [net_of $register Q] 2] {
+        if {[lindex $pair 1]} continue
+        foreach iterm [[find_net [lindex $pair 0]] getITerms] {
+            if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isSequential]} continue
+            set output [driver_of_inst [$iterm getInst]]
+            if {$output eq "" || [name_of [$output getNet]] ni $reaches} continue
+            set partner [and_partner $iterm]
+            if {$partner ne "" && $partner ni $partners} {
+                lappend partners $partner
+            }
+        }
+    }
+    if {[llength $partners] != 1} {
+        error "metal edit: [llength $partners] read terms of $register in front of $reader/D, one expected"
+    }
+    return [lindex $partners 0]
+}
+
+# The net ANDed with a copy of a port in the logic in front of register/D.
+proc port_partner {register port {depth 4}} {
+    set port_copies [lmap pair [copies [port_net $port]] { lindex $pair 0 }]
+    lassign [cone [net_of $register D] $depth] gates leaves
+    set partners {}
+    foreach net_name [dict keys $::cone_depth] {
+        set iterm [driver $net_name]
+        if {$iterm eq "" || [gate_function $iterm] eq ""} continue
+        foreach input [signal_iterms [$iterm getInst]] {
+            if {[$input isOutputSignal] || [name_of [$input getNet]] ni $port_copies} continue
+            set partner [and_partner $input]
+            if {$partner ne "" && $partner ni $partners} {
+                lappend partners $partner
+            }
+        }
+    }
+    if {[llength $partners] != 1} {
+        error "metal edit: [llength $partners] terms of $port in front of $register/D, one expected"
+    }
+    return [lindex $partners 0]
+}
+
+proc driver_of_inst {inst} {
+    foreach iterm [signal_iterms $inst] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# A net that must be the AND of the given nets, checked on its cone.
+proc expect_and {net_name inputs what} {
+    lassign [cone $net_name 6 $inputs] gates leaves
+    if {[lsort $leaves] ne [lsort $inputs]} {
+        error "metal edit: $what $net_name reads [lsort $leaves], not [lsort $inputs]"
+    }
+    foreach row [cone_table $gates $leaves] {
+        array set value $row
+        set all 1
+        foreach input $inputs {
+            set all [expr {$all & $value([key $input])}]
+        }
+        if {$value([key $net_name]) != $all} {
+            error "metal edit: $what $net_name is not the AND of $inputs"
+        }
+    }
+}
+
+# Wiring above the layers that the change routes on, which must stay.
+set top_level [[[ord::get_db_tech] findLayer [lindex [split $eco(metal_layers) -] 1]] getRoutingLevel]
+proc upper_layers {net_name} {
+    global top_level
+    set wire [[find_net $net_name] getWire]
+    set layers {}
+    if {$wire eq "NULL"} {
+        return $layers
+    }
+    set path_itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $path_itr $wire
+    while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
+        while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {[$layer getRoutingLevel] > $top_level && [$layer getName] ni $layers} {
+                lappend layers [$layer getName]
+            }
+        }
+    }
+    return $layers
+}
+
+# The copy of a net nearest a point whose wiring the change may route
+# again: {net inverted}, the wanted polarity first.
+proc nearest_copy {net_name x y inverted} {
+    set best {}
+    foreach pair [copies $net_name] {
+        set iterm [driver [lindex $pair 0]]
+        if {$iterm eq "" || [llength [upper_layers [lindex $pair 0]]]} continue
+        set cost [expr {[distance [$iterm getInst] $x $y] + ([lindex $pair 1] != $inverted ? 1000000000 : 0)}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+            set best [list $cost {*}$pair]
+        }
+    }
+    if {![llength $best]} {
+        error "metal edit: no copy of $net_name below met4"
+    }
+    lrange $best 1 2
+}
+
+# Spares that nothing uses: outputs open, inputs on their cluster's
+# tie-low net, and flops clocked from an ungated leaf of clk.
+proc cluster_low {inst} {
+    if {![regexp {^(spare_\d+)_} [$inst getName] -> cluster]} {
+        return ""
+    }
+    set tie [[ord::get_db_block] findInst ${cluster}_tie]
+    if {$tie eq "NULL" || [[$tie findITerm LO] getNet] eq "NULL"} {
+        return ""
+    }
+    name_of [[$tie findITerm LO] getNet]
+}
+proc ungated_clock {net_name} {
+    for {set level 0} {$level < 40} {incr level} {
+        set net [find_net $net_name]
+        if {[llength [$net getBTerms]]} {
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+        }
+        set iterm [driver $net_name]
+        if {$iterm eq "" || [string match *dlclkp* [family [$iterm getInst]]]} {
+            return 0
+        }
+        set function [gate_function $iterm]
+        if {[llength [lindex $function 1]] != 1 || [lindex $function 0] ne "\$value([key [lindex $function 1]])"} {
+            return 0
+        }
+        set net_name [lindex $function 1]
+    }
+    return 0
+}
+proc spare_free {inst} {
+    set low [cluster_low $inst]
+    if {$low eq ""} {
+        return 0
+    }
+    set sequential [[$inst getMaster] isSequential]
+    foreach iterm [signal_iterms $inst] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$sequential} {
+            if {$pin eq "D" && ($net eq "NULL" || [name_of $net] ne $low)} {
+                return 0
+            }
+            if {$pin eq "CLK" && ($net eq "NULL" || ![ungated_clock [name_of $net]])} {
+                return 0
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                return 0
+            }
+        } elseif {$net eq "NULL" || [name_of $net] ne $low} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The free spare of a type nearest a point, taken.
+proc spare {type x y} {
+    global taken
+    global spare_insts
+    if {![info exists spare_insts]} {
+        set spare_insts {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match spare_* [$inst getName]]} {
+                lappend spare_insts $inst
+            }
+        }
+    }
+    set best ""
+    foreach inst $spare_insts {
+        set name [$inst getName]
+        if {[family $inst] ne $type || $name in $taken} continue
+        if {$best ne "" && [distance $inst $x $y] >= [distance $best $x $y]} continue
+        if {[spare_free $inst]} {
+            set best $inst
+        }
+    }
+    if {$best eq ""} {
+        error "metal edit: no free spare $type"
+    }
+    take [$best getName]
+    puts [format "metal query: %-8s %-18s %5.0f um from its loads" $type [$best getName] \
+        [expr {[distance $best $x $y] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    return [$best getName]
+}
+
+proc found {what net_name} {
+    puts [format "metal query: %-34s %s" $what $net_name]
+    return $net_name
+}
+
 source $::env(ECO_EDITS)
 
 foreach name $taken {
@@ -119,6 +633,9 @@ foreach net_name [lsort [dict keys $changed]] {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
         error "metal edit: net $net_name is gone"
+    }
+    if {[llength [upper_layers $net_name]]} {
+        error "metal edit: net $net_name is routed on [upper_layers $net_name], which the change must hold"
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
