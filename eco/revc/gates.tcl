@@ -1,156 +1,244 @@
 # Revision C in spare cells: gate edits on revision B's routed layout
 #
-# Nets of revision B that the change reuses, by name or by a pin on them:
-#   _012690_ IRQ_ENABLE decode, its write enable at _061696_/A2
-#   _024973_ IRQ_STATUS decode, _024980_ its write strobe
-#   ahb_hwdata[5] inverted near the register file, at _055660_/A
-#   irq's present register input (the OR of the four old bits)
-#   _041966_ one active-low group of ahb_hrdata[5]'s read terms (a41oi A3)
-#   the core reset of the IRQ registers, at irq_status[4]
-# Unused inputs of a taken spare stay on its cluster's tie-low net, so an
-# o21ai with A2 low is a NAND and an a21oi with B1 low is a NAND.
+# Every net that the change reuses is found from a register, a port or a
+# revision tie cell of the RTL, and every spare by query, since another
+# synthesis renames the rest. Unused inputs of a taken spare stay on its
+# cluster's tie-low net, so an o21ai with A2 low is a NAND and an a21oi
+# with both A pins on one net a NOR.
 
-set rv {u_peak_tracker.result_valid}
-set d0 {u_peak_tracker.result_delay[0]}
-set d1 {u_peak_tracker.result_delay[1]}
-set d2 {u_peak_tracker.result_delay[2]}
-set d3 {u_peak_tracker.result_delay[3]}
-set d4 {u_peak_tracker.result_delay[4]}
-set enable_write [net_of _061696_ A2]
-set hwdata5_n [net_of _055660_ A]
-set irq_old [net_of {u_regfile.irq$_DFF_PN0_} D]
-set reset [net_of {u_regfile.irq_status[4]$_DFF_PN0_} RESET_B]
+# registers of the RTL
+set status4 [find_register {u_regfile.irq_status[4]}]
+set enable4 [find_register {u_regfile.irq_enable[4]}]
+set irq [find_register u_regfile.irq]
+set hrdata4 [find_register {u_regfile.ahb_hrdata[4]}]
+set hrdata5 [find_register {u_regfile.ahb_hrdata[5]}]
+set write_phase [net_of [find_register u_regfile.write_phase] Q]
+set valid_register [find_register u_peak_tracker.result_valid]
+set result_registers [list $valid_register]
+set valid [net_of $valid_register Q]
+foreach bit {0 1 2 3 4} {
+    set register [find_register "u_peak_tracker.result_delay\[$bit\]"]
+    lappend result_registers $register
+    set d$bit [net_of $register Q]
+}
 
-# new registers
-take spare_25_flop_0
-take spare_25_flop_1
-register spare_25_flop_0 {u_regfile.irq_status[5]$_DFF_PN0_}
-register spare_25_flop_1 {u_regfile.irq_enable[5]$_DFFE_PN0P_}
-connect spare_25_flop_0 RESET_B $reset
-connect spare_25_flop_1 RESET_B $reset
+# revision B's decodes, write enable and clear strobe
+set enable_decode [found "IRQ_ENABLE read decode" [read_partner $enable4 $hrdata4]]
+set status_decode [found "IRQ_STATUS read decode" [read_partner $status4 $hrdata4]]
+set enable_write [found "IRQ_ENABLE write enable" [find_select $enable4]]
+expect_and $enable_write [list $enable_decode $write_phase] "IRQ_ENABLE write enable"
+set status_clear [found "IRQ_STATUS clear strobe" [port_partner $status4 {ahb_hwdata[4]}]]
+expect_and $status_clear [list $status_decode $write_phase] "IRQ_STATUS clear strobe"
+set irq_old [found "irq's register input" [net_of $irq D]]
+set reset [found "reset of the IRQ registers" [net_of $status4 RESET_B]]
+
+# new registers, on ungated clk leaves nearest the IRQ registers
+set registers_centre [centre [list $status4 $enable4 $irq]]
+set status_flop [spare sdfrtp {*}$registers_centre]
+set enable_flop [spare sdfrtp {*}$registers_centre]
+register $status_flop [string map {{[4]} {[5]}} $status4]
+register $enable_flop [string map {{[4]} {[5]}} $enable4]
+connect $status_flop RESET_B $reset
+connect $enable_flop RESET_B $reset
 
 # Each flop keeps its own output for its chain; a strong spare buffer
-# carries it to the logic in three clusters.
-take spare_25_buf
-take spare_21_buf
-connect spare_25_buf A [net_of spare_25_flop_0 Q]
-connect spare_25_buf X revc_status5
-connect spare_21_buf A [net_of spare_25_flop_1 Q]
-connect spare_21_buf X revc_enable5
+# carries it to the logic.
+set status_buffer [spare buf {*}[centre [list $status_flop]]]
+connect $status_buffer A [net_of $status_flop Q]
+connect $status_buffer X revc_status5
+set enable_buffer [spare buf {*}[centre [list $enable_flop]]]
+connect $enable_buffer A [net_of $enable_flop Q]
+connect $enable_buffer X revc_enable5
 set status revc_status5
 set enable revc_enable5
 
-# EDGE in the cluster nearest the tracker's result registers, so each of
-# them drives one short branch: result_valid and the pair at d = 0 or
-# d = 22 (d0 and d3 low, d1 and d2 both equal to d4). The mux is an XNOR
-# of d2 and d4, the a21oi with both A pins on d0 a NOR of d0 and d3, and
+# EDGE next to the tracker's result registers, so each of them drives one
+# short branch: result_valid and the pair at d = 0 or d = 22 (d0 and d3
+# low, d1 and d2 both equal to d4). The mux is an XNOR of d2 and d4, and
 # the strong buffer drives EDGE across to the register file.
-take spare_43_inv_1
-take spare_43_mux2
-take spare_43_xor2
-take spare_43_nand2
-take spare_43_nor2
-take spare_43_a21oi
-take spare_43_o21ai
-take spare_43_inv_0
-take spare_43_buf
-connect spare_43_inv_1 A $d4
-connect spare_43_inv_1 Y revc_d4_n
-connect spare_43_mux2 A0 revc_d4_n
-connect spare_43_mux2 A1 $d4
-connect spare_43_mux2 S $d2
-connect spare_43_mux2 X revc_d24_equal
-connect spare_43_xor2 A $d1
-connect spare_43_xor2 B $d4
-connect spare_43_xor2 X revc_d14_differ
-connect spare_43_nand2 A $rv
-connect spare_43_nand2 B revc_d24_equal
-connect spare_43_nand2 Y revc_valid_equal_n
-connect spare_43_nor2 A revc_valid_equal_n
-connect spare_43_nor2 B revc_d14_differ
-connect spare_43_nor2 Y revc_valid_equal
-connect spare_43_a21oi A1 $d0
-connect spare_43_a21oi A2 $d0
-connect spare_43_a21oi B1 $d3
-connect spare_43_a21oi Y revc_d03_low
-connect spare_43_o21ai A1 revc_valid_equal
-connect spare_43_o21ai B1 revc_d03_low
-connect spare_43_o21ai Y revc_edge_n
-connect spare_43_inv_0 A revc_edge_n
-connect spare_43_inv_0 Y revc_edge_near
-connect spare_43_buf A revc_edge_near
-connect spare_43_buf X revc_edge
+lassign [centre $result_registers] x y
+set invert_d4 [spare inv $x $y]
+set d24_equal [spare mux2 $x $y]
+set d14_differ [spare xor2 $x $y]
+set valid_equal_n [spare nand2 $x $y]
+set valid_equal [spare nor2 $x $y]
+set d03_low [spare a21oi $x $y]
+set edge_n [spare o21ai $x $y]
+set edge_near [spare inv $x $y]
+set edge_buffer [spare buf $x $y]
+connect $invert_d4 A $d4
+connect $invert_d4 Y revc_d4_n
+connect $d24_equal A0 revc_d4_n
+connect $d24_equal A1 $d4
+connect $d24_equal S $d2
+connect $d24_equal X revc_d24_equal
+connect $d14_differ A $d1
+connect $d14_differ B $d4
+connect $d14_differ X revc_d14_differ
+connect $valid_equal_n A $valid
+connect $valid_equal_n B revc_d24_equal
+connect $valid_equal_n Y revc_valid_equal_n
+connect $valid_equal A revc_valid_equal_n
+connect $valid_equal B revc_d14_differ
+connect $valid_equal Y revc_valid_equal
+connect $d03_low A1 $d0
+connect $d03_low A2 $d0
+connect $d03_low B1 $d3
+connect $d03_low Y revc_d03_low
+connect $edge_n A1 revc_valid_equal
+connect $edge_n B1 revc_d03_low
+connect $edge_n Y revc_edge_n
+connect $edge_near A revc_edge_n
+connect $edge_near Y revc_edge_near
+connect $edge_buffer A revc_edge_near
+connect $edge_buffer X revc_edge
 
-# ahb_hwdata[5] again from its inverted copy, whose wiring keeps off met4
-take spare_21_inv_1
-connect spare_21_inv_1 A $hwdata5_n
-connect spare_21_inv_1 Y revc_hwdata5
+# ahb_hwdata[5] from its copy nearest the IRQ registers whose wiring
+# stays below met4
+lassign [nearest_copy [port_net {ahb_hwdata[5]}] {*}$registers_centre 0] hwdata5 inverted
+found "ahb_hwdata\[5\] copy (inverted $inverted)" $hwdata5
+if {$inverted} {
+    set hwdata5_inverter [spare inv {*}$registers_centre]
+    connect $hwdata5_inverter A $hwdata5
+    connect $hwdata5_inverter Y revc_hwdata5
+    set hwdata5 revc_hwdata5
+}
 
 # IRQ_STATUS[5]: set by EDGE, cleared by a write of 1, the event winning
-take spare_25_nand2
-take spare_25_a21oi
-take spare_25_inv_0
-connect spare_25_nand2 A _024980_
-connect spare_25_nand2 B revc_hwdata5
-connect spare_25_nand2 Y revc_clear5_n
-connect spare_25_a21oi A1 $status
-connect spare_25_a21oi A2 revc_clear5_n
-connect spare_25_a21oi B1 revc_edge
-connect spare_25_a21oi Y revc_status5_next_n
-connect spare_25_inv_0 A revc_status5_next_n
-connect spare_25_inv_0 Y revc_status5_next
-connect spare_25_flop_0 D revc_status5_next
+lassign [centre [list $status4]] x y
+set clear5_n [spare nand2 $x $y]
+set status5_next_n [spare a21oi $x $y]
+set status5_next [spare inv $x $y]
+connect $clear5_n A $status_clear
+connect $clear5_n B $hwdata5
+connect $clear5_n Y revc_clear5_n
+connect $status5_next_n A1 $status
+connect $status5_next_n A2 revc_clear5_n
+connect $status5_next_n B1 revc_edge
+connect $status5_next_n Y revc_status5_next_n
+connect $status5_next A revc_status5_next_n
+connect $status5_next Y revc_status5_next
+connect $status_flop D revc_status5_next
 
 # IRQ_ENABLE[5]
-take spare_25_mux2
-connect spare_25_mux2 A0 $enable
-connect spare_25_mux2 A1 revc_hwdata5
-connect spare_25_mux2 S $enable_write
-connect spare_25_mux2 X revc_enable5_next
-connect spare_25_flop_1 D revc_enable5_next
+set enable5_next [spare mux2 {*}[centre [list $enable4]]]
+connect $enable5_next A0 $enable
+connect $enable5_next A1 $hwdata5
+connect $enable5_next S $enable_write
+connect $enable5_next X revc_enable5_next
+connect $enable_flop D revc_enable5_next
 
 # irq takes bit 5
-take spare_21_a21oi
-take spare_21_inv_0
-connect spare_21_a21oi A1 $status
-connect spare_21_a21oi A2 $enable
-connect spare_21_a21oi B1 $irq_old
-connect spare_21_a21oi Y revc_irq_next_n
-connect spare_21_inv_0 A revc_irq_next_n
-connect spare_21_inv_0 Y revc_irq_next
-connect {u_regfile.irq$_DFF_PN0_} D revc_irq_next
+lassign [centre [list $irq]] x y
+set irq_next_n [spare a21oi $x $y]
+set irq_next [spare inv $x $y]
+connect $irq_next_n A1 $status
+connect $irq_next_n A2 $enable
+connect $irq_next_n B1 $irq_old
+connect $irq_next_n Y revc_irq_next_n
+connect $irq_next A revc_irq_next_n
+connect $irq_next Y revc_irq_next
+connect $irq D revc_irq_next
 
-# read data bit 5: one more active-low term into the a41oi's A3 group, in
-# the cluster nearest that gate
-take spare_27_nand2
-take spare_27_o21ai
-take spare_27_a21oi
-take spare_27_inv_0
-take spare_27_nor2
-connect spare_27_nand2 A _012690_
-connect spare_27_nand2 B $enable
-connect spare_27_nand2 Y revc_read_enable5_n
-connect spare_27_o21ai A1 _024973_
-connect spare_27_o21ai B1 $status
-connect spare_27_o21ai Y revc_read_status5_n
-connect spare_27_a21oi A1 revc_read_enable5_n
-connect spare_27_a21oi A2 revc_read_status5_n
-connect spare_27_a21oi Y revc_read5
-connect spare_27_inv_0 A _041966_
-connect spare_27_inv_0 Y revc_read_group_n
-connect spare_27_nor2 A revc_read_group_n
-connect spare_27_nor2 B revc_read5
-connect spare_27_nor2 Y revc_read_group
-connect _093566_ A3 revc_read_group
+# Read data bit 5 at its register's D: the old input ORed with the new
+# terms while read_phase is high. Outside read_phase the old input holds
+# the register, and in it bit 5 of every other address reads as before,
+# since both decodes are low there.
+lassign [centre [list $hrdata5]] x y
+lassign [nearest_copy [net_of [find_register u_regfile.read_phase] Q] $x $y 1] read_phase inverted
+found "read_phase copy (inverted $inverted)" $read_phase
+if {!$inverted} {
+    set read_phase_inverter [spare inv $x $y]
+    connect $read_phase_inverter A $read_phase
+    connect $read_phase_inverter Y revc_read_phase_n
+    set read_phase revc_read_phase_n
+}
+set read_data_old [found "ahb_hrdata\[5\]'s register input" [net_of $hrdata5 D]]
+set read_enable5_n [spare nand2 $x $y]
+set read_status5_n [spare o21ai $x $y]
+set read5 [spare a21oi $x $y]
+set read_data_n [spare nor2 $x $y]
+set read_data [spare inv $x $y]
+connect $read_enable5_n A $enable_decode
+connect $read_enable5_n B $enable
+connect $read_enable5_n Y revc_read_enable5_n
+connect $read_status5_n A1 $status_decode
+connect $read_status5_n B1 $status
+connect $read_status5_n Y revc_read_status5_n
+connect $read5 A1 revc_read_enable5_n
+connect $read5 A2 revc_read_status5_n
+connect $read5 B1 $read_phase
+connect $read5 Y revc_read5
+connect $read_data_n A $read_data_old
+connect $read_data_n B revc_read5
+connect $read_data_n Y revc_read_data5_n
+connect $read_data A revc_read_data5_n
+connect $read_data Y revc_read_data5
+connect $hrdata5 D revc_read_data5
 
-# ID revision 0x0B to 0x0C at the tie cells' pins: the decode input of
-# bit 0's read term takes a low tie, since revision B's ECO made its other
-# input read_phase and removed bit 0's own tie cell; bits 1 and 2 move to
-# the other output of their cells
-connect _073683_ B1 _005516_
-set bit1 [net_of u_regfile.u_revision.u_tie_1 HI]
-disconnect u_regfile.u_revision.u_tie_1 HI
-connect u_regfile.u_revision.u_tie_1 LO $bit1
-set bit2 [net_of u_regfile.u_revision.u_tie_2 LO]
-disconnect u_regfile.u_revision.u_tie_2 LO
-connect u_regfile.u_revision.u_tie_2 HI $bit2
+# ID[15:8] to 0x0C at the revision tie cells: a bit that changes moves
+# its net to the other output of its cell. Revision B's ECO removed the
+# tie cell of a bit whose read term it fed from read_phase instead; such a
+# bit is cleared by moving the term's decode input to the free low output
+# of a tie cell that reads 1.
+set revision 0x0C
+set missing {}
+set spare_low ""
+set id_decode ""
+foreach bit {0 1 2 3 4 5 6 7} {
+    set tie u_regfile.u_revision.u_tie_$bit
+    set wanted [expr {($revision >> $bit) & 1}]
+    if {[[ord::get_db_block] findInst $tie] eq "NULL"} {
+        lappend missing $bit
+        continue
+    }
+    set used {}
+    foreach pin {HI LO} {
+        set net [[pin_of $tie $pin] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            lappend used $pin
+        }
+    }
+    if {[llength $used] != 1} {
+        error "metal edit: $tie drives [llength $used] nets, one expected"
+    }
+    set from [lindex $used 0]
+    set to [expr {$from eq "HI" ? "LO" : "HI"}]
+    if {($from eq "HI") != $wanted} {
+        set net [net_of $tie $from]
+        disconnect $tie $from
+        connect $tie $to $net
+        found "revision bit $bit moved to $to" $net
+    } elseif {$wanted && $spare_low eq ""} {
+        set spare_low [net_of $tie LO]
+        foreach iterm [[find_net [net_of $tie HI]] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set id_decode [and_partner $iterm]
+                break
+            }
+        }
+    }
+}
+foreach bit $missing {
+    if {[expr {($revision >> $bit) & 1}]} {
+        error "metal edit: no tie cell for revision bit $bit, which must read 1"
+    }
+    if {$spare_low eq "" || $id_decode eq ""} {
+        error "metal edit: no ID decode found from the revision tie cells"
+    }
+    found "ID read decode" $id_decode
+    lassign [cone [net_of [find_register "u_regfile.ahb_hrdata\[[expr {8 + $bit}]\]"] D] 3] gates leaves
+    set terms {}
+    foreach iterm [[find_net $id_decode] getITerms] {
+        set output [driver_of_inst [$iterm getInst]]
+        if {![$iterm isOutputSignal] && $output ne "" && [dict exists $::cone_depth [name_of [$output getNet]]]} {
+            lappend terms $iterm
+        }
+    }
+    if {[llength $terms] != 1} {
+        error "metal edit: [llength $terms] ID read terms of revision bit $bit, one expected"
+    }
+    set term [lindex $terms 0]
+    connect [name_of [$term getInst]] [[$term getMTerm] getName] $spare_low
+    found "revision bit $bit term cleared from" $spare_low
+}
