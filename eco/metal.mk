@@ -31,7 +31,7 @@ $(REVC_FLOW)/views/.copied: $(ECO_BASE_DB) | $(REVC_FLOW)
 # query. Names that one synthesis or repair generated, or a cluster's
 # number, are refused, since the next base renames them.
 $(REVC_EDIT_DB): $(ECO_DB) $(REVC_EDITS) flow/metal_edit.tcl $(COMMON) flow/settings.tcl | $(REVC_FLOW)/views/.copied
-	@! grep -nwE '_[0-9]+_|net[0-9]+|spare_[0-9]+|rebuffer[0-9]+|load_slew[0-9]+' $(REVC_EDITS) || \
+	@! grep -nE '(^|[^[:alnum:]_])(_[0-9]+_|net[0-9]+|rebuffer[0-9]+|load_slew[0-9]+)([^[:alnum:]_]|$$)|spare_[0-9]' $(REVC_EDITS) || \
 	    { echo "$(REVC_EDITS) names a generated net or cell, or a spare cluster"; exit 1; }
 	FLOW_BUILD=$(REVC_FLOW) ECO_FROM=$(ECO_DB) ECO_EDITS=$(REVC_EDITS) ECO_STAGE=16_metal_edit \
 	    $(PNR) flow/metal_edit.tcl > $(REVC_FLOW)/16_metal_edit.log 2>&1 || { tail -20 $(REVC_FLOW)/16_metal_edit.log; exit 1; }
