@@ -232,6 +232,14 @@ proc gate_function {iterm} {
     list $expression [dict values $inputs]
 }
 
+proc driver_of {net_name} {
+    set iterm [driver $net_name]
+    if {$iterm eq ""} {
+        error "metal edit: net $net_name has no driving cell"
+    }
+    name_of [$iterm getInst]
+}
+
 proc driver {net_name} {
     foreach iterm [[find_net $net_name] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -506,14 +514,27 @@ proc upper_layers {net_name} {
     return $layers
 }
 
-# The copy of a net nearest a point whose wiring the change may route
-# again: {net inverted}, the wanted polarity first.
+# The copy of a net that already runs nearest a point, of those whose
+# wiring the change may route again: {net inverted}. The distance counts
+# to the copy's nearest pin, because the driver's own place says nothing
+# of how far its wire must grow; a copy near the port and far from the
+# loads left a weak driver with 3.7 ns of slew. Polarity only breaks ties,
+# since a spare inverter costs less than a long branch.
 proc nearest_copy {net_name x y inverted} {
     set best {}
     foreach pair [copies $net_name] {
-        set iterm [driver [lindex $pair 0]]
-        if {$iterm eq "" || [llength [upper_layers [lindex $pair 0]]]} continue
-        set cost [expr {[distance [$iterm getInst] $x $y] + ([lindex $pair 1] != $inverted ? 1000000000 : 0)}]
+        lassign $pair copy copy_inverted
+        if {[driver $copy] eq "" || [llength [upper_layers $copy]]} continue
+        set reach ""
+        foreach iterm [[find_net $copy] getITerms] {
+            set pin_distance [distance [$iterm getInst] $x $y]
+            if {$reach eq "" || $pin_distance < $reach} {
+                set reach $pin_distance
+            }
+        }
+        set cost [expr {2 * $reach + ($copy_inverted != $inverted)}]
+        puts [format "metal query: copy %-30s inverted %d, %5.0f um from the loads" $copy $copy_inverted \
+            [expr {$reach / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
         if {![llength $best] || $cost < [lindex $best 0]} {
             set best [list $cost {*}$pair]
         }
@@ -581,34 +602,60 @@ proc spare_free {inst} {
     return 1
 }
 
-# The free spare of a type nearest a point, taken.
-proc spare {type x y} {
-    global taken
-    global spare_insts
-    if {![info exists spare_insts]} {
-        set spare_insts {}
+# Free spares of the given types, all from the cluster nearest a point
+# that has them free, taken. A group of gates that wires among itself
+# stays in one cluster: spread over two, its short nets grew to 1 ns of
+# slew.
+proc spares {types x y} {
+    global taken spare_clusters
+    if {![info exists spare_clusters]} {
+        set spare_clusters [dict create]
         foreach inst [[ord::get_db_block] getInsts] {
-            if {[string match spare_* [$inst getName]]} {
-                lappend spare_insts $inst
+            if {[regexp {^(spare_\d+)_} [name_of $inst] -> cluster]} {
+                dict lappend spare_clusters $cluster $inst
             }
         }
     }
-    set best ""
-    foreach inst $spare_insts {
-        set name [$inst getName]
-        if {[family $inst] ne $type || $name in $taken} continue
-        if {$best ne "" && [distance $inst $x $y] >= [distance $best $x $y]} continue
-        if {[spare_free $inst]} {
-            set best $inst
+    set best {}
+    set best_distance 0
+    dict for {cluster insts} $spare_clusters {
+        set chosen {}
+        set far 0
+        foreach type $types {
+            set found ""
+            foreach inst $insts {
+                if {[family $inst] eq $type && [name_of $inst] ni $taken && $inst ni $chosen && [spare_free $inst]} {
+                    set found $inst
+                    break
+                }
+            }
+            if {$found eq ""} {
+                set chosen {}
+                break
+            }
+            lappend chosen $found
+            set far [expr {max($far, [distance $found $x $y])}]
+        }
+        if {[llength $chosen] && (![llength $best] || $far < $best_distance)} {
+            set best $chosen
+            set best_distance $far
         }
     }
-    if {$best eq ""} {
-        error "metal edit: no free spare $type"
+    if {![llength $best]} {
+        error "metal edit: no cluster with free spares $types"
     }
-    take [$best getName]
-    puts [format "metal query: %-8s %-18s %5.0f um from its loads" $type [$best getName] \
-        [expr {[distance $best $x $y] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
-    return [$best getName]
+    set names {}
+    foreach inst $best {
+        take [name_of $inst]
+        puts [format "metal query: %-8s %-18s %5.0f um from its loads" [family $inst] [name_of $inst] \
+            [expr {[distance $inst $x $y] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+        lappend names [name_of $inst]
+    }
+    return $names
+}
+
+proc spare {type x y} {
+    lindex [spares [list $type] $x $y] 0
 }
 
 proc found {what net_name} {
