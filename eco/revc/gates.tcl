@@ -52,25 +52,19 @@ connect $enable_buffer X revc_enable5
 set status revc_status5
 set enable revc_enable5
 
-# EDGE next to the tracker's result registers, so each of them drives one
-# short branch: result_valid and the pair at d = 0 or d = 22 (d0 and d3
-# low, d1 and d2 both equal to d4). The mux is an XNOR of d2 and d4, and
-# the strong buffer drives EDGE across to the register file.
-lassign [centre $result_registers] x y
-set invert_d4 [spare inv $x $y]
-set d24_equal [spare mux2 $x $y]
-set d14_differ [spare xor2 $x $y]
-set valid_equal_n [spare nand2 $x $y]
-set valid_equal [spare nor2 $x $y]
-set d03_low [spare a21oi $x $y]
-set edge_n [spare o21ai $x $y]
-set edge_near [spare inv $x $y]
-set edge_buffer [spare buf $x $y]
-connect $invert_d4 A $d4
-connect $invert_d4 Y revc_d4_n
-connect $d24_equal A0 revc_d4_n
-connect $d24_equal A1 $d4
-connect $d24_equal S $d2
+# EDGE in the cluster nearest the tracker's result registers, so each of
+# them drives one short branch: result_valid and the pair at d = 0 or
+# d = 22 (d0 and d3 low, d1 and d2 both equal to d4). The mux is an XNOR
+# of d2 and d4 with d4 as its select, so that the weak result_delay[4]
+# flop drives two spare pins, not three. The strong buffer drives EDGE
+# across to the register file.
+lassign [spares {inv mux2 xor2 nand2 nor2 a21oi o21ai inv buf} {*}[centre $result_registers]] \
+    invert_d2 d24_equal d14_differ valid_equal_n valid_equal d03_low edge_n edge_near edge_buffer
+connect $invert_d2 A $d2
+connect $invert_d2 Y revc_d2_n
+connect $d24_equal A0 revc_d2_n
+connect $d24_equal A1 $d2
+connect $d24_equal S $d4
 connect $d24_equal X revc_d24_equal
 connect $d14_differ A $d1
 connect $d14_differ B $d4
@@ -93,8 +87,8 @@ connect $edge_near Y revc_edge_near
 connect $edge_buffer A revc_edge_near
 connect $edge_buffer X revc_edge
 
-# ahb_hwdata[5] from its copy nearest the IRQ registers whose wiring
-# stays below met4
+# ahb_hwdata[5] from the copy that runs nearest the IRQ registers with
+# its wiring below met4
 lassign [nearest_copy [port_net {ahb_hwdata[5]}] {*}$registers_centre 0] hwdata5 inverted
 found "ahb_hwdata\[5\] copy (inverted $inverted)" $hwdata5
 if {$inverted} {
@@ -105,10 +99,7 @@ if {$inverted} {
 }
 
 # IRQ_STATUS[5]: set by EDGE, cleared by a write of 1, the event winning
-lassign [centre [list $status4]] x y
-set clear5_n [spare nand2 $x $y]
-set status5_next_n [spare a21oi $x $y]
-set status5_next [spare inv $x $y]
+lassign [spares {nand2 a21oi inv} {*}[centre [list $status4]]] clear5_n status5_next_n status5_next
 connect $clear5_n A $status_clear
 connect $clear5_n B $hwdata5
 connect $clear5_n Y revc_clear5_n
@@ -129,9 +120,7 @@ connect $enable5_next X revc_enable5_next
 connect $enable_flop D revc_enable5_next
 
 # irq takes bit 5
-lassign [centre [list $irq]] x y
-set irq_next_n [spare a21oi $x $y]
-set irq_next [spare inv $x $y]
+lassign [spares {a21oi inv} {*}[centre [list $irq]]] irq_next_n irq_next
 connect $irq_next_n A1 $status
 connect $irq_next_n A2 $enable
 connect $irq_next_n B1 $irq_old
@@ -143,8 +132,12 @@ connect $irq D revc_irq_next
 # Read data bit 5 at its register's D: the old input ORed with the new
 # terms while read_phase is high. Outside read_phase the old input holds
 # the register, and in it bit 5 of every other address reads as before,
-# since both decodes are low there.
-lassign [centre [list $hrdata5]] x y
+# since both decodes are low there. The cluster is chosen between the
+# register and the gate that drives its old input, whose output slew
+# grows with the branch to the spares.
+set read_data_old [found "ahb_hrdata\[5\]'s register input" [net_of $hrdata5 D]]
+lassign [centre [list $hrdata5 [driver_of $read_data_old]]] x y
+lassign [spares {nand2 o21ai a21oi nor2 inv} $x $y] read_enable5_n read_status5_n read5 read_data_n read_data
 lassign [nearest_copy [net_of [find_register u_regfile.read_phase] Q] $x $y 1] read_phase inverted
 found "read_phase copy (inverted $inverted)" $read_phase
 if {!$inverted} {
@@ -153,12 +146,6 @@ if {!$inverted} {
     connect $read_phase_inverter Y revc_read_phase_n
     set read_phase revc_read_phase_n
 }
-set read_data_old [found "ahb_hrdata\[5\]'s register input" [net_of $hrdata5 D]]
-set read_enable5_n [spare nand2 $x $y]
-set read_status5_n [spare o21ai $x $y]
-set read5 [spare a21oi $x $y]
-set read_data_n [spare nor2 $x $y]
-set read_data [spare inv $x $y]
 connect $read_enable5_n A $enable_decode
 connect $read_enable5_n B $enable
 connect $read_enable5_n Y revc_read_enable5_n
