@@ -660,7 +660,27 @@ Clocks and scan
 Clock gates (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) sit
 on the coarse array, the fine array and each power unit. Each code table has
 one more, open only while the table refills, so the 1,023 chip flip-flops
-are clocked only then. Every flip-flop is a scan flip-flop except the
+are clocked only then.
+
+Since release 1.2 every bank of at least 8 flip-flops that holds its value
+in most cycles has a gate of its own, written in the RTL where its enable
+is: the sequencer's settings copies and event registers, the window's
+selected settings, bank windows and ``PEAK`` status, the tracker's last
+value of each row, the stream's buffer entries, the register file's event
+counters and cycle figures, the buffer manager's fill word and each SRAM
+wrapper's read register. Inside the arrays the registers loaded once a
+block or a pass (block settings, seeds, Farrow delays, dump registers and
+the block reader's word) sit behind gates fed from the array's gated
+clock. The enables come from a register or a short decode, because a gate
+sees the clock one gate delay before its bank. Registers that drive an
+output port or take an input port straight in stay plain, and so do the
+tracker's running maxima, their indices and the threshold registers, the
+``IRQ_ENABLE``, ``IRQ_STATUS`` and ``ID`` logic and ``irq``. The counters of
+the register file also open their gates while ``ahb_hresetn`` is low, so
+that a reset held from time zero acts in simulation, where their
+asynchronous reset would otherwise wait for a clock edge.
+
+Every flip-flop is a scan flip-flop except the
 synchronizer stages and the three stages of the core reset pipeline. Those
 three drive the asynchronous resets of the core, so inside a chain every 0
 shifted through them would reset the core in the middle of a shift. Chain 0 holds the ``smp_clk``
@@ -695,6 +715,15 @@ Read data arrives after the falling edge, so every SRAM output goes straight
 into a register beside the macro. A read requested in cycle ``t`` is in
 that register in cycle ``t+2``. The kit's Liberty is typical only, so every
 figure on an SRAM path is an estimate.
+
+Each used SRAM port is clocked through a gate in its wrapper, enabled by
+that port's select, so the macro sees a clock edge only in a cycle that
+accesses it. The sample SRAMs' port 1 gets no clock (``clk1`` low,
+``csb1`` high). The selects are off in shift, so these gates take no test
+enable and no flip-flop sits behind them. The read register beside the
+macro loads only in the cycle after an access. Between accesses the macro
+holds its read data, so the register holds the same value that it would
+load.
 
 RTL freeze
 ----------

@@ -113,9 +113,9 @@ def clock_network(instances):
                 elif kind.startswith(BUFFER_FAMILIES) and pin == "A":
                     cells[name] = "clock buffer behind a gate" if gated else "clock buffer"
                     output = pins.get("X", pins.get("Y"))
-                    if output is None:
-                        raise TableError(f"clock buffer {name} ({master}) drives nothing")
-                    stack.append((output, gated))
+                    # an antenna load with its output open ends the branch
+                    if output is not None:
+                        stack.append((output, gated))
                 elif pin in ("CLK", "CLK_N", "GATE", "GATE_N") and FLOP_FAMILY.match(kind):
                     sinks[name] = (port, gated)
                 elif master.startswith("sky130_sram"):
