@@ -219,18 +219,39 @@ Revision C is made in metal alone on revision B's routed database: the
 same cells in the same places, fill included, with only wires and vias
 changed. A resynthesized cone would be far more than the spare clusters
 hold, so the patch is a hand-written list of gate edits in
-``eco/revc/gates.tcl``. It takes 23 spare gates (three of them the
-clusters' strong buffers) and two spare flops, all within 150 um of the
-registers that they read or write, and reuses
-revision B's nets for the ``IRQ_ENABLE`` and ``IRQ_STATUS`` decodes, the
-write enable and write strobe, ``ahb_hwdata[5]``, the old ``irq`` input and
-one active-low group of ``ahb_hrdata[5]``'s read terms. The two flops stand
-for ``irq_status[5]`` and ``irq_enable[5]``: they keep their clock leaf and
-their place in the chains, and take a D input and the core reset. The
-revision byte changes at the tie cells, bits 1 and 2 by moving each net to
-the other output of its cell. Revision B's ECO had removed bit 0's tie
-cell and feeds that read term from ``read_phase``, so bit 0 is cleared by
-tying the term's decode input low.
+``eco/revc/gates.tcl``. The list names no cell or net that synthesis
+generated and no spare cluster, because the base of release 1.2 is
+resynthesized and every such name changes. Each reused net is found by
+query from an anchor that survives synthesis, and the edit stops with the
+anchor's name when one is missing or does not look as expected:
+
+- the ``IRQ_ENABLE`` and ``IRQ_STATUS`` read decodes, as the nets ANDed with
+  ``irq_enable[4]`` and ``irq_status[4]`` on their way to the
+  ``ahb_hrdata[4]`` register (the partner is read from the cell's Liberty
+  function);
+- the ``IRQ_ENABLE`` write enable, as the net in front of
+  ``irq_enable[4]``'s D input that makes D repeat Q when low, checked to
+  equal the decode and ``write_phase``;
+- the ``IRQ_STATUS`` clear strobe, as the partner of ``ahb_hwdata[4]`` in
+  front of ``irq_status[4]``, checked the same way;
+- ``irq``'s present input and the core reset, at the pins of the ``irq``
+  and ``irq_status[4]`` registers;
+- ``ahb_hwdata[5]`` and ``read_phase``, as the copy whose nearest pin is
+  closest to the loads, kept off met4.
+
+Read data bit 5 is ORed in at the ``ahb_hrdata[5]`` register's D input
+under ``read_phase``. Spares are free when their outputs are open and their
+inputs sit on their own cluster's tie net. Each group of gates takes the
+nearest cluster that holds all the types it needs, and a spare flop is
+taken only if its clock reaches ``clk`` through buffers alone, never
+through a clock gate. The two flops stand for ``irq_status[5]`` and
+``irq_enable[5]``: they keep their clock leaf and their place in the
+chains, and take a D input and the core reset. The revision byte changes
+at the tie cells by moving each net to the other output of its cell.
+Revision B's ECO removes bit 0's tie cell and feeds that read term from
+``read_phase``, so bit 0 is cleared by moving the term's decode input to a
+low tie output. The edit rule refuses a gates file that names a generated
+cell or net or a spare cluster.
 
 The layout targets run in order, each on the one before.
 
