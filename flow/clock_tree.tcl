@@ -18,15 +18,31 @@ proc clock_loads {net} {
     return $loads
 }
 
+# Pin places, not cell origins, because an SRAM's clock pin lies hundreds
+# of microns from its origin.
+proc point {iterm} {
+    global points
+    if {![info exists points($iterm)]} {
+        set points($iterm) [lrange [$iterm getAvgXY] 1 2]
+    }
+    return $points($iterm)
+}
+
 proc centroid {iterms} {
     set x 0.0
     set y 0.0
     foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] ix iy
+        lassign [point $iterm] ix iy
         set x [expr {$x + $ix}]
         set y [expr {$y + $iy}]
     }
     list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
+}
+
+proc location_of {iterms} {
+    global dbu
+    lassign [centroid $iterms] x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
 
 proc pin_name {iterm} {
@@ -42,30 +58,138 @@ proc output_net {inst} {
     error "clock tree: [$inst getName] drives nothing"
 }
 
-# centre of every register and SRAM of clk
+proc is_gate {inst} {
+    global cts
+    string match $cts(gate_pattern) [[$inst getMaster] getName]
+}
+
+# Cuts a group along its longer side into parts of at most limit pins,
+# each spanning at most span um either way.
+proc regions {iterms limit span} {
+    global dbu
+    set count [llength $iterms]
+    set xs [lmap iterm $iterms { lindex [point $iterm] 0 }]
+    set ys [lmap iterm $iterms { lindex [point $iterm] 1 }]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$count < 2 || ($count <= $limit && max($width, $height) <= $span)} {
+        return [list $iterms]
+    }
+    set parts [expr {max(2, int(ceil(double($count) / $limit)))}]
+    set cut [expr {round($count * ($parts / 2) / double($parts))}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap iterm $iterms { list $iterm [lindex [point $iterm] $axis] }]]
+    set low [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] { lindex $entry 0 }]
+    set high [lmap entry [lrange $sorted $cut end] { lindex $entry 0 }]
+    concat [regions $low $limit $span] [regions $high $limit $span]
+}
+
+proc drive {iterms name cell} {
+    global block
+    set buffer [insert_buffer -load_pins [lmap iterm $iterms { pin_name $iterm }] -buffer_cell $cell \
+        -location [location_of $iterms] -buffer_name $name -net_name $name]
+    $block findInst [get_full_name $buffer]
+}
+
+# sinks of clk, by gate
+# A gate with a bank of more than cts(gate_bank_limit) sinks (the arrays,
+# the power units, the code table refills) stays at the trunk's end and
+# gates a whole branch; smaller ones (register banks, SRAM ports) are
+# peers of the leaf buffers of the branch that feeds them.
 set clk_net [$block findNet clk]
-set gates {}
-set sinks {}
+set trunk_gates {}
+set register_gates {}
+set spare_flops {}
 foreach iterm [clock_loads $clk_net] {
     set inst [$iterm getInst]
-    if {[string match $cts(gate_pattern) [[$inst getMaster] getName]]} {
-        lappend gates $inst
-        set sinks [concat $sinks [clock_loads [[$inst findITerm GCLK] getNet]]]
+    if {[is_gate $inst]} {
+        if {[llength [clock_loads [[$inst findITerm GCLK] getNet]]] > $cts(gate_bank_limit)} {
+            lappend trunk_gates $inst
+        } else {
+            lappend register_gates $inst
+        }
+    } elseif {[string match $cts(spare_pattern) [$inst getName]]} {
+        lappend spare_flops $inst
+    }
+}
+foreach gate $trunk_gates {
+    foreach iterm [clock_loads [[$gate findITerm GCLK] getNet]] {
+        if {[is_gate [$iterm getInst]]} {
+            lappend register_gates [$iterm getInst]
+        }
+    }
+}
+
+proc bank_of {gate} {
+    lmap iterm [clock_loads [[$gate findITerm GCLK] getNet]] {
+        if {[is_gate [$iterm getInst]]} continue
+        set iterm
+    }
+}
+
+# registers and SRAM pins of each branch, register gates' banks included
+proc branch_registers {net} {
+    global cts
+    set found {}
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        if {[string match $cts(spare_pattern) [$inst getName]]} continue
+        if {[is_gate $inst]} {
+            set found [concat $found [bank_of $inst]]
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+set branches {}
+set ungated_registers {}
+foreach iterm [clock_loads $clk_net] {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $trunk_gates $inst] >= 0 || [string match $cts(spare_pattern) [$inst getName]]} continue
+    if {[is_gate $inst]} {
+        set ungated_registers [concat $ungated_registers [bank_of $inst]]
     } else {
+        lappend ungated_registers $iterm
+    }
+}
+foreach gate $trunk_gates {
+    lappend branches [list [$gate findITerm CLK] [branch_registers [[$gate findITerm GCLK] getNet]]]
+}
+
+# The spare flops stay off the tree until the leaves are cut, so that a
+# few sinks more or less never change the cut.
+foreach spare $spare_flops {
+    [$spare findITerm CLK] disconnect
+}
+
+set sinks {}
+foreach iterm [clock_loads $clk_net] {
+    if {[lsearch -exact $trunk_gates [$iterm getInst]] < 0} {
         lappend sinks $iterm
     }
 }
-lassign [centroid $sinks] centre_x centre_y
-set centre_x [expr {$centre_x / double($dbu)}]
-set centre_y [expr {$centre_y / double($dbu)}]
+foreach gate $trunk_gates {
+    set sinks [concat $sinks [clock_loads [[$gate findITerm GCLK] getNet]]]
+}
+lassign [location_of $sinks] centre_x centre_y
 
-# clock gates at the centre
+# gates
 # Long wires from one buffer to several branches cost most of a stage's
-# delay, so the gates sit together where the trunk ends, and each
-# subtree carries its own long wire from there.
-foreach gate $gates {
+# delay, so the trunk gates sit together where the trunk ends, and each
+# subtree carries its own long wire from there. A register gate sits at
+# the middle of its bank.
+foreach gate $trunk_gates {
     $gate setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
     $gate setPlacementStatus PLACED
+}
+foreach gate $register_gates {
+    set bank [bank_of $gate]
+    if {[llength $bank]} {
+        lassign [centroid $bank] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
 }
 set_padding
 detailed_placement
@@ -73,7 +197,7 @@ detailed_placement
 # trunk
 # The clk pin sits on the south edge; a root buffer at the pin and
 # repeaters every trunk step carry it to the centre of the gates and the
-# ungated registers, where one buffer drives every branch.
+# ungated registers.
 set pin_box [[lindex [$clk_net getBTerms] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {[$pin_box yMax] / double($dbu)}]
@@ -81,114 +205,235 @@ set core [$block getCoreArea]
 set root_y [expr {max($pin_y, [$core yMin] / double($dbu)) + $cts(root_inset)}]
 set length [expr {abs($centre_x - $pin_x) + abs($centre_y - $root_y)}]
 set steps [expr {max(1, int(ceil($length / $cts(trunk_step))))}]
-set points [list [list $pin_x $root_y]]
+set trunk_points [list [list $pin_x $root_y]]
 for {set step 1} {$step <= $steps} {incr step} {
     set share [expr {double($step) / $steps}]
-    lappend points [list [expr {$pin_x + $share * ($centre_x - $pin_x)}] [expr {$root_y + $share * ($centre_y - $root_y)}]]
+    lappend trunk_points [list [expr {$pin_x + $share * ($centre_x - $pin_x)}] [expr {$root_y + $share * ($centre_y - $root_y)}]]
 }
 set trunk_net $clk_net
 set index 0
-foreach point $points {
-    set buffer [insert_buffer -net [$trunk_net getName] -buffer_cell $cts(trunk_buffer) -location $point \
+foreach trunk_point $trunk_points {
+    set buffer [insert_buffer -net [$trunk_net getName] -buffer_cell $cts(trunk_buffer) -location $trunk_point \
         -buffer_name clk_trunk_$index -net_name clk_trunk_$index]
     set trunk_net [output_net [$block findInst [get_full_name $buffer]]]
     incr index
 }
-puts [format "clock tree: trunk of %d buffers over %.0f um to %.1f %.1f" [llength $points] $length $centre_x $centre_y]
+puts [format "clock tree: trunk of %d buffers over %.0f um to %.1f %.1f" [llength $trunk_points] $length $centre_x $centre_y]
 
-# branches
-# The ungated registers and SRAMs form one branch and each gate another.
-# A branch is cut by halves along its longer side into regions of at most
-# cts(region_size) sinks and cts(region_span) um; a tap buffer at each
-# region's centre drives a subtree of its own, and the taps are joined by
-# buffers in fours up to the branch's root.
-proc regions {iterms limit span} {
-    global dbu
-    set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
-    set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
-    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
-    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    if {[llength $iterms] <= $limit && ($width + $height <= $span || [llength $iterms] < 2)} {
-        return [list $iterms]
-    }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -integer -index 1 [lmap iterm $iterms { list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]]
-    set half [expr {[llength $sorted] / 2}]
-    set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 0 }]
-    set high [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]
-    concat [regions $low $limit $span] [regions $high $limit $span]
-}
-
-proc location_of {iterms} {
-    global dbu
-    lassign [centroid $iterms] x y
-    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-}
-
-proc drive {iterms name} {
-    global cts block
-    set buffer [insert_buffer -load_pins [lmap iterm $iterms { pin_name $iterm }] -buffer_cell $cts(trunk_buffer) \
-        -location [location_of $iterms] -buffer_name $name -net_name $name]
-    $block findInst [get_full_name $buffer]
-}
-
-proc build_branch {name sinks size span {gate ""}} {
-    global cts region_taps
-    set inputs {}
-    set cut [regions $sinks $size $span]
-    if {$gate ne "" && [llength $cut] == 1} {
-        lappend region_taps [list [$gate findITerm CLK] $sinks [[$gate findITerm GCLK] getNet]]
-        puts "clock tree: branch $name of [llength $sinks] sinks behind its gate"
-        return
-    }
-    foreach region $cut {
-        set tap [drive $region ${name}_tap]
-        lappend region_taps [list [$tap findITerm A] $region [output_net $tap]]
-        lappend inputs [$tap findITerm A]
-    }
-    set count [llength $inputs]
-    while {[llength $inputs] > $cts(branch_fanout)} {
-        set joined {}
-        foreach group [regions $inputs $cts(branch_fanout) 1e9] {
-            lappend joined [[drive $group ${name}_join] findITerm A]
-        }
-        set inputs $joined
-    }
-    if {$count > 1} {
-        drive $inputs ${name}_root
-    }
-    puts "clock tree: branch $name of [llength $sinks] sinks in $count regions"
-}
-
-set region_taps {}
-set ungated {}
+# ungated root
+# One buffer beside the trunk gates drives every ungated sink and register
+# gate, so that each branch has a root where the balance below can add
+# delay.
+set ungated_inputs {}
 foreach iterm [clock_loads $trunk_net] {
-    if {[lsearch -exact $gates [$iterm getInst]] < 0} {
-        lappend ungated $iterm
+    if {[lsearch -exact $trunk_gates [$iterm getInst]] < 0} {
+        lappend ungated_inputs $iterm
     }
 }
-build_branch clk_ungated $ungated $cts(ungated_size) $cts(ungated_span)
-foreach gate $gates {
-    build_branch [string map {. _} [$gate getName]] [clock_loads [[$gate findITerm GCLK] getNet]] \
-        $cts(region_size) $cts(region_span) $gate
-}
-set branches [lmap tap $region_taps { lrange $tap 0 1 }]
-set subtree_nets [concat [lmap tap $region_taps { [lindex $tap 2] getName }] smp_clk]
+set ungated_root [drive $ungated_inputs clk_ungated $cts(trunk_buffer)]
+$ungated_root setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+set ungated_net [output_net $ungated_root]
 
-# subtrees, then the branches balanced below by delay at their roots
+# leaves
+# The registers of the units that revision B changes get leaves of at most
+# cts(eco_leaf_size) sinks, so that each can take its share of the new
+# flops within the same slew.
+set eco_modules [lmap {module register_sites gate_sites} $place(eco_room) { set module }]
+proc in_eco_room {iterm} {
+    global eco_modules
+    foreach module $eco_modules {
+        if {[string match $module.* [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set leaves {}
+set ungated_leaves {}
+set eco_leaves {}
+proc make_leaves {iterms limit name} {
+    global cts leaves
+    set made {}
+    foreach group [regions $iterms $limit $cts(leaf_span)] {
+        set leaf [drive $group $name $cts(leaf_start)]
+        lappend leaves $leaf
+        lappend made $leaf
+    }
+    return $made
+}
+
+set plain {}
+set eco_sinks {}
+foreach iterm [clock_loads $ungated_net] {
+    if {[is_gate [$iterm getInst]]} continue
+    if {[in_eco_room $iterm]} {
+        lappend eco_sinks $iterm
+    } else {
+        lappend plain $iterm
+    }
+}
+set ungated_leaves [make_leaves $plain $cts(leaf_size) clk_leaf]
+set eco_leaves [make_leaves $eco_sinks $cts(eco_leaf_size) clk_eco_leaf]
+set ungated_leaves [concat $ungated_leaves $eco_leaves]
+foreach gate $trunk_gates {
+    set name [string map {. _} [$gate getName]]
+    make_leaves [bank_of $gate] $cts(leaf_size) ${name}_leaf
+}
+
+# A register gate drives a bank of up to cts(gate_direct) sinks itself,
+# as a leaf buffer would; a larger bank gets leaves of its own.
+foreach gate $register_gates {
+    set bank [bank_of $gate]
+    if {[llength $bank] > $cts(gate_direct)} {
+        make_leaves $bank $cts(leaf_size) [string map {. _} [$gate getName]]_leaf
+    }
+}
+puts "clock tree: [llength $leaves] leaves, [llength $ungated_leaves] of them ungated clk ([llength $eco_leaves] beside revision B's room), [llength $trunk_gates] trunk gates, [llength $register_gates] register gates"
+
+# spare flops
+# Each spare flop joins the nearest ungated clk leaf, so that it clocks on
+# every edge whatever a later change uses it for.
+foreach spare $spare_flops {
+    lassign [$spare getLocation] x y
+    set nearest ""
+    set best 1e18
+    foreach leaf $ungated_leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    [$spare findITerm CLK] connect [output_net $nearest]
+}
+puts "clock tree: [llength $spare_flops] spare flops on the nearest ungated leaves"
+
+# leaf sizes
+# Each leaf gets the smallest buffer whose slowest clock pin stays within
+# cts(leaf_slew) at the slow corner on placement estimates, with the
+# leaf's input slew set to cts(leaf_input_slew) until the tree above is
+# built. The leaves are sized first, so that the tree above balances
+# their own delays. A leaf that the largest leaf buffer cannot hold to it
+# is halved, the second half on a buffer beside the first. A leaf beside
+# revision B's room is held to a tighter slew, in proportion to the flops
+# that it will take.
+proc leaf_slew {leaf} {
+    set worst 0.0
+    foreach iterm [clock_loads [output_net $leaf]] {
+        set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+    }
+    return $worst
+}
+
+proc size_leaf {leaf target} {
+    global cts
+    foreach cell $cts(leaf_buffers) {
+        $leaf swapMaster [[ord::get_db] findMaster $cell]
+        if {[leaf_slew $leaf] <= $target} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc split_leaf {leaf} {
+    global block cts leaves ungated_leaves eco_leaves
+    set iterms [clock_loads [output_net $leaf]]
+    lassign [regions $iterms [expr {([llength $iterms] + 1) / 2}] 1e9] low high
+    set input [[$leaf findITerm A] getNet]
+    set twin [drive $high [$leaf getName]_split [[$leaf getMaster] getName]]
+    [$twin findITerm A] disconnect
+    [$twin findITerm A] connect $input
+    lassign [centroid $low] x y
+    $leaf setLocation $x $y
+    lappend leaves $twin
+    foreach list {ungated_leaves eco_leaves} {
+        if {[lsearch -exact [set $list] $leaf] >= 0} {
+            lappend $list $twin
+        }
+    }
+    return $twin
+}
+
+set eco_share [expr {int(ceil(double($cts(eco_flops)) / max(1, [llength $eco_leaves])))}]
+proc target_of {leaf} {
+    global cts eco_leaves eco_share
+    if {[lsearch -exact $eco_leaves $leaf] < 0} {
+        return $cts(leaf_slew)
+    }
+    set base [llength [clock_loads [output_net $leaf]]]
+    expr {$cts(leaf_slew) * $base / double($base + $eco_share)}
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+proc hold_inputs {} {
+    global leaves cts
+    sta::remove_delay_slew_annotations
+    foreach corner {slow fast} {
+        set_assigned_transition -corner $corner $cts(leaf_input_slew) [get_pins [lmap leaf $leaves { pin_name [$leaf findITerm A] }]]
+    }
+}
+hold_inputs
+set pending $leaves
+for {set round 0} {$round < $cts(split_rounds) && [llength $pending]} {incr round} {
+    set split {}
+    foreach leaf $pending {
+        if {![size_leaf $leaf [target_of $leaf]]} {
+            lappend split $leaf
+        }
+    }
+    set pending {}
+    foreach leaf $split {
+        if {[llength [clock_loads [output_net $leaf]]] > 1} {
+            lappend pending $leaf [split_leaf $leaf]
+        } else {
+            puts [format "clock tree: leaf %s of one sink over its slew, %.3f ns" [$leaf getName] [leaf_slew $leaf]]
+        }
+    }
+    if {[llength $pending]} {
+        puts "clock tree: [llength $split] leaves halved in round $round"
+        estimate_parasitics -placement
+        hold_inputs
+    }
+}
+foreach leaf $pending {
+    puts [format "clock tree: leaf %s over its slew, %.3f ns" [$leaf getName] [leaf_slew $leaf]]
+}
+array set leaf_cells {}
+set eco_worst 0.0
+foreach leaf $leaves {
+    incr leaf_cells([[$leaf getMaster] getName])
+}
+foreach leaf $eco_leaves {
+    set eco_worst [expr {max($eco_worst, [leaf_slew $leaf])}]
+}
+puts "clock tree: leaf buffers [array get leaf_cells]"
+puts [format "clock tree: %d leaves beside revision B's room, %d flops each to come, slowest clock pin %.3f ns" \
+    [llength $eco_leaves] $eco_share $eco_worst]
+sta::remove_delay_slew_annotations
+
+# tree above the leaves
+set subtree_nets [concat [list [$ungated_net getName]] \
+    [lmap gate $trunk_gates { [[$gate findITerm GCLK] getNet] getName }] smp_clk]
 clock_tree_synthesis -clk_nets $subtree_nets -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
-    -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
-    -max_skew $cts(max_skew) -no_tree_balance
+    -sink_clustering_buffer $cts(buffers) -sink_clustering_size $cts(cluster_size) \
+    -sink_clustering_max_diameter $cts(cluster_diameter) \
+    -max_slew $cts(tree_slew) -max_skew $cts(max_skew) -no_tree_balance
 repair_clock_nets
+estimate_parasitics -placement
 
 # branch balance
 # Every branch hangs from the trunk's last net, so the sinks' arrivals
 # compare directly, and the latest one sets the target for good. A branch
-# early on it gets a delay cell in
-# front of its root, the longest that does not overshoot, until its middle
-# arrival is within the tolerance. A branch short by less than any cell
-# has its last delay cell swapped for a slower one. Each cell's delay is
-# learnt from the rounds before.
+# early on it gets a delay cell in front of its root, the longest that
+# does not overshoot, until its middle arrival is within the tolerance. A
+# branch short by less than any cell has its last delay cell swapped for a
+# slower one. Each cell's delay is learnt from the rounds before.
+set branches [linsert $branches 0 [list [$ungated_root findITerm A] $ungated_registers]]
+
 proc arrivals {iterms} {
     set low 1e9
     set high -1e9
@@ -219,7 +464,7 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
     set next {}
     set index 0
     foreach branch $branches middle $middles {
-        lassign $branch root sinks
+        lassign $branch root branch_sinks
         set need [expr {$target - $middle}]
         set chosen ""
         set best 0.0
@@ -253,7 +498,7 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
                 lappend pending $index $swap $middle $expected($present)
             }
         }
-        lappend next [list $root $sinks]
+        lappend next [list $root $branch_sinks]
         incr index
     }
     set branches $next
@@ -268,10 +513,42 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3
 
+# The repairs below may resize or remove cells placed by hand, so the
+# clock cells are held while they run and freed again for revision B.
+proc clock_cells {} {
+    set found {}
+    set nets [list [[ord::get_db_block] findNet clk] [[ord::get_db_block] findNet smp_clk]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [clock_loads $net] {
+                set inst [$iterm getInst]
+                if {[$inst isBlock] || (![is_gate $inst] && [[$inst getMaster] isSequential])} continue
+                lappend found $inst
+                lappend next [output_net $inst]
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+proc clock_census {label} {
+    array set count {}
+    foreach inst [clock_cells] {
+        incr count([[$inst getMaster] getName])
+    }
+    puts "clock tree: $label [lsort -stride 2 [array get count]]"
+}
+clock_census "cells before repair"
+set held [lmap inst [clock_cells] { $inst getName }]
+set_dont_touch [get_cells $held]
+
 repair_nets
 repair_timing -setup -hold -hold_margin $cts(hold_margin)
 detailed_placement
 check_placement -verbose
+unset_dont_touch [get_cells $held]
+clock_census "cells after repair"
 
 estimate_parasitics -placement
 report_design_area

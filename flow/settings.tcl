@@ -115,22 +115,31 @@ set detail(slew_margin) 30
 
 # clock tree
 set cts(gate_pattern) sky130_fd_sc_hd__sdlclkp_*
+set cts(gate_bank_limit) 128
+set cts(gate_direct) 12
+set cts(spare_pattern) spare_*_flop_*
 set cts(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(root_inset) 20.0
 set cts(trunk_step) 1500.0
-set cts(region_size) 100000
-set cts(region_span) 1e9
-set cts(ungated_size) 1200
-# The spare flops add 110 ungated sinks over the whole logic area, and the
-# branch falls into 5 regions where it fell into 6, one of them late, so
-# insertion rose from 3.95 to 4.55 ns (r36). A span of 1,600 um gave 11
-# regions but left the port registers 0.98 ns apart (r38).
-set cts(ungated_span) 2500.0
-set cts(branch_fanout) 4
+set cts(leaf_size) 24
+set cts(leaf_span) 150.0
+# Revision B joins a new flop only to a leaf of fewer than eco(leaf_sinks)
+# sinks, and at most eco(leaf_new) to one leaf, so the leaves beside its
+# room start at 16. They are sized for 140 flops more in all.
+set cts(eco_leaf_size) 16
+set cts(eco_flops) 140
+set cts(leaf_start) sky130_fd_sc_hd__clkbuf_8
+set cts(leaf_buffers) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+# 150 ps at the typical corner is about 250 ps at the slow one in the
+# kit's clkbuf tables; the rest is left for extraction.
+set cts(leaf_slew) 0.22
+set cts(leaf_input_slew) 0.25
+set cts(split_rounds) 3
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts(cluster_size) 30
-set cts(cluster_diameter) 80
+set cts(cluster_size) 20
+set cts(cluster_diameter) 500
+set cts(tree_slew) 0.3
 set cts(max_skew) 0.3
 set cts(delay_cells) {
     sky130_fd_sc_hd__clkdlybuf4s50_2 0.9
