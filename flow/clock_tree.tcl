@@ -196,8 +196,9 @@ detailed_placement
 
 # trunk
 # The clk pin sits on the south edge; a root buffer at the pin and
-# repeaters every trunk step carry it to the centre of the gates and the
-# ungated registers.
+# repeaters every trunk step carry it to the centre, where the trunk gates
+# and the ungated root take the last step's wire without a buffer of
+# their own.
 set pin_box [[lindex [$clk_net getBTerms] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {[$pin_box yMax] / double($dbu)}]
@@ -206,7 +207,7 @@ set root_y [expr {max($pin_y, [$core yMin] / double($dbu)) + $cts(root_inset)}]
 set length [expr {abs($centre_x - $pin_x) + abs($centre_y - $root_y)}]
 set steps [expr {max(1, int(ceil($length / $cts(trunk_step))))}]
 set trunk_points [list [list $pin_x $root_y]]
-for {set step 1} {$step <= $steps} {incr step} {
+for {set step 1} {$step < $steps} {incr step} {
     set share [expr {double($step) / $steps}]
     lappend trunk_points [list [expr {$pin_x + $share * ($centre_x - $pin_x)}] [expr {$root_y + $share * ($centre_y - $root_y)}]]
 }
