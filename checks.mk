@@ -169,15 +169,17 @@ spare_check = mkdir -p $(1) && DEF=$(SPARES_DEF) SPARES=$(SPARES_LIST) REFERENCE
 spares: $(SPARES_DEF)
 	$(call spare_check,$(SPARES_OUT),$(SPARES_REFERENCE),)
 
-# A layout with one spare gone, one moved, one untied, one driving and a
-# spare flop off the clock must fail on each. The check runs here, not
-# through another make, which would rebuild the layout that it reads.
+# A layout with one spare gone, one moved, one untied, one driving, a
+# spare flop off the clock and one on a gated leaf must fail on each. The
+# check runs here, not through another make, which would rebuild the
+# layout that it reads.
 test-spares: $(SPARES_DEF)
 	! { $(call spare_check,$(CHECKS)/spares_bad,$(SPARES_DEF),tests/cases/spare_faults.tcl); }
 	grep -q '^FAIL spares .*missing spare_2_mux2' $(CHECKS)/spares_bad/spares.log
 	grep -q '^FAIL spare_ties .*spare_3_nor2/B' $(CHECKS)/spares_bad/spares.log
 	grep -q '^FAIL spare_outs .*spare_4_inv_0/Y' $(CHECKS)/spares_bad/spares.log
 	grep -q '^FAIL spare_clock .*spare_5_flop_1' $(CHECKS)/spares_bad/spares.log
+	grep -q '^FAIL spare_gating .*spare_7_flop_0 behind u_fine_array.u_array_gate.u_gate' $(CHECKS)/spares_bad/spares.log
 	grep -q '^FAIL spare_places .*spare_6_buf' $(CHECKS)/spares_bad/spares.log
 	@echo "spare check caught every fault of tests/cases/spare_faults.tcl"
 

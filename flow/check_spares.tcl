@@ -85,6 +85,28 @@ proc port_behind {net} {
     }
     return ""
 }
+# the first clock gate met going back from a net towards its port
+proc gate_behind {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return ""
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] findMTerm GATE] ne "NULL"} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -98,6 +120,7 @@ set missing {}
 set untied {}
 set driving {}
 set unclocked {}
+set gated {}
 set unchained {}
 set moved {}
 set clusters {}
@@ -140,6 +163,8 @@ dict for {name master_name} $listed {
         } elseif {$flop && $pin eq "CLK"} {
             if {$net eq "NULL" || [port_behind $net] ne "clk"} {
                 lappend unclocked $name
+            } elseif {[set gate [gate_behind $net]] ne ""} {
+                lappend gated "$name behind $gate"
             } elseif {![llength [$net getBTerms]]} {
                 set leaf [driver_of $net]
                 if {$leaf eq "NULL" || ![string match *clkbuf* [[[$leaf getInst] getMaster] getName]]} {
@@ -181,6 +206,8 @@ result spare_outs [expr {![llength $driving]}] \
 set tree [expr {[llength $leaves] ? [format ", on clock leaves up to %.0f um away" [tcl::mathfunc::max {*}$leaves]] : ""}]
 result spare_clock [expr {![llength $unclocked]}] \
     "flops clocked from clk$tree[expr {[llength $unclocked] ? ", not so: [some $unclocked]" : ""}]"
+result spare_gating [expr {![llength $gated]}] \
+    "flops on ungated clk leaves[expr {[llength $gated] ? ", gated: [some $gated]" : ""}]"
 result spare_chain [expr {![llength $unchained]}] \
     "flops joined into the scan chains[expr {[llength $unchained] ? ", not so: [some $unchained]" : ""}]"
 if {[dict size $reference]} {
