@@ -319,7 +319,9 @@ puts "clock tree: [llength $spare_flops] spare flops on the nearest ungated leav
 # their own delays. A leaf that the largest leaf buffer cannot hold to it
 # is halved, the second half on a buffer beside the first. A leaf beside
 # revision B's room is held to a tighter slew, in proportion to the flops
-# that it will take.
+# that it will take: its share of cts(eco_flops), but never more than its
+# own sinks, because each new flop joins a leaf beside the register that
+# it pairs with.
 proc leaf_slew {leaf} {
     set worst 0.0
     foreach iterm [clock_loads [output_net $leaf]] {
@@ -365,7 +367,7 @@ proc target_of {leaf} {
         return $cts(leaf_slew)
     }
     set base [llength [clock_loads [output_net $leaf]]]
-    expr {$cts(leaf_slew) * $base / double($base + $eco_share)}
+    expr {$cts(leaf_slew) * $base / double($base + min($base, $eco_share))}
 }
 
 estimate_parasitics -placement
@@ -379,7 +381,7 @@ proc hold_inputs {} {
 }
 hold_inputs
 set pending $leaves
-for {set round 0} {$round < $cts(split_rounds) && [llength $pending]} {incr round} {
+for {set round 0} {[llength $pending]} {incr round} {
     set split {}
     foreach leaf $pending {
         if {![size_leaf $leaf [target_of $leaf]]} {
@@ -388,20 +390,17 @@ for {set round 0} {$round < $cts(split_rounds) && [llength $pending]} {incr roun
     }
     set pending {}
     foreach leaf $split {
-        if {[llength [clock_loads [output_net $leaf]]] > 1} {
+        if {$round < $cts(split_rounds) && [llength [clock_loads [output_net $leaf]]] > 1} {
             lappend pending $leaf [split_leaf $leaf]
         } else {
-            puts [format "clock tree: leaf %s of one sink over its slew, %.3f ns" [$leaf getName] [leaf_slew $leaf]]
+            puts [format "clock tree: leaf %s over its slew, %.3f ns" [$leaf getName] [leaf_slew $leaf]]
         }
     }
     if {[llength $pending]} {
-        puts "clock tree: [llength $split] leaves halved in round $round"
+        puts "clock tree: [expr {[llength $pending] / 2}] leaves halved in round $round"
         estimate_parasitics -placement
         hold_inputs
     }
-}
-foreach leaf $pending {
-    puts [format "clock tree: leaf %s over its slew, %.3f ns" [$leaf getName] [leaf_slew $leaf]]
 }
 array set leaf_cells {}
 set eco_worst 0.0
@@ -424,17 +423,29 @@ clock_tree_synthesis -clk_nets $subtree_nets -root_buf $cts(root_buffer) -buf_li
     -sink_clustering_max_diameter $cts(cluster_diameter) \
     -max_slew $cts(tree_slew) -max_skew $cts(max_skew) -no_tree_balance
 repair_clock_nets
+
+# The tree builder puts a root buffer of its own behind the ungated root,
+# so the ungated root goes, and that buffer takes the trunk's wire.
+set ungated_loads [clock_loads $ungated_net]
+if {[llength $ungated_loads] == 1 && ![[[[lindex $ungated_loads 0] getInst] getMaster] isSequential]} {
+    set first [lindex $ungated_loads 0]
+    $first disconnect
+    $first connect $trunk_net
+    odb::dbInst_destroy $ungated_root
+    odb::dbNet_destroy $ungated_net
+    set ungated_root [$first getInst]
+    puts "clock tree: [$ungated_root getName] is the ungated root"
+}
 estimate_parasitics -placement
 
-# branch balance
-# Every branch hangs from the trunk's last net, so the sinks' arrivals
-# compare directly, and the latest one sets the target for good. A branch
-# early on it gets a delay cell in front of its root, the longest that
-# does not overshoot, until its middle arrival is within the tolerance. A
-# branch short by less than any cell has its last delay cell swapped for a
-# slower one. Each cell's delay is learnt from the rounds before.
-set branches [linsert $branches 0 [list [$ungated_root findITerm A] $ungated_registers]]
-
+# balance
+# Arrivals compare directly within a branch and, since every branch hangs
+# from the trunk's last net, between branches too. The target is taken
+# once, in the first round. An early group gets a delay cell in front of
+# its root, the one that brings it nearest the target if that gains at
+# least the tolerance, until its middle arrival is within the tolerance. A group short by less than any cell has its
+# last delay cell swapped for a slower one. Each cell's delay is learnt
+# from the rounds before.
 proc arrivals {iterms} {
     set low 1e9
     set high -1e9
@@ -445,66 +456,159 @@ proc arrivals {iterms} {
     }
     list $low $high
 }
-array set expected $cts(delay_cells)
-set pending {}
-for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
-    estimate_parasitics -placement
-    set middles {}
-    foreach branch $branches {
-        lassign [arrivals [lindex $branch 1]] low high
-        lappend middles [expr {($low + $high) / 2.0}]
-        puts [format "clock tree: round %d %s %.3f - %.3f" $round [pin_name [lindex $branch 0]] $low $high]
-    }
-    foreach {index cell before base} $pending {
-        set expected($cell) [expr {($expected($cell) + $base + [lindex $middles $index] - $before) / 2.0}]
-    }
+
+proc balance {groups share name} {
+    global cts block dbu expected
     set pending {}
-    if {$round == 0} {
-        set target [tcl::mathfunc::max {*}$middles]
-    }
-    set next {}
-    set index 0
-    foreach branch $branches middle $middles {
-        lassign $branch root branch_sinks
-        set need [expr {$target - $middle}]
-        set chosen ""
-        set best 0.0
-        foreach cell [array names expected] {
-            if {$expected($cell) <= $need + $cts(balance_tolerance) / 2.0 && $expected($cell) > $best} {
-                set chosen $cell
-                set best $expected($cell)
-            }
+    set still {}
+    for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
+        estimate_parasitics -placement
+        set middles {}
+        foreach group $groups {
+            lassign [arrivals [lindex $group 1]] low high
+            lappend middles [expr {($low + $high) / 2.0}]
         }
-        set last [$root getInst]
-        if {$chosen ne "" && $need > $cts(balance_tolerance)} {
-            lassign [$last getLocation] x y
-            set buffer [insert_buffer -load_pins [list [pin_name $root]] -buffer_cell $chosen \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name clk_balance -net_name clk_balance]
-            set root [[$block findInst [get_full_name $buffer]] findITerm A]
-            lappend pending $index $chosen $middle 0.0
-        } elseif {$need > $cts(balance_tolerance) && [string match clk_balance* [$last getName]]} {
-            set present [[$last getMaster] getName]
-            set swap ""
-            set best $expected($present)
+        set sorted [lsort -real $middles]
+        foreach {index cell before base} $pending {
+            set expected($cell) [expr {($expected($cell) + $base + [lindex $middles $index] - $before) / 2.0}]
+        }
+        set pending {}
+        if {$round == 0} {
+            set target [lindex $sorted [expr {int(round($share * ([llength $sorted] - 1)))}]]
+        }
+        set moved [lmap group $groups middle $middles {
+            if {![lindex $group 2]} continue
+            set middle
+        }]
+        set moved [lsort -real $moved]
+        puts [format "clock tree: %s round %d, target %.3f, %d groups of %d that may move, their middles %.3f to %.3f" \
+            $name $round $target [llength $moved] [llength $groups] [lindex $moved 0] [lindex $moved end]]
+        set next {}
+        set index 0
+        foreach group $groups middle $middles {
+            lassign $group root group_sinks movable
+            set need [expr {$target - $middle}]
+            if {!$movable} {
+                lappend next $group
+                incr index
+                continue
+            }
+            set chosen ""
+            set best [expr {$need - $cts(balance_tolerance)}]
             foreach cell [array names expected] {
-                set delay $expected($cell)
-                if {$delay > $best && $delay <= $expected($present) + $need + $cts(balance_tolerance) / 2.0} {
-                    set swap $cell
-                    set best $delay
+                if {abs($need - $expected($cell)) <= $best} {
+                    set chosen $cell
+                    set best [expr {abs($need - $expected($cell))}]
                 }
             }
-            if {$swap ne ""} {
-                $last swapMaster [[ord::get_db] findMaster $swap]
-                lappend pending $index $swap $middle $expected($present)
+            set last [$root getInst]
+            if {$chosen ne "" && $need > $cts(balance_tolerance)} {
+                lassign [$last getLocation] x y
+                set buffer [insert_buffer -load_pins [list [pin_name $root]] -buffer_cell $chosen \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name $name -net_name $name]
+                set root [[$block findInst [get_full_name $buffer]] findITerm A]
+                lappend pending $index $chosen $middle 0.0
+            } elseif {$need > $cts(balance_tolerance) && [string match $name* [$last getName]]} {
+                set present [[$last getMaster] getName]
+                set swap ""
+                set best $expected($present)
+                foreach cell [array names expected] {
+                    set delay $expected($cell)
+                    if {$delay > $best && $delay <= $expected($present) + $need + $cts(balance_tolerance) / 2.0} {
+                        set swap $cell
+                        set best $delay
+                    }
+                }
+                if {$swap ne ""} {
+                    $last swapMaster [[ord::get_db] findMaster $swap]
+                    lappend pending $index $swap $middle $expected($present)
+                }
+            }
+            lappend next [list $root $group_sinks $movable]
+            incr index
+        }
+        set groups $next
+        if {![llength $pending]} break
+    }
+    return $groups
+}
+array set expected $cts(delay_cells)
+
+# Within each branch first: every leaf and register gate of the ungated
+# branch, where the port registers are, moves towards the cts(trim_share)
+# point of the branch's arrivals, since the tree above sees the leaves'
+# inputs and not how fast each leaf is. In a gated branch only its
+# register gates move, against its leaves.
+proc bank_registers {gate} {
+    global cts
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [clock_loads $net] {
+                set inst [$iterm getInst]
+                if {[string match $cts(spare_pattern) [$inst getName]]} continue
+                if {[$inst isBlock] || [[$inst getMaster] isSequential]} {
+                    lappend found $iterm
+                } else {
+                    lappend next [output_net $inst]
+                }
             }
         }
-        lappend next [list $root $branch_sinks]
-        incr index
+        set nets $next
     }
-    set branches $next
-    if {![llength $pending]} break
+    return $found
 }
+set ungated_groups {}
+foreach leaf $leaves {
+    set group [list [$leaf findITerm A] [clock_loads [output_net $leaf]]]
+    if {[lsearch -exact $ungated_leaves $leaf] >= 0} {
+        lappend ungated_groups [concat $group 1]
+    }
+}
+set owner [dict create]
+foreach iterm $ungated_registers {
+    dict set owner [$iterm getInst] 1
+}
+foreach gate $register_gates {
+    set bank [bank_registers $gate]
+    if {[llength $bank] && [dict exists $owner [[lindex $bank 0] getInst]]} {
+        lappend ungated_groups [list [$gate findITerm CLK] $bank 1]
+    }
+}
+balance $ungated_groups $cts(trim_share) clk_trim
+foreach branch $branches {
+    set groups {}
+    set nested 0
+    set owner [dict create]
+    foreach iterm [lindex $branch 1] {
+        dict set owner [$iterm getInst] 1
+    }
+    foreach leaf $leaves {
+        if {[lsearch -exact $ungated_leaves $leaf] >= 0} continue
+        set loads [clock_loads [output_net $leaf]]
+        if {[dict exists $owner [[lindex $loads 0] getInst]]} {
+            lappend groups [list [$leaf findITerm A] $loads 0]
+        }
+    }
+    foreach nested_gate $register_gates {
+        set bank [bank_registers $nested_gate]
+        if {[llength $bank] && [dict exists $owner [[lindex $bank 0] getInst]]} {
+            lappend groups [list [$nested_gate findITerm CLK] $bank 1]
+            incr nested
+        }
+    }
+    if {$nested} {
+        balance $groups $cts(trim_share) clk_trim
+    }
+}
+
+# Then each branch as a whole, on the latest one.
+set branches [linsert $branches 0 [list [$ungated_root findITerm A] $ungated_registers]]
+set branches [lmap branch $branches { concat $branch 1 }]
+balance $branches 1.0 clk_balance
 puts "clock tree: delays learnt [array get expected]"
 detailed_placement
 

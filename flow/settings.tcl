@@ -150,11 +150,11 @@ set cts(delay_cells) {
     sky130_fd_sc_hd__clkdlybuf4s18_1 0.46
     sky130_fd_sc_hd__clkdlybuf4s15_2 0.38
     sky130_fd_sc_hd__clkdlybuf4s15_1 0.41
-    sky130_fd_sc_hd__clkbuf_16 0.21
     sky130_fd_sc_hd__clkbuf_2 0.2
     sky130_fd_sc_hd__clkbuf_1 0.23
 }
 set cts(balance_tolerance) 0.06
+set cts(trim_share) 0.75
 set cts(balance_rounds) 16
 set cts(hold_margin) 0.05
 
