@@ -315,13 +315,13 @@ puts "clock tree: [llength $spare_flops] spare flops on the nearest ungated leav
 # Each leaf gets the smallest buffer whose slowest clock pin stays within
 # cts(leaf_slew) at the slow corner on placement estimates, with the
 # leaf's input slew set to cts(leaf_input_slew) until the tree above is
-# built. The leaves are sized first, so that the tree above balances
-# their own delays. A leaf that the largest leaf buffer cannot hold to it
-# is halved, the second half on a buffer beside the first. A leaf beside
-# revision B's room is held to a tighter slew, in proportion to the flops
-# that it will take: its share of cts(eco_flops), but never more than its
-# own sinks, because each new flop joins a leaf beside the register that
-# it pairs with.
+# built. The leaves are sized before the tree above, which sees their
+# inputs but not how fast each leaf is. A leaf that the largest leaf
+# buffer cannot hold to it is halved, the second half on a buffer beside
+# the first. A leaf beside revision B's room is held to a tighter slew, in
+# proportion to the flops that it will take: its share of cts(eco_flops),
+# but never more than its own sinks, because each new flop joins a leaf
+# beside the register that it pairs with.
 proc leaf_slew {leaf} {
     set worst 0.0
     foreach iterm [clock_loads [output_net $leaf]] {
@@ -437,6 +437,33 @@ if {[llength $ungated_loads] == 1 && ![[[[lindex $ungated_loads 0] getInst] getM
     puts "clock tree: [$ungated_root getName] is the ungated root"
 }
 estimate_parasitics -placement
+
+# Leaves again, on the slews that the tree above gives them: each is held
+# to cts(built_slew), or to its own tighter target beside revision B's
+# room, and one with an SRAM clock pin to cts(macro_slew), since the route
+# into the macro's pin is longer than the estimate. A leaf over it takes
+# the next sizes up. Only now, so that the tree above is built on the same
+# leaves either way; the trim below takes up the time that they gain.
+set resized 0
+foreach leaf $leaves {
+    set target [expr {min($cts(built_slew), [target_of $leaf])}]
+    foreach iterm [clock_loads [output_net $leaf]] {
+        if {[[$iterm getInst] isBlock]} {
+            set target $cts(macro_slew)
+        }
+    }
+    if {[leaf_slew $leaf] <= $target} continue
+    set size [lsearch -exact $cts(leaf_buffers) [[$leaf getMaster] getName]]
+    foreach cell [lrange $cts(leaf_buffers) [expr {$size + 1}] end] {
+        $leaf swapMaster [[ord::get_db] findMaster $cell]
+        if {[leaf_slew $leaf] <= $target} break
+    }
+    incr resized
+    if {[leaf_slew $leaf] > $target} {
+        puts [format "clock tree: leaf %s over its slew on %s, %.3f ns" [$leaf getName] [[$leaf getMaster] getName] [leaf_slew $leaf]]
+    }
+}
+puts "clock tree: $resized leaves sized up behind the tree"
 
 # balance
 # Arrivals compare directly within a branch and, since every branch hangs

@@ -134,6 +134,11 @@ set cts(leaf_buffers) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky13
 # kit's clkbuf tables; the rest is left for extraction.
 set cts(leaf_slew) 0.22
 set cts(leaf_input_slew) 0.25
+# On release 1.1's placement a leaf at 0.220 ns here behind the tree gave
+# 150.3 ps at the typical corner, and an SRAM pin on a leaf held to
+# 0.22 ns 204 ps.
+set cts(built_slew) 0.215
+set cts(macro_slew) 0.12
 set cts(split_rounds) 3
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
