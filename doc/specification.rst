@@ -725,6 +725,45 @@ macro loads only in the cycle after an access. Between accesses the macro
 holds its read data, so the register holds the same value that it would
 load.
 
+Power
+-----
+
+Power is judged on the bench's workload at 106 MHz with sign-off's power
+check. Cell power is ``power_mw - macro_power_mw``, the standard cells
+alone: release 1.1's base took 59.7 mW, and release 1.2 holds revision A
+to at most 44.8 mW, 25% less. The SRAMs' power by their typical Liberty is
+reported beside it as an estimate, outside the target, as is the 8 mW that
+sign-off adds for each SRAM.
+
+The saving was split by measure from trials on release 1.1's floorplan
+(run r43), and the split below replaces the first budget of 6.5, 3.0, 4.5
+and 1.0 mW. Register gates outside the arrays take the clock pins of their
+banks off the ungated tree as well, so most of the tree's saving comes
+with them, and on the gated netlist the tree built for power adds less
+than on release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - first budget
+     - measured in the trials
+   * - register clock gates outside the arrays (1,454 flip-flops)
+     - 6.5 mW
+     - 6.2 mW in the flip-flops and about 6.5 mW in the clock tree
+   * - register clock gates inside the arrays (574 flip-flops)
+     - 3.0 mW
+     - 1.3 mW
+   * - clock tree built for power
+     - 4.5 mW
+     - 5.6 mW on release 1.1's netlist, 2.2 mW more on the gated one
+   * - sizing after closure
+     - 1.0 mW
+     - 0.1 to 0.2 mW
+   * - SRAM clock gates (outside the target, estimate)
+     - none
+     - 51.2 mW of the SRAMs' own Liberty power
+
 RTL freeze
 ----------
 

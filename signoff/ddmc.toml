@@ -10,6 +10,14 @@ patience = 2
 
 # The post-route repair reads sign-off's parasitics of the layout before
 # it, which make gets with -D layout=build/flow/11_finish.def.
+# Release 1.2 respun the base for power: cell power on the workload, all
+# but the SRAMs' own Liberty and the 8 mW that sign-off adds for each, is
+# held 25% under release 1.1's 59.7 mW.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 44.8
+
 [vars]
 layout = "build/flow/ddmc.def"
 
