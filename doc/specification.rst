@@ -750,13 +750,13 @@ than on release 1.1's.
      - measured in the trials
    * - register clock gates outside the arrays (1,454 flip-flops)
      - 6.5 mW
-     - 6.2 mW in the flip-flops and about 6.5 mW in the clock tree
+     - 6.2 mW in the flip-flops and about 6.7 mW in the clock tree
    * - register clock gates inside the arrays (574 flip-flops)
      - 3.0 mW
      - 1.3 mW
    * - clock tree built for power
      - 4.5 mW
-     - 5.6 mW on release 1.1's netlist, 2.2 mW more on the gated one
+     - 5.6 mW on release 1.1's netlist, 2.3 mW more on the gated one
    * - sizing after closure
      - 1.0 mW
      - 0.1 to 0.2 mW
