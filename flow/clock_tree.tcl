@@ -674,6 +674,7 @@ proc clock_census {label} {
 clock_census "cells before repair"
 set held [lmap inst [clock_cells] { $inst getName }]
 set_dont_touch [get_cells $held]
+hold_spare_flops
 
 repair_nets
 repair_timing -setup -hold -hold_margin $cts(hold_margin)

@@ -42,10 +42,36 @@ proc open_stage {name {tree 0}} {
     read_views
     read_db $build/$name.odb
     read_constraints $tree
+    if {$tree} {
+        hold_spare_flops
+    }
+}
+
+# Spare flops stay free while the tree is built, since a dont_touch sink
+# stops the tree builder. Behind the tree the repairs must not size them
+# (the spare check counts a resized spare as missing), so they are held
+# while a stage runs and freed again when it is saved.
+proc hold_spare_flops {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_*_flop_* [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend ::held_spare_flops $inst
+        }
+    }
+}
+
+proc free_spare_flops {} {
+    if {[info exists ::held_spare_flops]} {
+        foreach inst $::held_spare_flops {
+            $inst setDoNotTouch 0
+        }
+        unset ::held_spare_flops
+    }
 }
 
 proc save_stage {name} {
     global build
+    free_spare_flops
     write_db $build/$name.odb
     write_def $build/$name.def
     write_verilog $build/$name.v
