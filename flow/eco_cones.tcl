@@ -115,6 +115,20 @@ proc is_gate {master} {
     expr {[string match sky130_fd_sc_hd__* $master] && ![is_register $master] && ![string match *sdlclkp* $master]}
 }
 
+proc is_tie {master} {
+    string match sky130_fd_sc_hd__conb_* $master
+}
+
+# The base's tie cell of the same name, such as one of the ID register's
+# revision byte, or "" where the base has none
+proc base_tie {name} {
+    global base_instances
+    if {[dict exists $base_instances $name] && [is_tie [lindex [dict get $base_instances $name] 0]]} {
+        return $name
+    }
+    return ""
+}
+
 proc family {master} {
     regsub {_\d+$} $master {} master
     return $master
@@ -329,7 +343,7 @@ dict for {name record} $instances {
 # register, or a gate to copy.
 set forbidden [dict create]
 proc leaf_of {net reuse} {
-    global inputs_of_kept drivers instances inputs new_registers reusable forbidden
+    global inputs_of_kept drivers instances inputs new_registers reusable forbidden base_instances
     if {[dict exists $inputs_of_kept $net]} {
         return [dict get $inputs_of_kept $net]
     }
@@ -349,6 +363,14 @@ proc leaf_of {net reuse} {
     }
     if {[string match *sdlclkp* $master]} {
         error "eco cones: the clock gate $driver drives $net inside a cone"
+    }
+
+    # A tie cell that the base keeps under the same name is taken by name,
+    # like a macro pin, and never copied: a new revision number is then a
+    # change of the pin that a gate reads.
+    if {[is_tie $master] && [base_tie $driver] ne ""
+        && [dict exists [lindex [dict get $base_instances $driver] 1] $pin]} {
+        return [list macro $driver $pin]
     }
     if {$reuse} {
         set value [signature revb $net]
@@ -582,6 +604,14 @@ foreach candidate [dict keys $candidates] {
     set wanted [expr {$ok(1) & $care}]
     if {$care == 0} continue
 
+    # A net of a kept tie cell moves to another pin of that cell or stays.
+    # Driving it from logic would cut the tie off, and the sweep would then
+    # remove it.
+    set tie ""
+    if {[dict exists $base_drivers $candidate]} {
+        set tie [base_tie [lindex [dict get $base_drivers $candidate] 0]]
+    }
+
     # the cheapest revision-B net that gives the wanted values
     set best ""
     set copy_cost 0
@@ -589,6 +619,7 @@ foreach candidate [dict keys $candidates] {
         set revb_net [lindex [dict get $changed_base [lindex $sink 1]/[lindex $sink 2]] 2]
         set copy_cost [expr {$copy_cost + [cost $revb_net]}]
         dict for {option depth} [cone_nets revb $revb_net $eco(rectify_depth)] {
+            if {$tie ne "" && [lindex [dict get $drivers $option] 0] ne $tie} continue
             set value [signature revb $option]
             if {($value & $care) == $wanted} {
                 set invert 0
@@ -607,7 +638,7 @@ foreach candidate [dict keys $candidates] {
         incr rejected(none)
         continue
     }
-    if {[lindex $best 2] >= $copy_cost} {
+    if {$tie eq "" && [lindex $best 2] >= $copy_cost} {
         incr rejected(dearer)
         continue
     }
@@ -653,13 +684,13 @@ set kept_plain 0
 foreach name $new_registers {
     lassign [dict get $instances $name] master pins
     if {![regexp {__dfxtp_\d+$} $master] || ![dict exists $pins D] || ![dict exists $pins Q]} continue
-    set plain 0
+    set plain_flop 0
     foreach pattern $eco(plain_registers) {
         if {[string match $pattern $name]} {
-            set plain 1
+            set plain_flop 1
         }
     }
-    if {$plain} {
+    if {$plain_flop} {
         incr kept_plain
         continue
     }
