@@ -84,6 +84,17 @@ proc regions {iterms limit span} {
     concat [regions $low $limit $span] [regions $high $limit $span]
 }
 
+proc span_of {iterms} {
+    global dbu
+    if {[llength $iterms] < 2} {
+        return 0.0
+    }
+    set xs [lmap iterm $iterms { lindex [point $iterm] 0 }]
+    set ys [lmap iterm $iterms { lindex [point $iterm] 1 }]
+    expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}
+}
+
 proc drive {iterms name cell} {
     global block
     set buffer [insert_buffer -load_pins [lmap iterm $iterms { pin_name $iterm }] -buffer_cell $cell \
@@ -103,7 +114,8 @@ set spare_flops {}
 foreach iterm [clock_loads $clk_net] {
     set inst [$iterm getInst]
     if {[is_gate $inst]} {
-        if {[llength [clock_loads [[$inst findITerm GCLK] getNet]]] > $cts(gate_bank_limit)} {
+        set gated_loads [clock_loads [[$inst findITerm GCLK] getNet]]
+        if {[llength $gated_loads] > $cts(gate_bank_limit) || [span_of $gated_loads] > $cts(gate_reach)} {
             lappend trunk_gates $inst
         } else {
             lappend register_gates $inst
@@ -112,10 +124,21 @@ foreach iterm [clock_loads $clk_net] {
         lappend spare_flops $inst
     }
 }
+# A register gate behind a trunk gate whose bank spans more than
+# cts(gate_reach) hangs at the top of that gate's subtree, beside it, with
+# a subtree of its own. Fed at the leaves, its bank came out a subtree
+# later than its neighbours (1 ns on r44's first tree), and driving its
+# far leaves itself it broke the slew limit (1.4 ns on r43's trial).
+set hung_gates {}
 foreach gate $trunk_gates {
-    foreach iterm [clock_loads [[$gate findITerm GCLK] getNet]] {
-        if {[is_gate [$iterm getInst]]} {
-            lappend register_gates [$iterm getInst]
+    set parent [[$gate findITerm GCLK] getNet]
+    foreach iterm [clock_loads $parent] {
+        set inst [$iterm getInst]
+        if {![is_gate $inst]} continue
+        if {[span_of [clock_loads [[$inst findITerm GCLK] getNet]]] > $cts(gate_reach)} {
+            lappend hung_gates $inst $parent
+        } else {
+            lappend register_gates $inst
         }
     }
 }
@@ -179,9 +202,12 @@ lassign [location_of $sinks] centre_x centre_y
 # delay, so the trunk gates sit together where the trunk ends, and each
 # subtree carries its own long wire from there. A register gate sits at
 # the middle of its bank.
-foreach gate $trunk_gates {
+foreach gate [concat $trunk_gates [dict keys $hung_gates]] {
     $gate setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
     $gate setPlacementStatus PLACED
+}
+dict for {gate parent} $hung_gates {
+    [$gate findITerm CLK] disconnect
 }
 foreach gate $register_gates {
     set bank [bank_of $gate]
@@ -282,11 +308,12 @@ foreach gate $trunk_gates {
     make_leaves [bank_of $gate] $cts(leaf_size) ${name}_leaf
 }
 
-# A register gate drives a bank of up to cts(gate_direct) sinks itself,
-# as a leaf buffer would; a larger bank gets leaves of its own.
-foreach gate $register_gates {
+# A register gate drives a bank of up to cts(gate_direct) sinks within a
+# leaf's span itself, as a leaf buffer would; a larger or wider bank gets
+# leaves of its own.
+foreach gate [concat $register_gates [dict keys $hung_gates]] {
     set bank [bank_of $gate]
-    if {[llength $bank] > $cts(gate_direct)} {
+    if {[llength [regions $bank $cts(gate_direct) $cts(leaf_span)]] > 1} {
         make_leaves $bank $cts(leaf_size) [regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]_leaf
     }
 }
@@ -417,12 +444,16 @@ sta::remove_delay_slew_annotations
 
 # tree above the leaves
 set subtree_nets [concat [list [$ungated_net getName]] \
-    [lmap gate $trunk_gates { [[$gate findITerm GCLK] getNet] getName }] smp_clk]
+    [lmap gate [concat $trunk_gates [dict keys $hung_gates]] { [[$gate findITerm GCLK] getNet] getName }] smp_clk]
+puts "clock tree: [dict size $hung_gates] register gates hung at the top of their trunk gate's subtree"
 clock_tree_synthesis -clk_nets $subtree_nets -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -sink_clustering_buffer $cts(buffers) -sink_clustering_size $cts(cluster_size) \
     -sink_clustering_max_diameter $cts(cluster_diameter) \
     -max_slew $cts(tree_slew) -max_skew $cts(max_skew) -no_tree_balance
 repair_clock_nets
+dict for {gate parent} $hung_gates {
+    [$gate findITerm CLK] connect $parent
+}
 
 # The tree builder puts a root buffer of its own behind the ungated root,
 # so the ungated root goes, and that buffer takes the trunk's wire.
@@ -445,6 +476,7 @@ estimate_parasitics -placement
 # the next sizes up. Only now, so that the tree above is built on the same
 # leaves either way; the trim below takes up the time that they gain.
 set resized 0
+set still_over {}
 foreach leaf $leaves {
     set target [expr {min($cts(built_slew), [target_of $leaf])}]
     foreach iterm [clock_loads [output_net $leaf]] {
@@ -460,10 +492,25 @@ foreach leaf $leaves {
     }
     incr resized
     if {[leaf_slew $leaf] > $target} {
-        puts [format "clock tree: leaf %s over its slew on %s, %.3f ns" [$leaf getName] [[$leaf getMaster] getName] [leaf_slew $leaf]]
+        lappend still_over $leaf $target
     }
 }
 puts "clock tree: $resized leaves sized up behind the tree"
+
+# A leaf still over on the largest leaf buffer is halved, both halves on
+# the same input, since its routed clock pins would come out over the
+# typical corner's limit.
+set halves {}
+foreach {leaf target} $still_over {
+    lappend halves $leaf $target [split_leaf $leaf] $target
+}
+estimate_parasitics -placement
+foreach {half target} $halves {
+    if {![size_leaf $half $target]} {
+        puts [format "clock tree: leaf %s over its slew on %s, %.3f ns" [$half getName] [[$half getMaster] getName] [leaf_slew $half]]
+    }
+}
+puts "clock tree: [expr {[llength $still_over] / 2}] leaves halved behind the tree"
 
 # balance
 # Arrivals compare directly within a branch and, since every branch hangs

@@ -117,6 +117,7 @@ set detail(slew_margin) 30
 set cts(gate_pattern) sky130_fd_sc_hd__sdlclkp_*
 set cts(gate_bank_limit) 128
 set cts(gate_direct) 12
+set cts(gate_reach) 250.0
 set cts(spare_pattern) spare_*_flop_*
 set cts(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(root_inset) 20.0
