@@ -48,7 +48,15 @@ Clocks
 relation to ``clk``. In scan shift both run at 25 MHz. The block has no
 clock output and no divided clock.
 
-The clock tree is the same in both revisions: the ECO added no clock
+Inside the block ``clk`` passes through latch-based clock gates
+(``sky130_fd_sc_hd__sdlclkp``): one for each array, power unit and code
+table, one for each bank of registers that holds its value in most cycles,
+and one for each used SRAM port, enabled by that port's select. While
+``scan_en`` is high every register gate is open, and the SRAM gates stay
+closed because the selects are off. The tree is balanced through the
+gates, so a gated bank sees the clock when its plain neighbours do.
+
+The clock tree is the same in all three revisions: the ECO added no clock
 buffer and moved none, and its new registers hang on existing leaves.
 Insertion delay is the mean arrival over every register of the clock,
 from the block's pin, with parasitics extracted at each corner, and skew

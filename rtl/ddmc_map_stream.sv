@@ -84,8 +84,8 @@ module ddmc_map_stream
 
   // buffer
   logic [BUFFER_DEPTH-1:0] buffer_clk;
-  logic [31:0]       buffer_data [BUFFER_DEPTH];
-  logic              buffer_last [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0][31:0] buffer_data;
+  logic [BUFFER_DEPTH-1:0]       buffer_last;
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
   logic [2:0]        buffer_count;

@@ -32,7 +32,7 @@ module ddmc_peak_tracker
   logic [31:0] input_value;
 
   logic [DOPPLER_ROWS-1:0] last_clk;
-  logic [31:0] last_value [DOPPLER_ROWS];
+  logic [DOPPLER_ROWS-1:0][31:0] last_value;
   logic [31:0] lower_value;
 
   logic        pair_valid;
