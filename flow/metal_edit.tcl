@@ -307,36 +307,43 @@ proc find_select {register} {
     }
     set rows [lmap row [cone_table $gates $leaves] { dict create {*}$row }]
     set flip [expr {1 << [lsearch -exact $leaves $q]}]
+    # A select may be active low, as the NAND of a decode and a strobe.
     set best ""
+    set best_level 1
     foreach candidate [dict keys $::cone_depth] {
         if {$candidate in [list $q $d]} continue
-        set seen {}
-        set holds 1
-        for {set index 0} {$index < [llength $rows]} {incr index} {
-            set values [lindex $rows $index]
-            set flipped [lindex $rows [expr {$index ^ $flip}]]
-            set select [dict get $values [key $candidate]]
-            if {[dict get $flipped [key $candidate]] != $select ||
-                ($select == 0 && [dict get $values [key $d]] != [dict get $values [key $q]]) ||
-                ($select == 1 && [dict get $values [key $d]] != [dict get $flipped [key $d]])} {
-                set holds 0
-                break
+        foreach level {1 0} {
+            set seen {}
+            set holds 1
+            for {set index 0} {$index < [llength $rows]} {incr index} {
+                set values [lindex $rows $index]
+                set flipped [lindex $rows [expr {$index ^ $flip}]]
+                set select [dict get $values [key $candidate]]
+                if {[dict get $flipped [key $candidate]] != $select ||
+                    ($select != $level && [dict get $values [key $d]] != [dict get $values [key $q]]) ||
+                    ($select == $level && [dict get $values [key $d]] != [dict get $flipped [key $d]])} {
+                    set holds 0
+                    break
+                }
+                dict set seen $select 1
             }
-            dict set seen $select 1
-        }
-        if {$holds && [dict size $seen] == 2 &&
-            ($best eq "" || [dict get $::cone_depth $candidate] > [dict get $::cone_depth $best])} {
-            set best $candidate
+            if {$holds && [dict size $seen] == 2 &&
+                ($best eq "" || [dict get $::cone_depth $candidate] > [dict get $::cone_depth $best])} {
+                set best $candidate
+                set best_level $level
+            }
         }
     }
     if {$best eq ""} {
         error "metal edit: no select found in the logic in front of $register/D"
     }
-    return $best
+    return [list $best $best_level]
 }
 
-# The input of a gate that, low, hides the gate's input on pin.
-proc and_partner {iterm} {
+# The input of a gate that, low, hides the gate's input on pin; the
+# nets in skip are never the partner (a register's own output, which in
+# an a21boi hides the data input too).
+proc and_partner {iterm {skip {}}} {
     set inst [$iterm getInst]
     set pin_net [name_of [$iterm getNet]]
     set output ""
@@ -352,7 +359,7 @@ proc and_partner {iterm} {
     lassign $function expression inputs
     set partners {}
     foreach partner $inputs {
-        if {$partner eq $pin_net} continue
+        if {$partner eq $pin_net || $partner in $skip} continue
         set hides 1
         foreach row [cone_table [list [list out $expression]] $inputs] {
             array set value $row
@@ -442,7 +449,7 @@ proc port_partner {register port {depth 4}} {
         if {$iterm eq "" || [gate_function $iterm] eq ""} continue
         foreach input [signal_iterms [$iterm getInst]] {
             if {[$input isOutputSignal] || [name_of [$input getNet]] ni $port_copies} continue
-            set partner [and_partner $input]
+            set partner [and_partner $input [list [net_of $register Q]]]
             if {$partner ne "" && $partner ni $partners} {
                 lappend partners $partner
             }
@@ -464,10 +471,19 @@ proc driver_of_inst {inst} {
 }
 
 # A net that must be the AND of the given nets, checked on its cone.
-proc expect_and {net_name inputs what} {
+proc expect_and {net_name inputs what {level 1}} {
     lassign [cone $net_name 6 $inputs] gates leaves
     if {[lsort $leaves] ne [lsort $inputs]} {
-        error "metal edit: $what $net_name reads [lsort $leaves], not [lsort $inputs]"
+        # The net may be built from the inputs' own leaves rather than
+        # from the inputs: both are then compared on those leaves.
+        set ::cone_gates {}
+        set ::cone_leaves {}
+        set ::cone_depth [dict create]
+        foreach net [concat [list $net_name] $inputs] {
+            cone_visit $net 6 {}
+        }
+        set gates $::cone_gates
+        set leaves $::cone_leaves
     }
     foreach row [cone_table $gates $leaves] {
         array set value $row
@@ -475,8 +491,8 @@ proc expect_and {net_name inputs what} {
         foreach input $inputs {
             set all [expr {$all & $value([key $input])}]
         }
-        if {$value([key $net_name]) != $all} {
-            error "metal edit: $what $net_name is not the AND of $inputs"
+        if {$value([key $net_name]) != ($level ? $all : !$all)} {
+            error "metal edit: $what $net_name is not the [expr {$level ? "AND" : "NAND"}] of $inputs"
         }
     }
 }

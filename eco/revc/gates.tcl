@@ -25,8 +25,9 @@ foreach bit {0 1 2 3 4} {
 # revision B's decodes, write enable and clear strobe
 set enable_decode [found "IRQ_ENABLE read decode" [read_partner $enable4 $hrdata4]]
 set status_decode [found "IRQ_STATUS read decode" [read_partner $status4 $hrdata4]]
-set enable_write [found "IRQ_ENABLE write enable" [find_select $enable4]]
-expect_and $enable_write [list $enable_decode $write_phase] "IRQ_ENABLE write enable"
+lassign [find_select $enable4] enable_write write_level
+found "IRQ_ENABLE write enable" $enable_write
+expect_and $enable_write [list $enable_decode $write_phase] "IRQ_ENABLE write enable" $write_level
 set status_clear [found "IRQ_STATUS clear strobe" [port_partner $status4 {ahb_hwdata[4]}]]
 expect_and $status_clear [list $status_decode $write_phase] "IRQ_STATUS clear strobe"
 set irq_old [found "irq's register input" [net_of $irq D]]
@@ -113,8 +114,9 @@ connect $status_flop D revc_status5_next
 
 # IRQ_ENABLE[5]
 set enable5_next [spare mux2 {*}[centre [list $enable4]]]
-connect $enable5_next A0 $enable
-connect $enable5_next A1 $hwdata5
+# the mux's inputs swap where the write enable is active low
+connect $enable5_next [expr {$write_level ? "A0" : "A1"}] $enable
+connect $enable5_next [expr {$write_level ? "A1" : "A0"}] $hwdata5
 connect $enable5_next S $enable_write
 connect $enable5_next X revc_enable5_next
 connect $enable_flop D revc_enable5_next
