@@ -60,7 +60,8 @@ The clock tree is the same in all three revisions: the ECO added no clock
 buffer and moved none, and its new registers hang on existing leaves.
 Insertion delay is the mean arrival over every register of the clock,
 from the block's pin, with parasitics extracted at each corner, and skew
-is the spread of those arrivals (revision A, own clock report of run r25):
+is the spread of those arrivals at the registers on port paths
+(revision A, own clock report of run r46):
 
 .. list-table::
    :header-rows: 1
@@ -69,14 +70,14 @@ is the spread of those arrivals (revision A, own clock report of run r25):
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk`` insertion (skew)
-     - 3.95 ns (0.32 ns)
-     - 2.18 ns (0.20 ns)
-     - 1.45 ns (0.15 ns)
-   * - ``smp_clk`` insertion (skew)
-     - 2.09 ns (0.08 ns)
-     - 1.15 ns (0.05 ns)
-     - 0.77 ns (0.03 ns)
+   * - ``clk`` insertion (port-register skew)
+     - 3.59 ns (0.77 ns)
+     - 1.95 ns (0.41 ns)
+     - 1.28 ns (0.28 ns)
+   * - ``smp_clk`` insertion (port-register skew)
+     - 1.10 ns (0.08 ns)
+     - 0.62 ns (0.05 ns)
+     - 0.42 ns (0.04 ns)
 
 In revision B the leaves that took the new registers carry more load, so
 their registers see the clock up to 0.07 ns later at ss. The
@@ -126,8 +127,18 @@ are joined to them). The grid's met5 straps run east to west every
 27.2 um. The block expects the chip's rails at both ends of every fourth
 strap, on the west and east edges, 36 points for each supply, as listed in
 ``signoff/ddmc.sources.toml``. The block's static IR drop with those
-feeds is 0.62% of the rail, an estimate that rests on 8 mW for each SRAM.
+feeds is 0.37% of the rail (run r46), an estimate that rests on 8 mW for
+each SRAM.
 The chip's own drop up to these points adds to it within the 2.5% limit.
+
+On the bench's workload at 106 MHz, revision A takes 123.6 mW by
+sign-off's power check (run r46): 43.2 mW in the standard cells, 0.4 mW in
+the SRAMs by their own typical Liberty and the 80 mW that sign-off adds
+as 8 mW for each SRAM. The SRAM figures are estimates, since the macros
+have a typical view only and their Liberty charges energy on clock edges
+alone; with their clocks gated the macros see an edge only in a cycle
+that accesses them. Activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 Software
 --------
