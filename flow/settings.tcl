@@ -208,7 +208,11 @@ set eco(inverter) sky130_fd_sc_hd__inv_2
 set eco(small_bits) 4
 set eco(route_passes) 3
 set eco(leaf_sinks) 24
-set eco(leaf_new) 8
+# The base's leaves beside the ECO's room are sized for four new flops
+# each (cts(eco_leaf_size), cts(eco_flops)); at eight, 73 new registers
+# found no leaf within the slew target and 76 clock pins came out over
+# 150 ps at the typical corner (r46).
+set eco(leaf_new) 4
 # New registers that load a new value or hold their own become enable
 # flops, so the patch needs no choice gate for them.
 set eco(twins) {edfxtp sedfxtp}
