@@ -371,6 +371,39 @@ reasons below, so they have no test.
        run cuts a ``CODE_RATE`` write with a reset and reads 0 back, which
        checks the register but cannot show this mutant.
 
+Mutants of the respun RTL
+-------------------------
+
+Release 1.2 gates the clocks of many banks and of the SRAM ports, and the
+bench stays exactly as it measured release 1.1, so no run was added for
+them. Sign-off's mutant check on the respun base (run r46) caught 28 of 30
+mutants and 19 of 20 of the control mutants. These were not caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no run shows it
+   * - ``u_coarse_array.delay[7]`` stuck at 0
+     - Bit 7 of the coarse array's delay moves the code phase by
+       2^-15 chip, far less than any map difference that the bench
+       checks. A run with a delay stepped in that bit and the code phase
+       compared at the array would catch it.
+   * - a constant bit of the Farrow coefficient of lag 10
+     - The change shifts one coefficient of one interpolator column by a
+       small amount, which moves that column's fine map values by less
+       than the bench's tolerance.
+   * - ``write_phase`` of the register file without its reset
+     - As in release 1.1, above.
+   * - enable of ``u_fine_map_0.u_port0_gate`` stuck at 1 (set aside by
+       sign-off)
+     - An SRAM gate that stays open clocks the macro in every cycle, which
+       changes its power and nothing that a port can show. The enable-duty
+       run (``make -f scripts/enable_duty.mk enable-duty``) reads each
+       gate's open cycles and fails on a gate open in over half of them,
+       but it is not part of the bench.
+
 Revision B cases
 ----------------
 
