@@ -386,14 +386,11 @@ mutants and 19 of 20 of the control mutants. These were not caught:
    * - mutant
      - why no run shows it
    * - ``u_coarse_array.delay[7]`` stuck at 0
-     - Bit 7 of the coarse array's delay moves the code phase by
-       2^-15 chip, far less than any map difference that the bench
-       checks. A run with a delay stepped in that bit and the code phase
-       compared at the array would catch it.
+     - Bit 7 of the delay is 2^-15 chip of code phase. No run showed a
+       difference, and the cause was not analysed further.
    * - a constant bit of the Farrow coefficient of lag 10
-     - The change shifts one coefficient of one interpolator column by a
-       small amount, which moves that column's fine map values by less
-       than the bench's tolerance.
+     - The change shifts one coefficient of one interpolator column. No
+       run showed a difference, and the cause was not analysed further.
    * - ``write_phase`` of the register file without its reset
      - As in release 1.1, above.
    * - enable of ``u_fine_map_0.u_port0_gate`` stuck at 1 (set aside by
