@@ -208,11 +208,7 @@ set eco(inverter) sky130_fd_sc_hd__inv_2
 set eco(small_bits) 4
 set eco(route_passes) 3
 set eco(leaf_sinks) 24
-# The base's leaves beside the ECO's room are sized for four new flops
-# each (cts(eco_leaf_size), cts(eco_flops)); at eight, 73 new registers
-# found no leaf within the slew target and 76 clock pins came out over
-# 150 ps at the typical corner (r46).
-set eco(leaf_new) 4
+set eco(leaf_new) 8
 # New registers that load a new value or hold their own become enable
 # flops, so the patch needs no choice gate for them.
 set eco(twins) {edfxtp sedfxtp}
@@ -223,6 +219,12 @@ set eco(enable_depth) 3
 set eco(plain_registers) {u_sequencer.coarse_margin*}
 set eco(leaf_slew) 0.4
 set eco(leaf_slew_target) 0.18
+# The new flops gather beside the tracker's rows. With these settings 73
+# new registers found no leaf within the slew target and 76 clock pins
+# came out over 150 ps at the typical corner (r46). Four flops a leaf
+# left 85 over the target; 40 leaves tried within 120 um left 59 over it
+# and added cells up to 2.02% (r48). The base's leaves there need more
+# room (finding P2).
 set eco(leaf_reach) 60
 set eco(leaf_tries) 12
 # Rerouting the repaired nets cost 0.08 ns in r26 and 0.25 ns in r40,
