@@ -138,22 +138,23 @@ and a goal on the share of added and moved cells.
 Figures
 -------
 
-The ECO's whole history is in the run records r20 to r40. The table gives
-the runs that decided its shape, each signed off in full; r40 is revision
-B on the respun base with spare cells.
+The ECO's whole history is in the run records r20 to r46. The table gives
+the runs that decided its shape, each signed off in full but r46; r40 is
+revision B on the respun base with spare cells, and r46 on the base
+respun for power.
 
-==========================================  ============  ============  ============  ============  ================
-figure                                      r22           r25           r26           r34           r40
-==========================================  ============  ============  ============  ============  ================
-base                                        r13           r23           r23           r23           r36 (spares)
-patch cells                                 1,443         1,226         1,033         1,033         1,013
-cells added, sign-off's count               2,245         1,600         1,298         1,264         1,357
-cells removed, moved, resized               468, 0, 0     321, 0, 0     257, 0, 0     257, 0, 0     214, 0, 0
-added and moved, share of the base          3.12%         2.23%         1.81%         1.76%         1.86%
-setup slack at ss                           -10.883 ns    -0.408 ns     -0.061 ns     +0.060 ns     +0.190 ns
-clock slew at tt (limit 150 ps)             -             196 ps        234.5 ps      142.9 ps      141.4 ps
-sign-off verdict                            FAIL          FAIL          FAIL          PASS          PASS [#]_
-==========================================  ============  ============  ============  ============  ================
+==========================================  ============  ============  ============  ============  ================  ================
+figure                                      r22           r25           r26           r34           r40               r46
+==========================================  ============  ============  ============  ============  ================  ================
+base                                        r13           r23           r23           r23           r36 (spares)      r46 (power)
+patch cells                                 1,443         1,226         1,033         1,033         1,013             1,183
+cells added, sign-off's count               2,245         1,600         1,298         1,264         1,357             1,415 [#]_
+cells removed, moved, resized               468, 0, 0     321, 0, 0     257, 0, 0     257, 0, 0     214, 0, 0         318, 0, 0
+added and moved, share of the base          3.12%         2.23%         1.81%         1.76%         1.86%             2.00%
+setup slack at ss                           -10.883 ns    -0.408 ns     -0.061 ns     +0.060 ns     +0.190 ns         passed
+clock slew at tt (limit 150 ps)             -             196 ps        234.5 ps      142.9 ps      141.4 ps          164.1 ps
+sign-off verdict                            FAIL          FAIL          FAIL          PASS          PASS [#]_         FAIL [#]_
+==========================================  ============  ============  ============  ============  ================  ================
 
 What closed it, in order: the base kept room and the take nets for the
 ECO (r23), enable flops and placement among locked cells (r24), escaped
@@ -166,6 +167,11 @@ fillers in place (r40).
 
 .. [#] r40's run failed only on the pending setup row left from r38, under
    which nothing failed any more; the row was removed.
+.. [#] the own count (``make revb-cells``); the whole run was stopped
+   before it wrote its figures.
+.. [#] ``clocks`` failed on the clock-pin slew at tt; the run was stopped
+   there, and the groups that had finished (``slack`` and ``equiv``
+   among them) passed.
 
 Utilization
 -----------

@@ -1,5 +1,5 @@
 r43: power trials for release 1.2 (sizing, register gates, clock tree)
-=====================================================================
+======================================================================
 
 Each measure was tried on release 1.1's floorplan before the respin was
 committed, and judged on sign-off's power check of the routed trial
