@@ -21,8 +21,10 @@ four-state reset check, utilization 57.62% starting and 60.86% placed,
 the clock report, figures, spares and their fault cases, the power
 table's fault case). The clock report at ss gives a ``clk`` insertion
 of 3.591 ns (registers from 2.598 to 4.096 ns) and 0.768 ns of skew at
-the port registers, both over their aims of 3.5 and 0.30 ns; sign-off's
-own port skew limit of 0.5 ns, measured about the mean, passed.
+the port registers, both over their aims of 3.5 and 0.30 ns. Sign-off's
+``clocks`` group measures port skew from the mean arrival, 0.444 ns
+against its limit of 0.5 ns, and the worst clock-pin slew at tt,
+141.9 ps against 150 ps.
 
 Before and after
 ----------------
@@ -113,9 +115,43 @@ The insertion and port-register skew aims are missed: the registers'
 arrivals spread from 2.598 to 4.096 ns at ss. Which branches set the two
 ends was not analysed in this run. The balance between branches only adds
 delay, so a late branch raises the rest.
-Revision B on this base (same run number) failed sign-off's ``clocks``
-group with 76 clock pins over 150 ps at the typical corner, on leaves
-beside the tracker that took eight new flops each while they were sized
-for about four (finding P2). Sizing those leaves for eight (r47) slowed
-the ungated tree so that the ``map_ready`` budget path missed setup by
-0.160 ns and port skew reached 0.505 ns, so that tree was not kept.
+
+Revision B on this base passed its own checks (7 of 7, cells at 2.00%)
+and, in its whole sign-off, every group that had finished when the run
+was stopped but ``clocks``: 76 clock pins up to 164 ps at the typical
+corner against 150 ps, on leaves beside the tracker. The ECO found no leaf
+within its slew target for 73 of its 174 new registers there, because
+the base sized those leaves for about four new flops each and the ECO
+gathers up to eight beside the tracker's rows (finding P2). Four trials
+followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - r47
+     - the base's leaves beside the room sized for eight new flops each
+     - base ``slack`` FAIL, -0.160 ns on ``map_ready`` into
+       ``maps_sent_next[11]`` (the ungated tree's mean arrival rose to
+       4.18 ns), port skew 0.505 ns
+   * - r48
+     - revision B's ECO tries 40 leaves within 120 um
+     - 59 new registers over the ECO's slew target, cells 2.02% (over 2%)
+   * - r48, first
+     - revision B's ECO joins at most four new flops to a leaf
+     - 85 new registers over the slew target (stopped)
+   * - r50
+     - the base's leaves sized for one new flop for each sum register
+       that they clock, and one more
+     - base ``clocks`` FAIL, port skew 0.518 ns and 10 clock pins up to
+       157.5 ps at tt (``u_map_stream.map_data``), setup +0.457 ns
+
+None was kept: r49 rebuilt the base and revision B with r46's settings
+(both DEFs equal r46's) and remade revision C on them (26 spares, 52
+nets, proved before routing, no violation round the changed nets). Both
+changes of the leaves beside the room moved the mean clock arrival at the
+port registers, by sign-off's ``clocks`` group at ss, from 3.716 ns (r46)
+to 4.181 (r47) and 4.218 ns (r50), so the leaves there need room in a way
+that the tree above them does not see. That is the next step.

@@ -51,3 +51,24 @@ r40_revc,5ddab5a,d74ba22 (revision C with eco/revc/rtl.patch),metal-only route a
 r41_release_base,1ee48a4,d74ba22,fillers and GDS,0.325,0.000,0.115,-,0,-,sign-off --release from a clean clone; SIGNOFF PASS ddmc (29 passed); own checks 12 of 12
 r41_release_revb,1ee48a4,d74ba22 (revision B with eco/rtl.patch),fillers and GDS,0.190,0.000,0.115,-,0,-,sign-off --release from a clean clone; SIGNOFF PASS ddmc_revb (30 passed); 1.86% cells; own checks 7 of 7
 r41_release_revc,1ee48a4,d74ba22 (revision C with eco/revc/rtl.patch),metal-only route and GDS,0.190,0.000,0.115,-,0,-,sign-off --release from a clean clone; SIGNOFF PASS ddmc_revc (30 passed); own checks 9 of 9
+r43_sizing_trial,1ae9855 (spare sizes held from 80b9b91),2368751,fillers and GDS,0.289,0.000,0.115,-,-,3254382,router extraction; sizing stage on release 1.1's RTL and tree; cell power 59.53 mW (first form of the stage; it grew two spare flops)
+r43_gating_trial,80b9b91 (release 1.1's tree),60583ac (gated RTL),fillers and GDS,-0.111,-,0.104,-,-,3252856,router extraction; clk insertion 4.84 ns and port skew 1.90 ns; cell power 45.43 mW (sign-off power)
+r43_tree_trial_1,d8ea5e8 (tree on release 1.1's placement),2368751,global route,0.640,-,0.099,-,-,-,tree stage log; clock power 15.17 mW; insertion 3.449 ns skew 0.441 ns
+r43_tree_trial_2,f0dcf14,2368751,fillers and GDS,0.667,-,0.091,-,-,-,global route figures; clock power 15.72 mW; insertion 3.482 ns skew 0.241 ns
+r43_tree_trial_3,scratch netlist with four trial gates,2368751,clock tree,-,-,-,-,-,-,placement estimates only; gated banks within -0.035 to +0.060 ns of their neighbours
+r43_tree_trial_4,a3171c5,2368751,fillers and GDS,0.739,-,0.094,-,-,-,global route figures; clock power 15.90 mW; power 185.65 mW; insertion 3.481 ns skew 0.264 ns
+r43_tree_trial_5,a3171c5 with leaves held to 0.21 ns,2368751,fillers and GDS,0.369,-,0.094,-,-,-,global route figures; clock power 16.06 mW; not kept
+r43_integration,f9dd2a2,60583ac,fillers and GDS,0.829,0.000,0.098,-,0,-,sign-off slack PASS; electrical FAIL (56 clock pins over 0.75 ns); clocks FAIL (9 pins over 150 ps at tt); cell power 43.20 mW
+r44_tree_candidate_2,e737b86^ (helper branch; hung gates on the trunk net),60583ac,fillers and GDS,-,-,-,-,-,-,post-route electrical passed; insertion 4.002 ns skew 0.680 ns; sign-off not run
+r44_tree_candidate_3,helper branch (one hung root),60583ac,fillers and GDS,0.474,0.000,0.112,-,0,-,sign-off slack and electrical PASS; clocks FAIL (12 pins up to 162.7 ps at tt); insertion 3.858 ns skew 0.873 ns
+r44_tree_candidate_4,e737b86 (helper branch),60583ac,fillers and GDS,-0.141,-,0.112,-,0,-,sign-off slack FAIL (ahb_hresetn into a lifted gate); electrical PASS; clocks FAIL 157.2 ps
+r44_first,bf048b3^ (spread gates with their own subtree fed at the leaves),60583ac,fillers and GDS,0.471,0.000,0.082,-,0,-,sign-off slack and electrical PASS; clocks FAIL port skew 0.609 ns
+r44,bf048b3,60583ac,fillers and GDS,0.767,0.000,0.099,-,0,-,sign-off slack electrical clocks PASS; insertion 3.519 ns port skew 0.680 ns
+r45_base,bf048b3,60583ac,fillers and GDS,0.767,0.000,0.099,-,0,-,whole sign-off: 28 passed; rtl ERROR (a memory with four write clocks); power 123.4 mW
+r46_base,847feb6,847feb6,fillers and GDS,0.477,0.000,0.067,-,0,721590,whole sign-off --record: SIGNOFF PASS ddmc (29 passed); cell power 43.17 mW; own checks 13 of 13
+r46_revb,847feb6,847feb6 (revision B with eco/rtl.patch),fillers and GDS,-,-,0.098,-,0,-,whole sign-off stopped after clocks FAIL (76 clock pins up to 164 ps at tt); slack electrical equiv passed; 2.00% cells; own checks 7 of 7
+r46_revc_first,847feb6 with metal_edit fixes of 5827ba3,847feb6 (revision C),metal-only route and GDS,-,-,-,-,0,-,three query stops by name on revision B of r46 before 5827ba3; then 26 spares 52 nets proved and routed
+r47_base_trial,486707f with leaves beside the room sized for eight flops (not committed),847feb6,fillers and GDS,-0.160,-,0.107,-,0,-,sign-off slack FAIL (map_ready port path); clocks FAIL port skew 0.505 ns; not kept
+r48_revb_trial,486707f with ECO settings not committed (eight a leaf; 40 leaves within 120 um),847feb6 (revision B),fillers and GDS,-,-,0.096,-,0,-,59 new registers over the ECO's slew target; 2.02% cells (FAIL); not kept
+r49_rebuild,635ad24,847feb6,fillers and GDS,-,-,-,-,0,-,base and revision B rebuilt: DEFs equal r46's; revision C remade (26 spares 52 nets)
+r50_base_trial,635ad24 with leaves sized by the sums they clock (not committed),847feb6,fillers and GDS,0.457,0.000,0.092,-,0,-,sign-off slack electrical PASS; clocks FAIL port skew 0.518 ns and 10 pins up to 157.5 ps at tt; not kept
