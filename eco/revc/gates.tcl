@@ -93,7 +93,10 @@ connect $edge_buffer X revc_edge
 lassign [nearest_copy [port_net {ahb_hwdata[5]}] {*}$registers_centre 0] hwdata5 inverted
 found "ahb_hwdata\[5\] copy (inverted $inverted)" $hwdata5
 if {$inverted} {
-    set hwdata5_inverter [spare inv {*}$registers_centre]
+    set tap [lindex [lsort -integer -index 0 [lmap iterm [[find_net $hwdata5] getITerms] {
+        list [distance [$iterm getInst] {*}$registers_centre] {*}[[$iterm getInst] getLocation]
+    }]] 0]
+    set hwdata5_inverter [spare inv [lindex $tap 1] [lindex $tap 2]]
     connect $hwdata5_inverter A $hwdata5
     connect $hwdata5_inverter Y revc_hwdata5
     set hwdata5 revc_hwdata5
@@ -143,7 +146,13 @@ lassign [spares {nand2 o21ai a21oi nor2 inv} $x $y] read_enable5_n read_status5_
 lassign [nearest_copy [net_of [find_register u_regfile.read_phase] Q] $x $y 1] read_phase inverted
 found "read_phase copy (inverted $inverted)" $read_phase
 if {!$inverted} {
-    set read_phase_inverter [spare inv $x $y]
+    # The inverter sits where the copy's wire is nearest the read term, so
+    # the copy's own driver takes a short branch. Placed by the read term,
+    # its branch gave the copy's buffer 0.99 ns of slew (r49).
+    set tap [lindex [lsort -integer -index 0 [lmap iterm [[find_net $read_phase] getITerms] {
+        list [distance [$iterm getInst] $x $y] {*}[[$iterm getInst] getLocation]
+    }]] 0]
+    set read_phase_inverter [spare inv [lindex $tap 1] [lindex $tap 2]]
     connect $read_phase_inverter A $read_phase
     connect $read_phase_inverter Y revc_read_phase_n
     set read_phase revc_read_phase_n
