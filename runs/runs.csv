@@ -72,3 +72,4 @@ r47_base_trial,486707f with leaves beside the room sized for eight flops (not co
 r48_revb_trial,486707f with ECO settings not committed (eight a leaf; 40 leaves within 120 um),847feb6 (revision B),fillers and GDS,-,-,0.096,-,0,-,59 new registers over the ECO's slew target; 2.02% cells (FAIL); not kept
 r49_rebuild,635ad24,847feb6,fillers and GDS,-,-,-,-,0,-,base and revision B rebuilt: DEFs equal r46's; revision C remade (26 spares 52 nets)
 r50_base_trial,635ad24 with leaves sized by the sums they clock (not committed),847feb6,fillers and GDS,0.457,0.000,0.092,-,0,-,sign-off slack electrical PASS; clocks FAIL port skew 0.518 ns and 10 pins up to 157.5 ps at tt; not kept
+r51_revc,6bbf65c,847feb6 (revision C with eco/revc/rtl.patch),metal-only route and GDS,-,-,-,-,0,-,sign-off frozen equiv slack PASS; electrical FAIL 13 pins up to 0.957 ns; clocks open (revision B's leaves); r49's revision C had 17 pins up to 0.992 ns
