@@ -155,3 +155,29 @@ changes of the leaves beside the room moved the mean clock arrival at the
 port registers, by sign-off's ``clocks`` group at ss, from 3.716 ns (r46)
 to 4.181 (r47) and 4.218 ns (r50), so the leaves there need room in a way
 that the tree above them does not see. That is the next step.
+
+Revision C on this revision B
+-----------------------------
+
+The query-based gate edits stopped by name three times on this revision
+B (an active-low write enable, an a21boi whose register output also
+hides the data input, and a clear strobe built from the decode's own
+leaves), each fixed in commit 5827ba3. They then took 26 spares (24 gates,
+2 flops on ungated leaves) and 52 nets, proved equal to the resynthesized
+revision-C netlist and routed with no violation round the changed nets.
+Sign-off's ``electrical`` found 17 pins over 0.75 ns at ss, worst the
+read-phase copy's buffer at 0.992 ns, which took a 95 um branch to a spare
+inverter placed by the read term. With that inverter placed where the copy
+runs nearest the term (r51), 13 pins stay over, up to 0.957 ns, on the
+``IRQ_STATUS`` clear strobe and the ``IRQ_ENABLE`` read decode, whose own
+small gates now drive branches to the spares. ``frozen``, ``equiv`` and
+``slack`` passed; ``clocks`` fails on revision B's leaves.
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 122 s
+   FAIL  electrical   17 of 19 items passed, 167 s
+           fail slew/func/ss_100C_1v60: 13 pins over; worst spare_23_nand2/A 0.9573 ns (at most 0.75)
+   PASS  slack        45 of 45 items passed, 168 s
+   PASS  equiv        6 of 6 items passed, 220 s
+   OPEN  clocks       14 of 16 items passed, 311 s
