@@ -25,7 +25,7 @@ and ``clocks`` groups and the own clock report at ss.
        tt)
      - +0.829, +0.098
      - 3.803, 0.321
-   * - second tree (helper branch, four candidates)
+   * - second tree (a side branch, four candidates)
      - every gate with two or more leaves hung at the trunk's end or
        behind its array's gate, with a subtree of its own
      - best candidate: ``electrical`` and ``slack`` pass, ``clocks``

@@ -59,9 +59,9 @@ r43_tree_trial_3,scratch netlist with four trial gates,2368751,clock tree,-,-,-,
 r43_tree_trial_4,a3171c5,2368751,fillers and GDS,0.739,-,0.094,-,-,-,global route figures; clock power 15.90 mW; power 185.65 mW; insertion 3.481 ns skew 0.264 ns
 r43_tree_trial_5,a3171c5 with leaves held to 0.21 ns,2368751,fillers and GDS,0.369,-,0.094,-,-,-,global route figures; clock power 16.06 mW; not kept
 r43_integration,f9dd2a2,60583ac,fillers and GDS,0.829,0.000,0.098,-,0,-,sign-off slack PASS; electrical FAIL (56 clock pins over 0.75 ns); clocks FAIL (9 pins over 150 ps at tt); cell power 43.20 mW
-r44_tree_candidate_2,e737b86^ (helper branch; hung gates on the trunk net),60583ac,fillers and GDS,-,-,-,-,-,-,post-route electrical passed; insertion 4.002 ns skew 0.680 ns; sign-off not run
-r44_tree_candidate_3,helper branch (one hung root),60583ac,fillers and GDS,0.474,0.000,0.112,-,0,-,sign-off slack and electrical PASS; clocks FAIL (12 pins up to 162.7 ps at tt); insertion 3.858 ns skew 0.873 ns
-r44_tree_candidate_4,e737b86 (helper branch),60583ac,fillers and GDS,-0.141,-,0.112,-,0,-,sign-off slack FAIL (ahb_hresetn into a lifted gate); electrical PASS; clocks FAIL 157.2 ps
+r44_tree_candidate_2,side branch before e737b86 (hung gates on the trunk net),60583ac,fillers and GDS,-,-,-,-,-,-,post-route electrical passed; insertion 4.002 ns skew 0.680 ns; sign-off not run
+r44_tree_candidate_3,side branch before e737b86 (one hung root),60583ac,fillers and GDS,0.474,0.000,0.112,-,0,-,sign-off slack and electrical PASS; clocks FAIL (12 pins up to 162.7 ps at tt); insertion 3.858 ns skew 0.873 ns
+r44_tree_candidate_4,e737b86 (side branch),60583ac,fillers and GDS,-0.141,-,0.112,-,0,-,sign-off slack FAIL (ahb_hresetn into a lifted gate); electrical PASS; clocks FAIL 157.2 ps
 r44_first,bf048b3^ (spread gates with their own subtree fed at the leaves),60583ac,fillers and GDS,0.471,0.000,0.082,-,0,-,sign-off slack and electrical PASS; clocks FAIL port skew 0.609 ns
 r44,bf048b3,60583ac,fillers and GDS,0.767,0.000,0.099,-,0,-,sign-off slack electrical clocks PASS; insertion 3.519 ns port skew 0.680 ns
 r45_base,bf048b3,60583ac,fillers and GDS,0.767,0.000,0.099,-,0,-,whole sign-off: 28 passed; rtl ERROR (a memory with four write clocks); power 123.4 mW
