@@ -181,3 +181,9 @@ small gates now drive branches to the spares. ``frozen``, ``equiv`` and
    PASS  slack        45 of 45 items passed, 168 s
    PASS  equiv        6 of 6 items passed, 220 s
    OPEN  clocks       14 of 16 items passed, 311 s
+
+Revision C's own checks on r51 passed 9 of 9: scan shift through every
+chain, the four-state reset check and the clock report, the edge run's
+figures, no cell added, moved, resized or removed, the spares and their
+fault case, the layers (li1 to met3 changed, 50 nets rerouted), the spare
+table and the equivalence checker's proof of the routed netlist.
