@@ -477,25 +477,39 @@ estimate_parasitics -placement
 # leaves either way; the trim below takes up the time that they gain.
 set resized 0
 set still_over {}
+set eco_short 0
 foreach leaf $leaves {
     set target [expr {min($cts(built_slew), [target_of $leaf])}]
+    set sizes $cts(leaf_buffers)
+    set eco_leaf [expr {[lsearch -exact $eco_leaves $leaf] >= 0}]
+    if {$eco_leaf} {
+        set base [llength [clock_loads [output_net $leaf]]]
+        set target [expr {min($target, $cts(eco_leaf_slew) * $base / double($base + $cts(eco_leaf_new)))}]
+        set sizes $cts(eco_leaf_buffers)
+    }
     foreach iterm [clock_loads [output_net $leaf]] {
         if {[[$iterm getInst] isBlock]} {
             set target $cts(macro_slew)
         }
     }
     if {[leaf_slew $leaf] <= $target} continue
-    set size [lsearch -exact $cts(leaf_buffers) [[$leaf getMaster] getName]]
-    foreach cell [lrange $cts(leaf_buffers) [expr {$size + 1}] end] {
+    set size [lsearch -exact $sizes [[$leaf getMaster] getName]]
+    foreach cell [lrange $sizes [expr {$size + 1}] end] {
         $leaf swapMaster [[ord::get_db] findMaster $cell]
         if {[leaf_slew $leaf] <= $target} break
     }
     incr resized
     if {[leaf_slew $leaf] > $target} {
-        lappend still_over $leaf $target
+        # Revision B's share alone halves no leaf, since a new leaf would
+        # load the tree above.
+        if {$eco_leaf && [leaf_slew $leaf] <= min($cts(built_slew), [target_of $leaf])} {
+            incr eco_short
+        } else {
+            lappend still_over $leaf $target
+        }
     }
 }
-puts "clock tree: $resized leaves sized up behind the tree"
+puts "clock tree: $resized leaves sized up behind the tree, $eco_short beside revision B's room short of its share"
 
 # A leaf still over on the largest leaf buffer is halved, both halves on
 # the same input, since its routed clock pins would come out over the

@@ -140,6 +140,14 @@ set cts(leaf_input_slew) 0.25
 # 0.22 ns 204 ps.
 set cts(built_slew) 0.215
 set cts(macro_slew) 0.12
+# Behind the tree, a leaf beside revision B's room is sized so that
+# cts(eco_leaf_new) more flops would keep it within cts(eco_leaf_slew),
+# the slew that revision B holds its leaves to, on up to clkbuf_16. Sized
+# before the tree above, the same leaves moved the mean clock arrival at
+# the port registers from 3.72 to 4.18 ns (r47).
+set cts(eco_leaf_new) 8
+set cts(eco_leaf_slew) 0.20
+set cts(eco_leaf_buffers) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(split_rounds) 3
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
