@@ -531,7 +531,9 @@ proc distance {a b} {
 # with a sink within eco(leaf_reach), and at least the eco(leaf_tries)
 # nearest, nearest first, and stays on the first whose clock slew by
 # placement estimate stays within eco(leaf_slew_target); where none does,
-# on the one with the least. A
+# on the one with the least, unless that is over eco(leaf_slew_limit),
+# in which case it takes the nearest leaf further out that stays within
+# the limit. A
 # leaf takes at most eco(leaf_new) new registers and stays within
 # eco(leaf_sinks). In r26 to r28 the leaves that sign-off found over the
 # 150 ps clock slew limit at the typical corner came out at 0.22 to 0.33 ns
@@ -574,6 +576,8 @@ proc leaf_slew {net} {
 set reach [expr {$eco(leaf_reach) * [$block getDbUnitsPerMicron]}]
 set tried 0
 set over_target 0
+set over_limit 0
+set farther 0
 foreach record $new_registers {
     lassign $record inst root
     set choices [leaf_choices $inst $root]
@@ -603,13 +607,31 @@ foreach record $new_registers {
             set least_net $net
         }
     }
+    if {$chosen eq "" && $least > $eco(leaf_slew_limit)} {
+        foreach choice [lrange $choices [llength $near] end] {
+            set net [lindex $choice 0]
+            [$inst findITerm CLK] connect $net
+            estimate_parasitics -placement
+            set slew [leaf_slew $net]
+            [$inst findITerm CLK] disconnect
+            incr tried
+            if {$slew <= $eco(leaf_slew_limit)} {
+                set chosen $net
+                incr farther
+                break
+            }
+        }
+    }
     if {$chosen eq ""} {
         set chosen $least_net
         incr over_target
+        if {$least > $eco(leaf_slew_limit)} {
+            incr over_limit
+        }
     }
     join_leaf $inst $chosen
 }
-puts "eco: $tried leaf trials, $over_target new registers on a leaf over the slew target"
+puts "eco: $tried leaf trials, $over_target new registers on a leaf over the slew target, $over_limit over the limit, $farther on a leaf beyond the nearest"
 puts "eco: new registers on [dict size $leaf_added] clock leaves"
 dump_step 13_eco clock_leaves
 
@@ -717,6 +739,71 @@ dict for {inst partner} $partners {
 }
 spread "new registers to their partners" $partner_distances
 
+# The leaves were chosen at the partners' sites, and the placed registers
+# lie up to 60 um from those. A small leaf then came out at 0.26 ns by
+# this estimate and 163 ps at the typical corner in sign-off (r52). A leaf
+# over eco(leaf_slew_limit) now hands its new registers, farthest first,
+# to the nearest leaf that stays within the limit with them.
+proc leave_leaf {inst net} {
+    global leaves leaf_added
+    [$inst findITerm CLK] disconnect
+    dict incr leaf_added $net -1
+    lassign [dict get $leaves $net] points sinks leaf_root
+    dict set leaves $net [list $points [expr {$sinks - 1}] $leaf_root]
+}
+foreach record $new_registers {
+    set inst [lindex $record 0]
+    dict set places $inst [center $inst]
+}
+set handed 0
+set stuck 0
+foreach net [dict keys $leaf_added] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_driver [$iterm getInst]
+        }
+    }
+    while {[dict get $leaf_added $net] > 0} {
+        estimate_parasitics -placement
+        if {[leaf_slew $net] <= $eco(leaf_slew_limit)} break
+        set farthest {}
+        set far -1
+        foreach record $new_registers {
+            set inst [lindex $record 0]
+            if {[[$inst findITerm CLK] getNet] ne $net} continue
+            if {[distance $inst $leaf_driver] > $far} {
+                set far [distance $inst $leaf_driver]
+                set farthest $record
+            }
+        }
+        lassign $farthest inst root
+        leave_leaf $inst $net
+        set chosen ""
+        foreach choice [leaf_choices $inst $root] {
+            set other [lindex $choice 0]
+            if {$other eq $net} continue
+            [$inst findITerm CLK] connect $other
+            estimate_parasitics -placement
+            set slew [leaf_slew $other]
+            [$inst findITerm CLK] disconnect
+            if {$slew <= $eco(leaf_slew_limit)} {
+                set chosen $other
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            join_leaf $inst $net
+            incr stuck
+            break
+        }
+        join_leaf $inst $chosen
+        incr handed
+        puts "eco: [$inst getName] handed from [$net getName] to [$chosen getName]"
+    }
+}
+puts "eco: $handed new registers handed to another leaf after placement, $stuck leaves left over the limit"
+dump_step 13_eco leaf_check
+
 # Slew at the clock pins of each leaf that took new registers, and the
 # change of arrival at its base registers.
 estimate_parasitics -placement
@@ -787,6 +874,7 @@ foreach net [$block getNets] {
 }
 set before_repair [llength [$block getInsts]]
 estimate_parasitics -placement
+set detail(slew_margin) $eco(slew_margin)
 repair_nets
 dump_step 13_eco repair_nets
 

@@ -82,14 +82,43 @@ foreach net [$block getNets] {
     }
 }
 
-# Setup by sizing and pin swaps first, which add no cells, then slew and
-# load, then hold.
+# Setup by sizing and pin swaps first, which add no cells, then by
+# buffers where a miss remains, then slew and load, then hold.
 set names_before [dict create]
 foreach inst [$block getInsts] {
     dict set names_before [$inst getName] 1
 }
 repair_timing -setup -setup_margin $eco(post_margin) -sequence {size swap} -skip_last_gasp
+
+# Sizing alone left one path 0.057 ns short in r55, through base gates
+# with three new cells among them. The base nets of each path that still
+# misses are freed for buffers, which go in a few cells at a time and aim
+# at zero slack, since the added cells are the ECO's binding limit. Base
+# cells keep their sizes and places.
+set freed {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || ![$net isDoNotTouch] || [lsearch -exact $held $net] < 0 || [lsearch -exact $freed $net] >= 0} continue
+        set clock 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {!$clock} {
+            $net setDoNotTouch 0
+            lappend freed $net
+        }
+    }
+}
+puts "eco post route: [llength $freed] base nets freed on paths that miss setup"
+repair_timing -setup -setup_margin 0 -sequence {size swap buffer} -few_cells -skip_last_gasp
+foreach net $freed {
+    $net setDoNotTouch 1
+}
 dump_step $stage repair_setup
+set detail(slew_margin) $eco(slew_margin)
 repair_nets
 dump_step $stage repair_nets
 repair_timing -hold -hold_margin $cts(hold_margin)

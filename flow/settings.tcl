@@ -227,18 +227,34 @@ set eco(enable_depth) 3
 set eco(plain_registers) {u_sequencer.coarse_margin*}
 set eco(leaf_slew) 0.4
 set eco(leaf_slew_target) 0.18
-# The new flops gather beside the tracker's rows. With these settings 73
-# new registers found no leaf within the slew target and 76 clock pins
-# came out over 150 ps at the typical corner (r46). Four flops a leaf
-# left 85 over the target; 40 leaves tried within 120 um left 59 over it
-# and added cells up to 2.02% (r48). The base's leaves there need more
-# room (finding P2).
+# The new flops gather beside the tracker's rows. On r46's base, whose
+# leaves there had room for about four new flops each, 73 new registers
+# found no leaf within the slew target and 76 clock pins came out over
+# 150 ps at the typical corner; four flops a leaf or 40 leaves tried
+# within 120 um did not cure it (r48). From r54 the base sizes those
+# leaves for eight more flops (cts(eco_leaf_new)), and every new register
+# found its leaf within the target. Sign-off's typical-corner slew at a
+# leaf's clock pins was at most 0.73 times this placement estimate at the
+# slow corner (r46), so a leaf held to eco(leaf_slew_limit) stays under
+# 150 ps. Past the limit a new flop takes a leaf further out rather than
+# the least loaded near one.
+set eco(leaf_slew_limit) 0.20
 set eco(leaf_reach) 60
 set eco(leaf_tries) 12
+# The ECO's nets are held to the slew limit less eco(slew_margin), in
+# place of the base's 30%, since every round is followed by one on
+# sign-off's own parasitics that repairs what routing made slower.
+# Repair buffers were 239 of revision B's 1,437 added cells at 30% (r53),
+# and the added cells are the ECO's binding limit.
+set eco(slew_margin) 10
 # Rerouting the repaired nets cost 0.08 ns in r26 and 0.25 ns in r40,
 # where the repair reached +0.25 ns and the routed round +0.004 ns.
 set eco(post_margin) 0.25
-set eco(setup_margin) 0.3
+# Before routing, setup is repaired to eco(setup_margin) on placement
+# estimates. At 0.3 ns that took 198 buffers, and the round after routing
+# then gained 0.35 ns by sizing alone (r54), so the margin before routing
+# leaves that to it.
+set eco(setup_margin) 0.15
 set eco(metal_layers) met1-met3
 set eco(avoid_pad) 0.5
 set eco(metal_rounds) 3
