@@ -283,9 +283,13 @@ and C rerun on it) was read in the same way before any of it was built.
      - serious
      - The leaves that border revision B's free area are sized for their
        base load plus revision B's flops. Revision B is run on a trial base
-       before the tree is accepted.
-     - Revision B's sign-off ``electrical`` and ``slack`` on the trial base
-       and on the release base.
+       before the tree is accepted. Sized before the tree above was built,
+       those leaves moved the port registers' clock arrival and broke the
+       base's setup (r47), so they are sized behind it, for eight more
+       flops each on up to ``clkbuf_16`` (r54).
+     - Revision B's sign-off ``clocks``, ``electrical`` and ``slack`` on
+       the trial bases (r46 to r50, failed) and on r54's base, where every
+       new register found a leaf within its slew target.
    * - P3
      - Spare flops that join the nearest leaf can land behind a
        register-file bank gate, where they clock only on a write to that

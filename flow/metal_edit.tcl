@@ -622,8 +622,8 @@ proc spare_free {inst} {
 # that has them free, taken. A group of gates that wires among itself
 # stays in one cluster: spread over two, its short nets grew to 1 ns of
 # slew.
-proc spares {types x y} {
-    global taken spare_clusters
+proc index_clusters {} {
+    global spare_clusters
     if {![info exists spare_clusters]} {
         set spare_clusters [dict create]
         foreach inst [[ord::get_db_block] getInsts] {
@@ -632,6 +632,10 @@ proc spares {types x y} {
             }
         }
     }
+}
+proc spares {types x y} {
+    global taken spare_clusters
+    index_clusters
     set best {}
     set best_distance 0
     dict for {cluster insts} $spare_clusters {
@@ -672,6 +676,74 @@ proc spares {types x y} {
 
 proc spare {type x y} {
     lindex [spares [list $type] $x $y] 0
+}
+
+# A reused net whose own small gate cannot also drive a long branch to the
+# spares is carried to them by a free spare buffer, or by two free spare
+# inverters of one cluster, whichever lies nearest a pin of the net. The
+# gate's own branch then ends beside its other loads. With loads "move",
+# those loads move to the carrying spare as well, so the gate drives the
+# spare alone.
+proc carried {net_name new_name {loads keep}} {
+    global taken spare_clusters
+    index_clusters
+    set pins [lmap iterm [[find_net $net_name] getITerms] { $iterm getInst }]
+    set best {}
+    set best_distance 0
+    dict for {cluster insts} $spare_clusters {
+        set buffers {}
+        set inverters {}
+        foreach inst $insts {
+            if {[name_of $inst] in $taken || ![spare_free $inst]} continue
+            switch -- [family $inst] {
+                buf { lappend buffers $inst }
+                inv { lappend inverters $inst }
+            }
+        }
+        set options [lmap buffer $buffers { list $buffer }]
+        if {[llength $inverters] >= 2} {
+            lappend options [lrange $inverters 0 1]
+        }
+        foreach option $options {
+            lassign [[lindex $option 0] getLocation] x y
+            set near [tcl::mathfunc::min {*}[lmap pin $pins { distance $pin $x $y }]]
+            if {![llength $best] || $near < $best_distance} {
+                set best $option
+                set best_distance $near
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "metal edit: no free spare to carry $net_name"
+    }
+    foreach inst $best {
+        take [name_of $inst]
+        puts [format "metal query: %-8s %-18s %5.0f um from a pin of %s" [family $inst] [name_of $inst] \
+            [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}] $net_name]
+    }
+    set moved {}
+    if {$loads eq "move"} {
+        foreach iterm [[find_net $net_name] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend moved [name_of [$iterm getInst]] [[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $best] == 1} {
+        set buffer [name_of [lindex $best 0]]
+        connect $buffer A $net_name
+        connect $buffer X $new_name
+    } else {
+        lassign [lmap inst $best { name_of $inst }] first second
+        connect $first A $net_name
+        connect $first Y ${new_name}_n
+        connect $second A ${new_name}_n
+        connect $second Y $new_name
+    }
+    foreach {name pin} $moved {
+        connect $name $pin $new_name
+    }
+    return $new_name
 }
 
 proc found {what net_name} {

@@ -31,6 +31,15 @@ expect_and $enable_write [list $enable_decode $write_phase] "IRQ_ENABLE write en
 set status_clear [found "IRQ_STATUS clear strobe" [port_partner $status4 {ahb_hwdata[4]}]]
 expect_and $status_clear [list $status_decode $write_phase] "IRQ_STATUS clear strobe"
 set irq_old [found "irq's register input" [net_of $irq D]]
+
+# The clear strobe and the enable read decode come from small gates that
+# already drive several loads. Driving the branch to the spares as well,
+# they reached 0.96 and 0.91 ns of slew at ss (r51), so spares beside
+# them carry the branch. The decode's and2_1 still reached 0.83 ns with
+# a spare buffer 25 um from its loads (r56), so its loads move to that
+# buffer too.
+set status_clear_carried [carried $status_clear revc_status_clear]
+set enable_decode_carried [carried $enable_decode revc_enable_decode move]
 set reset [found "reset of the IRQ registers" [net_of $status4 RESET_B]]
 
 # new registers, on ungated clk leaves nearest the IRQ registers
@@ -100,11 +109,15 @@ if {$inverted} {
     connect $hwdata5_inverter A $hwdata5
     connect $hwdata5_inverter Y revc_hwdata5
     set hwdata5 revc_hwdata5
+} else {
+    # On r54's revision B the nearest copy below met4 was the port's own
+    # input buffer, 862 um away, and the branch gave 2.8 ns of slew (r56).
+    set hwdata5 [carried $hwdata5 revc_hwdata5]
 }
 
 # IRQ_STATUS[5]: set by EDGE, cleared by a write of 1, the event winning
 lassign [spares {nand2 a21oi inv} {*}[centre [list $status4]]] clear5_n status5_next_n status5_next
-connect $clear5_n A $status_clear
+connect $clear5_n A $status_clear_carried
 connect $clear5_n B $hwdata5
 connect $clear5_n Y revc_clear5_n
 connect $status5_next_n A1 $status
@@ -157,7 +170,7 @@ if {!$inverted} {
     connect $read_phase_inverter Y revc_read_phase_n
     set read_phase revc_read_phase_n
 }
-connect $read_enable5_n A $enable_decode
+connect $read_enable5_n A $enable_decode_carried
 connect $read_enable5_n B $enable
 connect $read_enable5_n Y revc_read_enable5_n
 connect $read_status5_n A1 $status_decode
