@@ -69,13 +69,20 @@ clock leaf of its own domain. It tries the leaves with a sink within
 ``eco(leaf_reach)`` (60 um), and at least the ``eco(leaf_tries)`` (12)
 nearest, nearest first, and stays on the first whose
 clock slew, by placement estimate at ss, stays within
-``eco(leaf_slew_target)`` (0.2 ns). A leaf takes at most ``eco(leaf_new)``
-new registers (8) and ``eco(leaf_sinks)`` sinks in all (24). The target
-comes from r26 to r28, where the leaves that sign-off found over the
-150 ps clock slew limit at tt had come out at 0.22 ns or more by this
-estimate. The stage reports the clock pin slew of each leaf that took new
-registers and the later arrival at its base registers, and stops if the
-slew passes ``eco(leaf_slew)`` (0.4 ns). Each
+``eco(leaf_slew_target)`` (0.18 ns). Where none does, it takes the least
+loaded of those, unless that is over ``eco(leaf_slew_limit)`` (0.20 ns),
+in which case it takes the nearest leaf further out that stays within the
+limit. A leaf takes at most ``eco(leaf_new)`` new registers (8) and
+``eco(leaf_sinks)`` sinks in all (24). The limit comes from r46, where
+sign-off's clock-pin slew at tt was at most 0.73 times this estimate, so
+0.20 ns keeps a leaf under the 150 ps limit. Once the new registers are
+placed, a leaf that their sites took over the limit hands them on,
+farthest first, to the nearest leaf that stays within it. The stage
+reports the clock pin slew of each leaf that took new registers and the
+later arrival at its base registers, and stops if the slew passes
+``eco(leaf_slew)`` (0.4 ns). The base sizes the leaves beside the room
+for eight new flops each (``cts(eco_leaf_new)``) behind its tree, and on
+r54's base every new register found a leaf within the target. Each
 new register joins the scan chain of the nearest base register of its
 domain, just ahead of it, in a chain that stays within the 620 flops of
 the scan settings. No clock buffer is added.
@@ -89,9 +96,14 @@ value and its own output takes an enable flop, whose scan twin
 174 in r33). The registers named in ``eco(plain_registers)``, the period's
 two-bit copy of ``MARGIN.K``, keep the plain scan flop and its choice gate:
 they launch the threshold adder's paths, on which the enable flop's
-clock-to-output took 1.10 ns at ss in r38 (r40). The patch's nets are repaired for slew and load, then for
-setup by sizing, pin swaps and buffers, then for hold, with every other
-cell and net of the base held. The stage also writes ``eco_removed.txt``,
+clock-to-output took 1.10 ns at ss in r38 (r40). The patch's nets are repaired for slew and load (to the limit less
+``eco(slew_margin)``, 10%), then for setup by sizing, pin swaps and
+buffers (to ``eco(setup_margin)``, 0.15 ns on placement wires), then
+for hold, with every other cell and net of the base held. The margins are
+smaller than the base's because every round is followed by one on
+sign-off's own parasitics, and repair buffers are the part of the added
+cells that the ECO can choose: at 30% and 0.3 ns they came to 295 of
+1,433 cells (r54), at 10% and 0.15 ns to 263 of 1,401 (r55). The stage also writes ``eco_removed.txt``,
 the base cells that it removed, from which ``make revb-frozen`` writes sign-off's
 frozen table ``signoff/ddmc_revb.frozen.toml``. Only the nets whose pins
 changed or moved are routed again, from an incremental global route. The
@@ -104,7 +116,12 @@ Two post-route rounds follow, ``14_eco_post_route`` and
 sign-off's parasitics of the layout before it (``signoff run --only
 electrical -D layout=STAGE``, which extracts that stage's own DEF and not
 ``ddmc.def``, the last one written), sizes the ECO's cells for setup with 0.25 ns of margin,
-repairs slew and hold, and routes the changed nets again. Rerouting those
+repairs slew and hold, and routes the changed nets again. A path that
+still misses setup after the sizing gets a last repair aimed at zero
+slack that changes a few cells at a time and may buffer the base nets of
+that path. On r58 it mended nothing: the one path left, 0.048 ns short,
+runs through about 20 base gates that keep their sizes
+(``runs/r52_revb_leaves.rst``). Rerouting those
 nets cost up to 0.27 ns in r26 and r27, and 0.25 ns in r40, so one round was not enough.
 The repair runs while the fillers still stand, and they are removed just
 before the repaired cells are legalized: with the fillers removed first,

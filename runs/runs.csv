@@ -73,3 +73,18 @@ r48_revb_trial,486707f with ECO settings not committed (eight a leaf; 40 leaves 
 r49_rebuild,635ad24,847feb6,fillers and GDS,-,-,-,-,0,-,base and revision B rebuilt: DEFs equal r46's; revision C remade (26 spares 52 nets)
 r50_base_trial,635ad24 with leaves sized by the sums they clock (not committed),847feb6,fillers and GDS,0.457,0.000,0.092,-,0,-,sign-off slack electrical PASS; clocks FAIL port skew 0.518 ns and 10 pins up to 157.5 ps at tt; not kept
 r51_revc,6bbf65c,847feb6 (revision C with eco/revc/rtl.patch),metal-only route and GDS,-,-,-,-,0,-,sign-off frozen equiv slack PASS; electrical FAIL 13 pins up to 0.957 ns; clocks open (revision B's leaves); r49's revision C had 17 pins up to 0.992 ns
+r52_revb,42abcfa with the ECO's leaf limit (committed in 9f6486a),847feb6 (revision B),fillers and GDS,0.263,-,0.066,-,0,-,sign-off slack electrical PASS; clocks FAIL 22 pins up to 162.7 ps at tt; cells 1435 (2.03%) FAIL
+r53_revb,42abcfa with the leaf limit and the check after placement (committed in 9f6486a),847feb6 (revision B),fillers and GDS,-,-,-,-,0,-,10 registers handed on and 8 leaves left over the limit; cells 1437 (2.03%) FAIL; not signed off
+r54_base,a0af48d,847feb6,fillers and GDS,0.476,0.000,0.052,-,0,-,whole sign-off --record SIGNOFF PASS 29 passed; cell power 43.89 mW; power 124.26 mW; port skew 0.439 ns; own checks 13 of 13
+r54_revb,a0af48d with ECO slew margins 20/10% (not kept),847feb6 (revision B),fillers and GDS,0.053,-,0.050,-,0,-,sign-off slack electrical PASS; clocks PASS but for the pending row; cells 1433 (2.03%) FAIL
+r55_revb,9f6486a without the last round,847feb6 (revision B),fillers and GDS,-0.058,-0.058,0.051,-,0,-,sign-off electrical clocks PASS; slack FAIL one path fold_doppler[0] to result_sum[12]; cells 1401 (1.98%)
+r56_revc,e29e216 before moving the decode's loads,847feb6 (revision C),metal-only route and GDS,-,-,-,-,0,-,electrical FAIL 10 pins up to 2.834 ns (ahb_hwdata[5] from its input buffer 862 um away) and the decode at 0.831 ns
+r57_revb,9f6486a with the last round buffering new cells only,847feb6 (revision B),fillers and GDS,-0.048,-,-,-,0,-,stage report only; cells 1401
+r58_revb,9f6486a,847feb6 (revision B),fillers and GDS,-0.048,-,-,-,0,-,stage report (post-route round on sign-off parasitics); the same path; cells 1401 (1.98%); rebuilt as r66
+r59_revc,e29e216,847feb6 (revision C),metal-only route and GDS,-,-,-,-,0,-,electrical FAIL 3 pins up to 1.898 ns and input12899 at 103.6 fF (ahb_hwdata[5]); strobe and decode within the limit
+r60a_revb,e29e216 with setup margin 0.3 ns and few-cell repair before routing (not kept),847feb6 (revision B),ECO placement,-,-,-,-,-,-,repair before routing changed nothing (-0.229 ns by estimate); stopped
+r60b_revb,e29e216 with setup margin 0.2 ns (copy of the build; not kept),847feb6 (revision B),fillers and GDS,-0.087,-,-,-,0,-,stage report; cells 1391 (1.96%)
+r62_revb,e29e216 with base gates resized in place in the last round (not kept),847feb6 (revision B),fillers and GDS,-0.049,-0.049,-,-,0,-,sign-off slack FAIL; one gate kept in the first round and undone in the second
+r63_revb,as r62 with four rounds (not kept),847feb6 (revision B),second post-route round,-0.066,-,-,-,-,-,stopped at the placement check: resized base gate _087234_ overlaps _057233_
+r64_revb,as r63 with the ECO room's padding kept (not kept),847feb6 (revision B),second post-route round,-0.066,-,-,-,-,-,stopped at the same placement check
+r65_revb,as r64 with freed gates put back at their places (not kept),847feb6 (revision B),second post-route round,-0.066,-,-,-,-,-,stopped at the same placement check
