@@ -156,22 +156,23 @@ Figures
 -------
 
 The ECO's whole history is in the run records r20 to r46. The table gives
-the runs that decided its shape, each signed off in full but r46; r40 is
-revision B on the respun base with spare cells, and r46 on the base
-respun for power.
+the runs that decided its shape, each signed off in full but r46 and
+r66; r40 is revision B on the respun base with spare cells, r46 on the
+base respun for power, and r66 on that base with its leaves beside the
+room sized for revision B behind the tree.
 
-==========================================  ============  ============  ============  ============  ================  ================
-figure                                      r22           r25           r26           r34           r40               r46
-==========================================  ============  ============  ============  ============  ================  ================
-base                                        r13           r23           r23           r23           r36 (spares)      r46 (power)
-patch cells                                 1,443         1,226         1,033         1,033         1,013             1,183
-cells added, sign-off's count               2,245         1,600         1,298         1,264         1,357             1,415 [#]_
-cells removed, moved, resized               468, 0, 0     321, 0, 0     257, 0, 0     257, 0, 0     214, 0, 0         318, 0, 0
-added and moved, share of the base          3.12%         2.23%         1.81%         1.76%         1.86%             2.00%
-setup slack at ss                           -10.883 ns    -0.408 ns     -0.061 ns     +0.060 ns     +0.190 ns         passed
-clock slew at tt (limit 150 ps)             -             196 ps        234.5 ps      142.9 ps      141.4 ps          164.1 ps
-sign-off verdict                            FAIL          FAIL          FAIL          PASS          PASS [#]_         FAIL [#]_
-==========================================  ============  ============  ============  ============  ================  ================
+==========================================  ============  ============  ============  ============  ================  ================  ================
+figure                                      r22           r25           r26           r34           r40               r46                                 r66
+==========================================  ============  ============  ============  ============  ================  ================  ================
+base                                        r13           r23           r23           r23           r36 (spares)      r46 (power)                         r54 (power)
+patch cells                                 1,443         1,226         1,033         1,033         1,013             1,183                               1,132
+cells added, sign-off's count               2,245         1,600         1,298         1,264         1,357             1,415 [#]_                          1,401
+cells removed, moved, resized               468, 0, 0     321, 0, 0     257, 0, 0     257, 0, 0     214, 0, 0         318, 0, 0                           268, 0, 0
+added and moved, share of the base          3.12%         2.23%         1.81%         1.76%         1.86%             2.00%                               1.98%
+setup slack at ss                           -10.883 ns    -0.408 ns     -0.061 ns     +0.060 ns     +0.190 ns         passed                              -0.047 ns
+clock slew at tt (limit 150 ps)             -             196 ps        234.5 ps      142.9 ps      141.4 ps          164.1 ps                            141.4 ps
+sign-off verdict                            FAIL          FAIL          FAIL          PASS          PASS [#]_         FAIL [#]_                           FAIL [#]_
+==========================================  ============  ============  ============  ============  ================  ================  ================
 
 What closed it, in order: the base kept room and the take nets for the
 ECO (r23), enable flops and placement among locked cells (r24), escaped
@@ -189,6 +190,9 @@ fillers in place (r40).
 .. [#] ``clocks`` failed on the clock-pin slew at tt; the run was stopped
    there, and the groups that had finished (``slack`` and ``equiv``
    among them) passed.
+.. [#] groups ``clocks``, ``electrical``, ``slack``, ``frozen`` and
+   ``equiv`` only; ``slack`` failed on one path
+   (``runs/r52_revb_leaves.rst``).
 
 Utilization
 -----------
