@@ -107,6 +107,10 @@ set spares(dense_modules) {u_regfile u_peak_tracker}
 set spares(reach) 50.0
 set spares(min_cells) 40
 set spares(row_width) 30.0
+# clusters beside the register bus's ports, whose input buffers stand at
+# the core's edge (revision C's write data, r52 to r67)
+set spares(port_patterns) {ahb_*}
+set spares(port_inset) 20.0
 
 # detailed placement
 set detail(max_fanout) 24

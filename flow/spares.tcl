@@ -109,6 +109,88 @@ foreach module $spares(dense_modules) {
         {*}[lmap value $box { expr {$value / double($dbu)} }]]
 }
 
+# Beside the ports of the buses named in spares(port_patterns): their input
+# buffers stand at the core's edge, often far from any logic that the grid
+# counts, and a metal-only change that needs a port's own signal may find
+# every nearer copy of it routed on the layers that it must keep. One
+# cluster for each run of such pins along an edge up to spares(pitch)
+# long, spares(port_inset) inside the core.
+set inset [expr {round($spares(port_inset) * $dbu)}]
+set edge_runs [dict create]
+foreach pattern $spares(port_patterns) {
+    set found 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set pin_box [$bterm getBBox]
+        set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set gaps [list \
+            west [expr {$px - [$core xMin]}] east [expr {[$core xMax] - $px}] \
+            south [expr {$py - [$core yMin]}] north [expr {[$core yMax] - $py}]]
+        set edge ""
+        set gap 0
+        foreach {side distance} $gaps {
+            if {$edge eq "" || abs($distance) < $gap} {
+                set edge $side
+                set gap [expr {abs($distance)}]
+            }
+        }
+        dict lappend edge_runs $edge [expr {$edge in {west east} ? $py : $px}]
+        incr found
+    }
+    if {!$found} {
+        error "spares: no port matches $pattern"
+    }
+}
+set step [expr {round($spares(pitch) * $dbu)}]
+set near [expr {round($spares(reach) * $dbu)}]
+set added 0
+dict for {edge coordinates} $edge_runs {
+    set runs {}
+    set run {}
+    foreach coordinate [lsort -integer $coordinates] {
+        if {[llength $run] && $coordinate - [lindex $run 0] > $step} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $coordinate
+    }
+    lappend runs $run
+    foreach run $runs {
+        set along [expr {round(([tcl::mathop::+ {*}$run]) / double([llength $run]))}]
+        # inward from the edge until the point stands on a free row
+        set placed 0
+        for {set depth $inset} {$depth < 10 * $inset} {incr depth [expr {$inset / 2}]} {
+            switch -- $edge {
+                west { set x [expr {[$core xMin] + $depth}]; set y $along }
+                east { set x [expr {[$core xMax] - $depth - round($spares(row_width) * $dbu)}]; set y $along }
+                south { set x $along; set y [expr {[$core yMin] + $depth}] }
+                north { set x $along; set y [expr {[$core yMax] - $depth}] }
+            }
+            if {[free_point $x $y]} {
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            error "spares: no free row inside the $edge edge at [expr {$along / double($dbu)}] um"
+        }
+        set taken 0
+        foreach point $points {
+            if {abs([lindex $point 0] - $x) < $near && abs([lindex $point 1] - $y) < $near} {
+                set taken 1
+                break
+            }
+        }
+        if {$taken} continue
+        lappend points [list $x $y]
+        incr added
+        puts [format "spares: cluster beside %d %s ports of the %s edge at %.0f %.0f um" [llength $run] \
+            $spares(port_patterns) $edge [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+puts "spares: $added clusters beside ports"
+
 # clusters
 # Each cell stands beside the last in two short rows at the grid point;
 # detailed placement legalizes them. They stay FIRM through the scan
