@@ -2,21 +2,21 @@ name,figure,value
 ddmc,bench_block_cycles,65731
 ddmc,bench_handoff_cycles,7
 ddmc,bench_pass_cycles,16432
-ddmc,cell_area_um2,717641
-ddmc,cell_power_mw,43.8855
+ddmc,cell_area_um2,725286
+ddmc,cell_power_mw,43.9092
 ddmc,core_area_um2,5.25204e+06
 ddmc,die_area_um2,5.35064e+06
 ddmc,die_aspect_ratio,1.38737
 ddmc,excepted_endpoints,144
 ddmc,exceptions,10
-ddmc,hold_slack_ns,0.052242
+ddmc,hold_slack_ns,0.096592
 ddmc,max_delays_ns,59.4339
 ddmc,period_ns,9.4339
-ddmc,power_mw,124.264
-ddmc,setup_slack_ns,0.475833
+ddmc,power_mw,124.289
+ddmc,setup_slack_ns,0.414253
 ddmc,synth_cells,57884
-ddmc,timed_endpoints,50926
-ddmc,wire_length_um,2.73545e+06
+ddmc,timed_endpoints,50930
+ddmc,wire_length_um,2.72677e+06
 ddmc_revb,bench_block_cycles,65731
 ddmc_revb,bench_handoff_cycles,7
 ddmc_revb,bench_pass_cycles,16432
