@@ -82,7 +82,8 @@ $(ECO_FIRST_DB): $(ECO_PATCH) $(ECO_BASE_DB) flow/eco.tcl $(COMMON) flow/setting
 # parasitics differs from a clean start (r35).
 ECO_POST_INPUT := $(dir $(REVB_FLOW))signoff/eco_post_input
 ECO_SECOND_DB := $(REVB_FLOW)/14_eco_post_route.odb
-ECO_DB := $(REVB_FLOW)/15_eco_post_route.odb
+ECO_THIRD_DB := $(REVB_FLOW)/15_eco_post_route.odb
+ECO_DB := $(REVB_FLOW)/16_eco_post_route.odb
 
 $(ECO_POST_INPUT)_%/parasitics/ss_100C_1v60.spef: $(REVB_FLOW)/%.odb $(REVB_FLOW)/design.json
 	rm -rf $(ECO_POST_INPUT)_$* && mkdir -p $(dir $(ECO_POST_INPUT))
@@ -97,13 +98,23 @@ $(ECO_SECOND_DB): $(ECO_FIRST_DB) $(ECO_POST_INPUT)_13_eco/parasitics/ss_100C_1v
 	    ECO_STAGE=14_eco_post_route ECO_ADDED=$(REVB_FLOW)/eco_added.txt $(PNR) flow/eco_post_route.tcl \
 	    > $(REVB_FLOW)/14_eco_post_route.log 2>&1 || { tail -20 $(REVB_FLOW)/14_eco_post_route.log; exit 1; }
 
-# The view scripts read the last stage under the base's name, so the ECO's
-# database is linked there; GDS and views made from the one before go.
-$(ECO_DB): $(ECO_SECOND_DB) $(ECO_POST_INPUT)_14_eco_post_route/parasitics/ss_100C_1v60.spef $(ECO_POST_SOURCES)
+$(ECO_THIRD_DB): $(ECO_SECOND_DB) $(ECO_POST_INPUT)_14_eco_post_route/parasitics/ss_100C_1v60.spef $(ECO_POST_SOURCES)
 	FLOW_BUILD=$(REVB_FLOW) SIGNOFF_PARASITICS=$(ECO_POST_INPUT)_14_eco_post_route/parasitics ECO_FROM=14_eco_post_route \
 	    ECO_STAGE=15_eco_post_route ECO_ADDED=$(REVB_FLOW)/14_eco_post_route_added.txt $(PNR) flow/eco_post_route.tcl \
 	    > $(REVB_FLOW)/15_eco_post_route.log 2>&1 || { tail -20 $(REVB_FLOW)/15_eco_post_route.log; exit 1; }
-	ln -sfn 15_eco_post_route.odb $(REVB_FLOW)/12_post_route.odb
+
+# Each round repairs on the wires of the round before and routes again
+# the nets whose loads it resized or moved, so the last round's own
+# changes are repaired by none. A base register's net at 0.58 ns of slew
+# came out of the second round at 0.96 ns (r70); a third round on the
+# second's wires took two buffers for it (r73).
+# The view scripts read the last stage under the base's name, so the ECO's
+# database is linked there; GDS and views made from the one before go.
+$(ECO_DB): $(ECO_THIRD_DB) $(ECO_POST_INPUT)_15_eco_post_route/parasitics/ss_100C_1v60.spef $(ECO_POST_SOURCES)
+	FLOW_BUILD=$(REVB_FLOW) SIGNOFF_PARASITICS=$(ECO_POST_INPUT)_15_eco_post_route/parasitics ECO_FROM=15_eco_post_route \
+	    ECO_STAGE=16_eco_post_route ECO_ADDED=$(REVB_FLOW)/15_eco_post_route_added.txt $(PNR) flow/eco_post_route.tcl \
+	    > $(REVB_FLOW)/16_eco_post_route.log 2>&1 || { tail -20 $(REVB_FLOW)/16_eco_post_route.log; exit 1; }
+	ln -sfn 16_eco_post_route.odb $(REVB_FLOW)/12_post_route.odb
 	rm -rf $(REVB_GDS) $(REVB_HANDOFF)
 
 revb-layout: $(ECO_DB)

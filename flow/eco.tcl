@@ -875,6 +875,7 @@ foreach net [$block getNets] {
 set before_repair [llength [$block getInsts]]
 estimate_parasitics -placement
 set detail(slew_margin) $eco(slew_margin)
+set detail(max_fanout) $eco(max_fanout)
 repair_nets
 dump_step 13_eco repair_nets
 

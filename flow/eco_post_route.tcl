@@ -119,6 +119,7 @@ foreach net $freed {
 }
 dump_step $stage repair_setup
 set detail(slew_margin) $eco(slew_margin)
+set detail(max_fanout) $eco(max_fanout)
 repair_nets
 dump_step $stage repair_nets
 repair_timing -hold -hold_margin $cts(hold_margin)

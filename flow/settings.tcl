@@ -251,6 +251,13 @@ set eco(leaf_tries) 12
 # Repair buffers were 239 of revision B's 1,437 added cells at 30% (r53),
 # and the added cells are the ECO's binding limit.
 set eco(slew_margin) 10
+# The base's fan-out limit of detail(max_fanout) is a placement and
+# timing choice of the flow, not a sign-off limit. Before routing on r68's
+# base, revision B's net repair put 103 buffers on 91 nets, 18 of them
+# over that limit, and the added cells are the ECO's binding limit; its nets
+# are held to sign-off's slew and capacitance, and setup repair buffers
+# what timing needs.
+set eco(max_fanout) 1000
 # Rerouting the repaired nets cost 0.08 ns in r26 and 0.25 ns in r40,
 # where the repair reached +0.25 ns and the routed round +0.004 ns.
 set eco(post_margin) 0.25
