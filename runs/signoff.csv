@@ -20,21 +20,21 @@ ddmc,wire_length_um,2.72677e+06
 ddmc_revb,bench_block_cycles,65731
 ddmc_revb,bench_handoff_cycles,7
 ddmc_revb,bench_pass_cycles,16432
-ddmc_revb,cell_area_um2,758075
+ddmc_revb,cell_area_um2,737152
 ddmc_revb,core_area_um2,5.25204e+06
 ddmc_revb,die_area_um2,5.35064e+06
 ddmc_revb,die_aspect_ratio,1.38737
-ddmc_revb,eco_cell_change_pct,1.85884
+ddmc_revb,eco_cell_change_pct,1.9355
 ddmc_revb,excepted_endpoints,144
 ddmc_revb,exceptions,10
-ddmc_revb,hold_slack_ns,0.114836
+ddmc_revb,hold_slack_ns,0.096592
 ddmc_revb,max_delays_ns,59.4339
 ddmc_revb,period_ns,9.4339
-ddmc_revb,power_mw,192.469
-ddmc_revb,setup_slack_ns,0.19038
-ddmc_revb,synth_cells,63617
-ddmc_revb,timed_endpoints,52546
-ddmc_revb,wire_length_um,2.84197e+06
+ddmc_revb,power_mw,125.59
+ddmc_revb,setup_slack_ns,0.053825
+ddmc_revb,synth_cells,61002
+ddmc_revb,timed_endpoints,51912
+ddmc_revb,wire_length_um,2.80175e+06
 ddmc_revc,bench_block_cycles,65731
 ddmc_revc,bench_handoff_cycles,7
 ddmc_revc,bench_pass_cycles,16432
