@@ -57,16 +57,27 @@ revc-proof: $(REVC_PROOF)
 
 # The changed nets are routed alone, every other wire held, spliced back
 # and checked; a rule broken next to a held wire keeps the next round away
-# from that spot.
+# from that spot. A pin that the router finds walled in is no tap for a
+# branch (flow/metal_route.tcl), and the round is routed again without it.
 METAL_ROUNDS := $(shell echo 'source flow/settings.tcl; puts $$eco(metal_rounds)' | tclsh)
 $(REVC_DB): $(REVC_PROOF) flow/metal_route.tcl flow/splice_nets.py flow/metal_finish.tcl
-	rm -f $(REVC_FLOW)/16_metal_edit_avoid.txt
+	rm -f $(REVC_FLOW)/16_metal_edit_avoid.txt $(REVC_FLOW)/16_metal_edit_walled.txt
 	@for round in $$(seq 1 $(METAL_ROUNDS)); do \
 	    echo "metal round $$round"; \
-	    FLOW_BUILD=$(REVC_FLOW) ECO_STAGE=16_metal_edit ECO_ROUTED=$(REVC_SCRATCH) $(PNR) flow/metal_route.tcl \
-	        > $(REVC_FLOW)/16_metal_route_$$round.log 2>&1 || { tail -20 $(REVC_FLOW)/16_metal_route_$$round.log; exit 1; }; \
+	    tries=0; \
+	    until FLOW_BUILD=$(REVC_FLOW) ECO_STAGE=16_metal_edit ECO_ROUTED=$(REVC_SCRATCH) $(PNR) flow/metal_route.tcl \
+	        > $(REVC_FLOW)/16_metal_route_$$round.log 2>&1; do \
+	        tries=$$((tries + 1)); fresh=0; \
+	        for pin in $$(grep -o 'No access point for [^ ]*' $(REVC_FLOW)/16_metal_route_$$round.log | sed 's/No access point for //'); do \
+	            grep -qxF "$$pin" $(REVC_FLOW)/16_metal_edit_walled.txt 2>/dev/null && continue; \
+	            echo "$$pin" >> $(REVC_FLOW)/16_metal_edit_walled.txt; echo "metal route: no access to $$pin"; fresh=1; \
+	        done; \
+	        if [ $$fresh -eq 0 ] || [ $$tries -gt 8 ]; then tail -20 $(REVC_FLOW)/16_metal_route_$$round.log; exit 1; fi; \
+	    done; \
+	    grep 'DRT-9911' $(REVC_FLOW)/16_metal_route_$$round.log | sed 's/.*wires: //' | tr ', ' '\n\n' | grep . \
+	        >> $(REVC_FLOW)/16_metal_edit_walled.txt || true; \
 	    python3 flow/splice_nets.py $(REVC_FLOW)/16_metal_edit.def $(REVC_SCRATCH) $(REVC_FLOW)/16_metal_edit_nets.txt \
-	        $(REVC_SPLICED) || exit 1; \
+	        $(REVC_SPLICED) $(REVC_FLOW)/16_metal_edit_branch_nets.txt || exit 1; \
 	    if FLOW_BUILD=$(REVC_FLOW) ECO_STAGE=16_metal_edit ECO_SPLICED=$(REVC_SPLICED) ECO_ROUTED_STAGE=17_metal_route \
 	        $(PNR) flow/metal_finish.tcl > $(REVC_FLOW)/17_metal_route_$$round.log 2>&1; then \
 	        grep '^metal finish:' $(REVC_FLOW)/17_metal_route_$$round.log; break; \

@@ -59,11 +59,31 @@ proc pin_of {name pin} {
     return $iterm
 }
 
+# Each net's pins as they were before the change first touched it
+proc net_pin_names {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names [list [name_of [$iterm getInst]] [[$iterm getMTerm] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend names [list PIN [$bterm getName]]
+    }
+    lsort $names
+}
+set original_pins [dict create]
+proc remember {net} {
+    global original_pins
+    if {![dict exists $original_pins [name_of $net]]} {
+        dict set original_pins [name_of $net] [net_pin_names $net]
+    }
+}
+
 proc disconnect {name pin} {
     global changed
     set iterm [pin_of $name $pin]
     set net [$iterm getNet]
     if {$net ne "NULL"} {
+        remember $net
         dict set changed [name_of $net] 1
         $iterm disconnect
     }
@@ -89,6 +109,7 @@ proc connect {name pin net_name} {
         }
         set net [odb::dbNet_create $block $net_name]
     }
+    remember $net
     if {[$net isDoNotTouch] && [string match spare_* $net_name]} {
         $net setDoNotTouch 0
         lappend ::tie_nets $net
@@ -536,9 +557,9 @@ proc upper_layers {net_name} {
 # of how far its wire must grow; a copy near the port and far from the
 # loads left a weak driver with 3.7 ns of slew. Polarity only breaks ties,
 # since a spare inverter costs less than a long branch.
-proc nearest_copy {net_name x y inverted} {
+proc nearest_copy {net_name x y inverted {depth 6}} {
     set best {}
-    foreach pair [copies $net_name] {
+    foreach pair [copies $net_name $depth] {
         lassign $pair copy copy_inverted
         if {[driver $copy] eq "" || [llength [upper_layers $copy]]} continue
         set reach ""
@@ -559,6 +580,27 @@ proc nearest_copy {net_name x y inverted} {
         error "metal edit: no copy of $net_name below met4"
     }
     lrange $best 1 2
+}
+
+# The net at the top of the buffer and inverter chain that drives a net
+# (a port, a register's output or a gate of more than one input), and
+# whether the net is that one inverted.
+proc tree_root {net_name} {
+    set inverted 0
+    for {set level 0} {$level < 40} {incr level} {
+        set iterm [driver $net_name]
+        if {$iterm eq ""} break
+        set function [gate_function $iterm]
+        if {$function eq "" || [llength [lindex $function 1]] != 1} break
+        set input [lindex $function 1 0]
+        if {[lindex $function 0] eq "!\$value([key $input])"} {
+            set inverted [expr {!$inverted}]
+        } elseif {[lindex $function 0] ne "\$value([key $input])"} {
+            break
+        }
+        set net_name $input
+    }
+    list $net_name $inverted
 }
 
 # Spares that nothing uses: outputs open, inputs on their cluster's
@@ -682,9 +724,9 @@ proc spare {type x y} {
 # spares is carried to them by a free spare buffer, or by two free spare
 # inverters of one cluster, whichever lies nearest a pin of the net. The
 # gate's own branch then ends beside its other loads. With loads "move",
-# those loads move to the carrying spare as well, so the gate drives the
-# spare alone.
-proc carried {net_name new_name {loads keep}} {
+# those loads move to the carrying spare as well, but for those right
+# beside the gate; with carrier "buffer", only a buffer carries it.
+proc carried {net_name new_name {loads keep} {carrier any} {keep_reach 10.0}} {
     global taken spare_clusters
     index_clusters
     set pins [lmap iterm [[find_net $net_name] getITerms] { $iterm getInst }]
@@ -700,8 +742,12 @@ proc carried {net_name new_name {loads keep}} {
                 inv { lappend inverters $inst }
             }
         }
+        # A long branch takes a buffer alone: two inv_2 carried
+        # ahb_hwdata[5] 800 um from the south edge to 10 pins at 1.17 ns
+        # of slew, where the cluster's buf_8 stood 5 um further from the
+        # net (r75).
         set options [lmap buffer $buffers { list $buffer }]
-        if {[llength $inverters] >= 2} {
+        if {$carrier ne "buffer" && [llength $inverters] >= 2} {
             lappend options [lrange $inverters 0 1]
         }
         foreach option $options {
@@ -721,13 +767,23 @@ proc carried {net_name new_name {loads keep}} {
         puts [format "metal query: %-8s %-18s %5.0f um from a pin of %s" [family $inst] [name_of $inst] \
             [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}] $net_name]
     }
+    # Loads within keep_reach um of the gate stay on it: on r73's
+    # revision B a load 4 um from the enable read decode's gate, moved to
+    # the carrier, left the two nets shorted beside the gate (r74).
     set moved {}
     if {$loads eq "move"} {
+        set gate [[driver $net_name] getInst]
+        lassign [$gate getLocation] gate_x gate_y
+        set keep_reach [expr {$keep_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
         foreach iterm [[find_net $net_name] getITerms] {
-            if {![$iterm isOutputSignal]} {
+            if {![$iterm isOutputSignal] && [distance [$iterm getInst] $gate_x $gate_y] > $keep_reach} {
                 lappend moved [name_of [$iterm getInst]] [[$iterm getMTerm] getName]
             }
         }
+        puts "metal query: [expr {[llength $moved] / 2}] loads of $net_name move to its carrier"
+    }
+    if {$loads eq "keep"} {
+        keep_wiring $net_name
     }
     if {[llength $best] == 1} {
         set buffer [name_of [lindex $best 0]]
@@ -744,6 +800,13 @@ proc carried {net_name new_name {loads keep}} {
         connect $name $pin $new_name
     }
     return $new_name
+}
+
+# A reused net that should keep its own wiring and take its new pins by
+# a branch, so that its other loads see only the branch
+set keep_wiring {}
+proc keep_wiring {net_name} {
+    lappend ::keep_wiring $net_name
 }
 
 proc found {what net_name} {
@@ -763,14 +826,45 @@ foreach net $tie_nets {
     $net setDoNotTouch 1
 }
 
-# The changed nets lose their wires and are routed again alone.
+# The changed nets lose their wires and are routed again alone, below
+# met4. A reused net that revision B routed on met4, which the change must
+# hold, keeps its wiring when the change only adds gate pins to it: the
+# new pins join it by a branch from one of its own pins
+# (flow/metal_route.tcl). Which reused nets run on met4 changes with each
+# layout of revision B (runs/r68_port_spares.rst). Kept for every reused
+# net, the wiring walled in most pins that a branch could start from
+# (r78), so other nets keep theirs only where the edit asks (keep_wiring),
+# and are routed again whole when every pin is walled in.
+set branches {}
 foreach net_name [lsort [dict keys $changed]] {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
         error "metal edit: net $net_name is gone"
     }
-    if {[llength [upper_layers $net_name]]} {
-        error "metal edit: net $net_name is routed on [upper_layers $net_name], which the change must hold"
+    set upper [upper_layers $net_name]
+    set before [dict get $original_pins $net_name]
+    set now [net_pin_names $net]
+    set added [lmap pin $now { if {$pin in $before} continue; set pin }]
+    set removed [lmap pin $before { if {$pin in $now} continue; set pin }]
+    set kept [expr {[lsearch -exact $keep_wiring $net_name] >= 0}]
+    if {([llength $upper] || $kept) && [$net getWire] ne "NULL" && ![llength $removed] && [llength $added] &&
+        [lsearch -exact -index 0 $added PIN] < 0} {
+        # taps: the net's own pins, nearest the new ones first; the route
+        # takes the first whose pin the held wiring leaves open
+        lassign [centre [lmap pin $added { lindex $pin 0 }]] x y
+        set tap_pins {}
+        foreach pin $before {
+            if {[lindex $pin 0] eq "PIN"} continue
+            lappend tap_pins [list [distance [instance [lindex $pin 0]] $x $y] $pin]
+        }
+        set tap_pins [lmap pair [lsort -integer -index 0 $tap_pins] { lindex $pair 1 }]
+        lappend branches [list $net_name $tap_pins $added [expr {[llength $upper] > 0}]]
+        puts [format "metal edit: net %s keeps its wiring%s; %d new pins join it by a branch from one of its %d pins" \
+            $net_name [expr {[llength $upper] ? " on [join $upper ,]" : ""}] [llength $added] [llength $tap_pins]]
+        continue
+    }
+    if {[llength $upper]} {
+        error "metal edit: net $net_name is routed on $upper, which the change must hold, and the change does more than add gate pins to it"
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -781,6 +875,11 @@ puts "metal edit: [llength $taken] spares taken, [dict size $changed] nets to ro
 
 set channel [open $build/${::env(ECO_STAGE)}_nets.txt w]
 puts $channel [join [lsort [dict keys $changed]] "\n"]
+close $channel
+set channel [open $build/${::env(ECO_STAGE)}_branches.txt w]
+foreach branch $branches {
+    puts $channel $branch
+}
 close $channel
 set channel [open $build/${::env(ECO_STAGE)}_spares.txt w]
 puts $channel [join [lsort $taken] "\n"]

@@ -19,17 +19,18 @@ close $channel
 set path_itr [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
-set held 0
 set shapes 0
-foreach net [$block getNets] {
-    # names read from DEF keep the escapes of their brackets
-    if {[$net isSpecial] || [dict exists $changed [string map {\\ {}} [$net getName]]]} continue
+proc hold_wire {net {owner ""}} {
+    global path_itr path path_shape shapes
+    if {$owner eq ""} {
+        set owner $net
+    }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         $net setSpecial
-        continue
+        return
     }
-    set special [odb::dbSWire_create $net ROUTED]
+    set special [odb::dbSWire_create $owner ROUTED]
     odb::dbWirePathItr_begin $path_itr $wire
     while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
         while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
@@ -50,6 +51,82 @@ foreach net [$block getNets] {
     }
     odb::dbWire_destroy $wire
     $net setSpecial
+}
+
+# A changed net that keeps its wiring (metal_edit.tcl) is held like the
+# others, and a branch net of its tap pin and its new pins is routed in
+# its place; the splice adds the branch's wiring to the net's own.
+proc find_escaped {kind name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set object [$block find$kind $candidate]
+        if {$object ne "NULL"} {
+            return $object
+        }
+    }
+    error "metal route: no [string tolower $kind] $name"
+}
+# Tap pins that an earlier round found walled in (eco/metal.mk)
+set walled {}
+if {[file exists $build/$::env(ECO_STAGE)_walled.txt]} {
+    set channel [open $build/$::env(ECO_STAGE)_walled.txt r]
+    set walled [split [string trim [read $channel]] "\n"]
+    close $channel
+}
+set branch_file $build/$::env(ECO_STAGE)_branches.txt
+set branch_map [open $build/$::env(ECO_STAGE)_branch_nets.txt w]
+set index 0
+if {[file exists $branch_file]} {
+    set channel [open $branch_file r]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        if {$line eq ""} continue
+        lassign $line net_name tap_pins added required
+        set net [find_escaped Net $net_name]
+        set tap {}
+        foreach candidate $tap_pins {
+            if {[join $candidate /] ni $walled} {
+                set tap $candidate
+                break
+            }
+        }
+        if {![llength $tap]} {
+            if {$required} {
+                error "metal route: every pin of $net_name is walled in"
+            }
+            # routed again whole, like any other changed net
+            odb::dbWire_destroy [$net getWire]
+            puts "metal route: every pin of $net_name is walled in; it is routed again whole"
+            continue
+        }
+        set branch [odb::dbNet_create $block revc_branch_$index]
+        $branch setSigType SIGNAL
+        foreach pin [concat [list $tap] $added] {
+            set iterm [[find_escaped Inst [lindex $pin 0]] findITerm [lindex $pin 1]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getNet] ne $net} {
+                error "metal route: [join $pin /] is not on $net_name"
+            }
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        # The net's own wiring is held as the branch's, so that the router
+        # takes it as the branch's own metal and not as a foreign wire
+        # that walls in the tap pin (DRT-0073 on every pin in r74).
+        hold_wire $net $branch
+        dict unset changed $net_name
+        dict set changed revc_branch_$index 1
+        puts $branch_map [list $net_name revc_branch_$index]
+        puts "metal route: $net_name held, its new pins joined at [join $tap /] by revc_branch_$index"
+        incr index
+    }
+    close $channel
+}
+close $branch_map
+
+set held 0
+foreach net [$block getNets] {
+    # names read from DEF keep the escapes of their brackets
+    if {[$net isSpecial] || [dict exists $changed [string map {\\ {}} [$net getName]]]} continue
+    hold_wire $net
     incr held
 }
 puts "metal route: $held nets held with $shapes shapes, [dict size $changed] to route"

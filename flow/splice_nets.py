@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Splice the wiring of the changed nets from the routing session's DEF into the edited DEF.
 
-splice_nets.py EDITED.def ROUTED.def NETS.txt OUT.def
+splice_nets.py EDITED.def ROUTED.def NETS.txt OUT.def [BRANCHES.txt]
+
+BRANCHES.txt pairs a changed net that keeps its own wiring with the branch
+net that the routing session routed for its new pins: the branch's wiring
+is added to the net's own.
 """
 import re
 import sys
@@ -50,6 +54,12 @@ def via_names(lines, start, end):
 
 def main():
     edited_path, routed_path, nets_path, out_path = sys.argv[1:5]
+    branches = {}
+    if len(sys.argv) > 5:
+        for line in open(sys.argv[5]):
+            if line.strip():
+                net, branch = line.split()
+                branches[net.strip("{}")] = branch
     edited = open(edited_path).read().split("\n")
     routed = open(routed_path).read().split("\n")
     changed = [name for name in open(nets_path).read().split() if name]
@@ -65,6 +75,24 @@ def main():
     replacement = {}
     for name in changed:
         key = name if name in edited_nets else name.replace("[", "\\[").replace("]", "\\]")
+        if name in branches:
+            branch = branches[name]
+            if key not in edited_nets or branch not in routed_nets:
+                sys.exit("splice: net %s or its branch %s is missing" % (name, branch))
+            old_lines = edited[slice(*edited_nets[key])]
+            branch_text = "\n".join(routed[slice(*routed_nets[branch])])
+            if "ROUTED" not in "\n".join(old_lines) or "ROUTED" not in branch_text:
+                sys.exit("splice: net %s or its branch %s has no wiring" % (name, branch))
+            wiring = branch_text[branch_text.index("+ ROUTED") + len("+ ROUTED"):].rstrip()
+            if not wiring.endswith(";"):
+                sys.exit("splice: branch %s does not end its wiring" % branch)
+            wiring = wiring[:-1].rstrip()
+            last = old_lines[-1].rstrip()
+            if not last.endswith(";"):
+                sys.exit("splice: net %s does not end on its own line" % name)
+            new_lines = old_lines[:-1] + [last[:-1].rstrip(), "      NEW" + wiring, " ;"]
+            replacement[edited_nets[key][0]] = (edited_nets[key][1], new_lines)
+            continue
         if key not in edited_nets or key not in routed_nets:
             sys.exit("splice: net %s is missing from %s" % (name, edited_path if key not in edited_nets else routed_path))
         old = "\n".join(edited[slice(*edited_nets[key])])

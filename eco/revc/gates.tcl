@@ -35,28 +35,51 @@ set irq_old [found "irq's register input" [net_of $irq D]]
 # The clear strobe and the enable read decode come from small gates that
 # already drive several loads. Driving the branch to the spares as well,
 # they reached 0.96 and 0.91 ns of slew at ss (r51), so spares beside
-# them carry the branch. The decode's and2_1 still reached 0.83 ns with
-# a spare buffer 25 um from its loads (r56), so its loads move to that
-# buffer too.
+# them carry the branch. The decode's and2_1 still reached 0.83 ns with a
+# spare buffer 25 um from its loads on r54's revision B (r56), and its
+# loads moved to that buffer there; on r73's, moved loads left the two
+# nets shorted beside the gate (r74), and routed anew whole, the decode's
+# net reached 0.92 ns (r76). Each net now keeps its own wiring and takes
+# its carrier by a branch (r81).
 set status_clear_carried [carried $status_clear revc_status_clear]
-set enable_decode_carried [carried $enable_decode revc_enable_decode move]
-set reset [found "reset of the IRQ registers" [net_of $status4 RESET_B]]
-
-# new registers, on ungated clk leaves nearest the IRQ registers
+set enable_decode_carried [carried $enable_decode revc_enable_decode]
 set registers_centre [centre [list $status4 $enable4 $irq]]
-set status_flop [spare sdfrtp {*}$registers_centre]
-set enable_flop [spare sdfrtp {*}$registers_centre]
+
+# The reset of the IRQ registers from the copy of its tree's root that
+# runs nearest them below met4: on r68's revision B the net at the
+# registers' own pins ran on met4. A copy of the other polarity goes
+# through a spare inverter beside its nearest pin.
+set reset_pins [found "reset of the IRQ registers" [net_of $status4 RESET_B]]
+lassign [tree_root $reset_pins] reset_root reset_root_inverted
+found "root of the reset tree (inverted $reset_root_inverted)" $reset_root
+lassign [nearest_copy $reset_root {*}$registers_centre $reset_root_inverted 12] reset reset_copy_inverted
+found "reset copy (inverted $reset_copy_inverted)" $reset
+if {$reset_copy_inverted != $reset_root_inverted} {
+    set tap [lindex [lsort -integer -index 0 [lmap iterm [[find_net $reset] getITerms] {
+        list [distance [$iterm getInst] {*}$registers_centre] {*}[[$iterm getInst] getLocation]
+    }]] 0]
+    set reset_inverter [spare inv [lindex $tap 1] [lindex $tap 2]]
+    connect $reset_inverter A $reset
+    connect $reset_inverter Y revc_irq_reset
+    set reset revc_irq_reset
+}
+
+# New registers, on ungated clk leaves nearest the IRQ registers. Each
+# flop keeps its own output for its chain; a strong spare buffer of the
+# flop's own cluster carries it to the logic. With the flops of the
+# cluster nearest the registers and the nearest free buffers, one buffer
+# stood 103 um from its flop on r73's revision B, whose sdfrtp_1 then
+# reached 0.76 ns of slew (r81); the cluster's inverters are the logic's
+# (r82, r83).
+lassign [spares {sdfrtp buf} {*}$registers_centre] status_flop status_buffer
+lassign [spares {sdfrtp buf} {*}$registers_centre] enable_flop enable_buffer
 register $status_flop [string map {{[4]} {[5]}} $status4]
 register $enable_flop [string map {{[4]} {[5]}} $enable4]
 connect $status_flop RESET_B $reset
 connect $enable_flop RESET_B $reset
 
-# Each flop keeps its own output for its chain; a strong spare buffer
-# carries it to the logic.
-set status_buffer [spare buf {*}[centre [list $status_flop]]]
 connect $status_buffer A [net_of $status_flop Q]
 connect $status_buffer X revc_status5
-set enable_buffer [spare buf {*}[centre [list $enable_flop]]]
 connect $enable_buffer A [net_of $enable_flop Q]
 connect $enable_buffer X revc_enable5
 set status revc_status5
@@ -112,7 +135,9 @@ if {$inverted} {
 } else {
     # On r54's revision B the nearest copy below met4 was the port's own
     # input buffer, 862 um away, and the branch gave 2.8 ns of slew (r56).
-    set hwdata5 [carried $hwdata5 revc_hwdata5]
+    # The base now has a spare cluster beside the AHB ports, whose buffer
+    # carries the long branch (r76).
+    set hwdata5 [carried $hwdata5 revc_hwdata5 keep buffer]
 }
 
 # IRQ_STATUS[5]: set by EDGE, cleared by a write of 1, the event winning
