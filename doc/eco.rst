@@ -99,7 +99,11 @@ they launch the threshold adder's paths, on which the enable flop's
 clock-to-output took 1.10 ns at ss in r38 (r40). The patch's nets are repaired for slew and load (to the limit less
 ``eco(slew_margin)``, 10%), then for setup by sizing, pin swaps and
 buffers (to ``eco(setup_margin)``, 0.15 ns on placement wires), then
-for hold, with every other cell and net of the base held. The margins are
+for hold, with every other cell and net of the base held. The base's
+fan-out limit, a choice of its own flow and not a sign-off limit, is left
+out of that repair (``eco(max_fanout)``): on r68's base it had taken 18 of
+the 103 repair buffers, and without it revision B came to 1,370 cells
+rather than 1,442 (r70). The margins are
 smaller than the base's because every round is followed by one on
 sign-off's own parasitics, and repair buffers are the part of the added
 cells that the ECO can choose: at 30% and 0.3 ns they came to 295 of
@@ -111,8 +115,9 @@ stage writes ``13_eco.odb``, ``ddmc.def``, ``ddmc.v`` and
 ``eco_scan.rpt``, the scan chain report in the scan stitch stage's
 format, traced from the layout itself.
 
-Two post-route rounds follow, ``14_eco_post_route`` and
-``15_eco_post_route``, both by ``flow/eco_post_route.tcl``. Each reads
+Three post-route rounds follow, ``14_eco_post_route``,
+``15_eco_post_route`` and ``16_eco_post_route``, all by
+``flow/eco_post_route.tcl``. Each reads
 sign-off's parasitics of the layout before it (``signoff run --only
 electrical -D layout=STAGE``, which extracts that stage's own DEF and not
 ``ddmc.def``, the last one written), sizes the ECO's cells for setup with 0.25 ns of margin,
@@ -123,6 +128,11 @@ that path. On r58 it mended nothing: the one path left, 0.048 ns short,
 runs through about 20 base gates that keep their sizes
 (``runs/r52_revb_leaves.rst``). Rerouting those
 nets cost up to 0.27 ns in r26 and r27, and 0.25 ns in r40, so one round was not enough.
+Each round's own changes are repaired only by the round after it: in r70
+a base register's net, at 0.58 ns of slew on the second round's input,
+came out at 0.96 ns once that round upsized and rerouted its loads, and
+the third round took two buffers for it (r73). Holding the second round
+to 30% under the limit instead cost 55 cells and 0.43 ns of setup (r72).
 The repair runs while the fillers still stand, and they are removed just
 before the repaired cells are legalized: with the fillers removed first,
 the repair took back every sizing that it tried, and the third round of
@@ -131,7 +141,7 @@ r38 changed nothing (r40).
 =====================  ========================================================
 make target            result
 =====================  ========================================================
-``revb-layout``        ``build/revb/flow/15_eco_post_route.odb``, DEF,
+``revb-layout``        ``build/revb/flow/16_eco_post_route.odb``, DEF,
                        netlist, scan report
 ``revb-gds``           ``build/revb/flow/ddmc.gds``
 ``revb-views``         hand-off views in ``build/revb/handoff``
@@ -261,8 +271,10 @@ anchor's name when one is missing or does not look as expected:
   equal the decode and ``write_phase``;
 - the ``IRQ_STATUS`` clear strobe, as the partner of ``ahb_hwdata[4]`` in
   front of ``irq_status[4]``, checked the same way;
-- ``irq``'s present input and the core reset, at the pins of the ``irq``
-  and ``irq_status[4]`` registers;
+- ``irq``'s present input, at the ``irq`` register's D pin, and the core
+  reset, as the copy of the reset tree's root (found through the buffers
+  and inverters in front of ``irq_status[4]``'s reset pin) that runs
+  nearest the registers below met4;
 - ``ahb_hwdata[5]`` and ``read_phase``, as the copy whose nearest pin is
   closest to the loads, kept off met4.
 
@@ -315,9 +327,20 @@ routing round. An earlier edit list needed two rounds; the final one is
 clean after the first.
 
 Nets whose revision-B wiring reaches met4 are not rerouted, because
-routing them again on met1 to met3 would change met4. ``ahb_hwdata[5]`` is
-therefore taken from its inverted copy, which runs on met1, through a spare
-inverter, and bit 0 of the revision is cleared at the decode input of its
+routing them again on met1 to met3 would change met4. Where the change
+only adds gate pins to such a net, the net keeps its whole wiring and the
+new pins join it by a branch net from one of its own pins, routed in the
+same session on met1 to met3 and spliced into the net's wiring. Its own
+wiring is held in that session, so the pin that a branch starts from may
+be walled in; such a pin is passed over and the session runs again
+(``eco/metal.mk``). The small gates that carry a branch to the spares
+(the ``IRQ_STATUS`` clear strobe, the ``IRQ_ENABLE`` read decode and
+``ahb_hwdata[5]``'s input buffer) keep their wiring the same way, so
+that their other loads see only the branch; one whose every pin is
+walled in is routed again whole. ``ahb_hwdata[5]`` is taken from the
+copy nearest the loads below met4 (on r73's revision B the port's own
+input buffer) and carried by the buffer of the spare cluster beside the
+AHB ports. Bit 0 of the revision is cleared at the decode input of its
 read term. met4, via3, met5 and via4 stay as revision B has them, and the
 frozen table of ``signoff/ddmc_revc.toml`` holds them so. Antenna faults
 would be mended by the clusters' diodes or by a jumper, never by a new

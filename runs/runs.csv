@@ -88,3 +88,28 @@ r62_revb,e29e216 with base gates resized in place in the last round (not kept),8
 r63_revb,as r62 with four rounds (not kept),847feb6 (revision B),second post-route round,-0.066,-,-,-,-,-,stopped at the placement check: resized base gate _087234_ overlaps _057233_
 r64_revb,as r63 with the ECO room's padding kept (not kept),847feb6 (revision B),second post-route round,-0.066,-,-,-,-,-,stopped at the same placement check
 r65_revb,as r64 with freed gates put back at their places (not kept),847feb6 (revision B),second post-route round,-0.066,-,-,-,-,-,stopped at the same placement check
+r68_base,69822ae (spare cluster beside the AHB ports),847feb6,fillers and GDS,0.414,-,0.097,-,0,725286,whole sign-off --record SIGNOFF PASS 29 passed; power 124.29 mW; cell power 43.91 mW
+r68_revb,69822ae,847feb6 (revision B),fillers and GDS,-0.041,-0.056,0.100,-,0,-,last round's own estimate; cells 1442 (2.03%); not signed off
+r68_revc,69822ae with the IRQ reset from a copy below met4,847feb6 (revision C),metal route,-,-,-,-,77,-,metal-only route: 7 violations in round 1 and 77 after round 3; no layout
+r69_base,69822ae with 1.25 ns setup room on result_sum (not kept),847feb6,fillers and GDS,0.396,-,0.065,-,0,-,sign-off electrical FAIL (2 clock leaf inputs 0.85 ns) and clocks FAIL (port skew 0.534 ns); power 124.08 mW
+r69_revb,as r69 (not kept),847feb6 (revision B),first post-route round,-,-,-,-,-,-,stopped with its base; 1434 cells before routing
+r70_revb,69822ae with eco(max_fanout) 1000 (copy of the build),847feb6 (revision B),fillers and GDS,0.054,0.000,0.097,-,0,-,sign-off slack and clocks PASS; electrical FAIL (u_peak_tracker.pair_sum[29] 13 pins 0.96 ns); cells 1370 (1.93%)
+r70_revc,as r70,847feb6 (revision C),metal edit,-,-,-,-,-,-,stopped at the edit: the IRQ_STATUS read decode runs on met4
+r71_revb,as r70 with 30% slew margin in both post-route rounds (not kept),847feb6 (revision B),fillers and GDS,0.002,-,-,-,0,-,last round's own estimate; cells 1440 (2.03%)
+r72_revb,as r70 with 30% slew margin in the last round (not kept),847feb6 (revision B),fillers and GDS,-0.428,-,-,-,0,-,last round's own estimate; cells 1425 (2.01%)
+r73_revb,0844061,847feb6 (revision B),fillers and GDS,0.054,0.000,0.097,-,0,737152,whole sign-off --record SIGNOFF PASS 30 passed; cells 1.94% (1372 by the ECO's count); power 125.59 mW
+r73c_revc,0844061 with met4 nets kept and a branch (copy of the build; not kept),847feb6 (revision C),metal route,-,-,-,-,-,-,no access point for the branch's first pin (DRT-0073)
+r73d_revc,as r73c with the net's shapes at the pin left out of the session (not kept),847feb6 (revision C),metal route,-,-,-,-,264,-,cut shorts at the pin and shorts beside the moved decode's gate: 63 then 138 and 264
+r74_revc,as r73c with walled pins passed over (not kept),847feb6 (revision C),metal route,-,-,-,-,139,-,pins walled in each round; then 40 and 139 faults
+r75_revc,as r74 with the decode carried without moving loads (not kept),847feb6 (revision C),fillers and GDS,-,-,-,-,0,-,sign-off electrical FAIL: ahb_hwdata[5] inverter pair 10 pins 1.17 ns
+r76_revc,as r75 with ahb_hwdata[5] carried by a buffer (not kept),847feb6 (revision C),fillers and GDS,-,-,-,-,0,-,sign-off electrical FAIL: enable decode gate 7 pins 0.92 ns
+r77_revc,as r76 with decode loads beyond 10 um moved (not kept),847feb6 (revision C),metal route,-,-,-,-,28,-,8 then 28 faults
+r78_revc,as r77 with every reused net keeping its wiring (not kept),847feb6 (revision C),metal route,-,-,-,-,-,-,most tap pins walled in; every pin of the clear strobe
+r79_revc,as r77 with decode loads beyond 30 um moved (not kept),847feb6 (revision C),fillers and GDS,-,-,-,-,0,-,sign-off electrical FAIL: decode gate 12 pins 0.825 ns
+r80_revc,as r79 with carried nets keeping their wiring (not kept),847feb6 (revision C),fillers and GDS,-,-,-,-,0,-,routed clean; not signed off
+r81_revc,as r80 with the decode carried and kept (not kept),847feb6 (revision C),fillers and GDS,0.054,-,-,-,0,-,sign-off electrical FAIL: new flop's output 3 pins 0.762 ns; frozen slack equiv PASS
+r82_revc,as r81 with flop outputs carried (not kept),847feb6 (revision C),metal route,-,-,-,-,55,-,logic spares 159 to 208 um away
+r83_revc,as r82 with flop buffers before carriers (not kept),847feb6 (revision C),metal route,-,-,-,-,55,-,as r82
+r84_revc,8ca61b5,847feb6 (revision C),fillers and GDS,0.054,0.000,0.097,-,0,-,whole sign-off --record FAIL: electrical 6 pins 0.7555 ns (IRQ_STATUS read decode branch); own checks 9 of 9
+r85_revc,as r84 with the status decode carried by a buffer (not kept),847feb6 (revision C),metal route,-,-,-,-,48,-,48 faults
+r86_revc,as r84 with the two read terms in the cluster nearest the decodes (not kept),847feb6 (revision C),metal route,-,-,-,-,69,-,69 faults round the changed nets

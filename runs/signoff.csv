@@ -38,17 +38,17 @@ ddmc_revb,wire_length_um,2.80175e+06
 ddmc_revc,bench_block_cycles,65731
 ddmc_revc,bench_handoff_cycles,7
 ddmc_revc,bench_pass_cycles,16432
-ddmc_revc,cell_area_um2,758075
+ddmc_revc,cell_area_um2,737152
 ddmc_revc,core_area_um2,5.25204e+06
 ddmc_revc,die_area_um2,5.35064e+06
 ddmc_revc,die_aspect_ratio,1.38737
 ddmc_revc,excepted_endpoints,144
 ddmc_revc,exceptions,10
-ddmc_revc,hold_slack_ns,0.114836
+ddmc_revc,hold_slack_ns,0.096592
 ddmc_revc,max_delays_ns,59.4339
 ddmc_revc,period_ns,9.4339
-ddmc_revc,power_mw,192.478
-ddmc_revc,setup_slack_ns,0.190057
-ddmc_revc,synth_cells,63681
-ddmc_revc,timed_endpoints,52554
-ddmc_revc,wire_length_um,2.84526e+06
+ddmc_revc,power_mw,125.612
+ddmc_revc,setup_slack_ns,0.053412
+ddmc_revc,synth_cells,60505
+ddmc_revc,timed_endpoints,51920
+ddmc_revc,wire_length_um,2.80573e+06
