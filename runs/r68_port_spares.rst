@@ -1,5 +1,5 @@
-r68 to r85: spares beside the register bus's ports, revision B closed, revision C's reach
-========================================================================================
+r68 to r87: spares beside the register bus's ports, revision B closed, revision C's reach
+=========================================================================================
 
 Revision C on r54's revision B had no reachable copy of ``ahb_hwdata[5]``:
 the only one routed below met4 was the port's input buffer at the south
@@ -169,6 +169,10 @@ build, one change at a time, each judged by sign-off's ``electrical``,
      - the two read terms taken from the cluster nearest the decodes'
        gates, so that the decodes drive short branches
      - 69 faults round the changed nets in that cluster; not kept
+   * - r87
+     - each branch started from its net's driver where that pin is open,
+       so that none of the net's own wiring lies in series with it
+     - 50 faults round the changed nets; not kept
 
 r84's edits are the committed ones (commit 8ca61b5). Rebuilt in the
 working copy, the whole sign-off with ``--record``:

@@ -113,3 +113,4 @@ r83_revc,as r82 with flop buffers before carriers (not kept),847feb6 (revision C
 r84_revc,8ca61b5,847feb6 (revision C),fillers and GDS,0.054,0.000,0.097,-,0,-,whole sign-off --record FAIL: electrical 6 pins 0.7555 ns (IRQ_STATUS read decode branch); own checks 9 of 9
 r85_revc,as r84 with the status decode carried by a buffer (not kept),847feb6 (revision C),metal route,-,-,-,-,48,-,48 faults
 r86_revc,as r84 with the two read terms in the cluster nearest the decodes (not kept),847feb6 (revision C),metal route,-,-,-,-,69,-,69 faults round the changed nets
+r87_revc,as r84 with each branch started from the net's driver where open (not kept),847feb6 (revision C),metal route,-,-,-,-,50,-,50 faults round the changed nets
