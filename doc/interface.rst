@@ -122,6 +122,7 @@ transfer is taken in an address phase with ``ahb_hsel``, ``ahb_hready`` and
 * An address that names no register reads 0 and ignores writes.
 * Outside read data phases ``ahb_hrdata`` holds its last value, and is 0
   after reset.
+* In all other cycles, in reset too, ``ahb_hreadyout`` is 1.
 
 Registers
 ---------
@@ -185,7 +186,7 @@ Registers
      - 4:0 = ``N``, blocks per period (0 counts as 1)
    * - 0x024
      - ``MARGIN``
-     - RW in revision B, else RO
+     - RW in revisions B and C, RO in revision A
      - 0
      - 1:0 = ``K``; reads 0 in revision A
    * - 0x028
@@ -207,7 +208,8 @@ Registers
      - 0 filling, 1 coarse busy, 2 fine busy, 3 stream busy (from the
        cycle after a map starts to the cycle of its last accept), 4
        ``PENDING``,
-       5 sample domain in reset, 6 coarse table refilling, 7 fine table
+       5 sample domain in reset, as the core sees it after its two-stage
+       synchronizer, 6 coarse table refilling, 7 fine table
        refilling, 31:16 = ``PERIOD``, the number that the next accepted
        period will carry (periods accepted since reset, modulo 2^16; not
        cleared by ``CLEAR``)
@@ -261,7 +263,8 @@ Registers
      - largest ``handoff_cycles``
 
 Counters saturate at their largest value. ``PERIODS[31:16]`` counts maps of
-either kind whose last word was accepted.
+either kind whose last word was accepted. Bits outside the listed fields
+read 0 and ignore writes.
 
 Events and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -274,11 +277,11 @@ Events and interrupt
    * - ``MAP_SENT``
      - a map's last word is accepted
    * - ``PERIOD_DONE``
-     - a fine map becomes complete
+     - the last map write of a period's fine map
    * - ``DROP``
      - ``OVERRUNS``, ``BUSY_BANKS`` or ``EARLY`` would increment
    * - ``SATURATED``
-     - a map with its saturation flag set becomes complete
+     - the last map write of a map whose saturation flag is set
    * - ``SAMPLE_RESET``
      - ``RESETS`` would increment
    * - ``EDGE`` (revision C)
@@ -299,7 +302,9 @@ Where requests meet
 * A settings write in the same cycle in which a period's copy is taken is
   not in that copy, and leaves ``PENDING`` set.
 * The cycle figures record the larger of the old and the new value; a
-  figure recorded in the cycle of ``CLEAR`` is lost.
+  figure recorded in the cycle of ``CLEAR`` is lost. ``pass_cycles`` and
+  ``block_cycles`` are recorded in the cycle of their last map write, and
+  ``handoff_cycles`` in the cycle of the fine array's first read.
 * Two counters never share a cycle's increment: each event has its own.
 
 Figures

@@ -154,7 +154,10 @@ block in the same buffer, so a buffer that an array is reading is never
 written.
 
 Epochs are ignored while ``CTRL.ENABLE`` is 0, so no new buffer starts
-filling. A buffer that is already filling carries on.
+filling. A buffer that is already filling carries on. An open integration
+period stays open. Its remaining blocks are framed by the epochs after
+``ENABLE`` is set again and use its copied settings, and only a core reset
+abandons it.
 
 Integration periods and settings
 --------------------------------
@@ -394,7 +397,7 @@ The increment for Doppler bin ``m`` is, modulo 2^32,
 * fine: ``IF + DOPPLER + (M - 4) * 131210 + (m - 4) * 26242``
 
 where ``M`` is the coarse Doppler bin of the winning pair. 131,210 and
-26,242 are 500 Hz and 100 Hz at 16.368 MHz.
+26,242 give steps of 500.04 Hz and 100.008 Hz at 16.368 MHz.
 
 Coarse correlation
 ~~~~~~~~~~~~~~~~~~
@@ -585,8 +588,8 @@ A reset of one domain alone:
   is received, and a buffer that is filling goes back to free. A block that
   is ready or in an array is finished and mapped. Filling restarts with the
   first epoch word after the reset, so the first block after it is whole.
-  ``DROPS.RESETS`` increments once per reset seen, that is in each
-  cycle in which the synchronized reset state rises.
+  ``DROPS.RESETS`` increments once per reset seen, at the end of the first
+  cycle in which ``STATUS`` bit 5 is 1.
 * ``ahb_hresetn`` alone: every buffer becomes free, both arrays stop, every
   bank is free and the stream stops mid-map, so the formatter must discard
   a map without ``map_last``. All registers return to their reset values.
