@@ -104,17 +104,26 @@ where 632 is 4096 x 16.368 / 106 rounded down, so ``p`` is in 1/4096 of a
 sample. The 948 (1.5 cycles) takes out the receiver's own latency: a word's
 last sample leaves the pin register in the same sample edge that flips the
 toggle, the toggle is received 2.5 core cycles later on average, and the
-registered epoch lags the strobe by one cycle. The epoch belongs to the next word received after that cycle, called the
-epoch word. In a cycle that both receives a word and sees an epoch, the word
-is handled with the epoch state from before, and the new epoch then waits
-for the next word with ``c = 0``. The count is 0 after reset.
-The fraction is in eighths of a sample. The front end's own latency from
-its converter to the pin is not known to the block and is absorbed by the
-calibration of the predicted delay.
+registered epoch lags the strobe by one cycle. The fraction is in eighths
+of a sample. The epoch belongs to the next word received after that cycle,
+called the epoch word. In a cycle that both receives a word and sees an
+epoch, the word is handled with the epoch state from before, and the new
+epoch then waits for the next word with ``c = 0``. The front end's own
+latency from its converter to the pin is not known to the block and is
+absorbed by the calibration of the predicted delay.
 
 A second epoch before the epoch word arrives replaces the first. Epochs are
 ignored, and a waiting epoch is forgotten, while the core domain sees the
 sample domain in reset.
+
+The count follows the packer only from the first word that the core
+receives after a reset of either domain, that is after the core datapath
+leaves reset or after ``STATUS`` bit 5 falls. Until that word, epochs are
+ignored. An epoch in the cycle that receives it is taken, with ``c = 0``, and
+its epoch word is the next word. For example, after ``smp_rst_n`` the
+packer restarts at slot 0 of a new word, and an epoch strobed while that
+word is packed is ignored, because the count still runs from the last word
+before the reset.
 
 Buffers
 ~~~~~~~
@@ -586,8 +595,9 @@ A reset of one domain alone:
 * ``smp_rst_n`` alone: while the core domain sees the sample domain in
   reset, the toggle reference follows the synchronized toggle, so no word
   is received, and a buffer that is filling goes back to free. A block that
-  is ready or in an array is finished and mapped. Filling restarts with the
-  first epoch word after the reset, so the first block after it is whole.
+  is ready or in an array is finished and mapped. The first block after the
+  reset is framed by the first epoch taken after it, in or after the cycle
+  that receives the first word, so it is whole and placed right.
   ``DROPS.RESETS`` increments once per reset seen, at the end of the first
   cycle in which ``STATUS`` bit 5 is 1.
 * ``ahb_hresetn`` alone: every buffer becomes free, both arrays stop, every
@@ -595,8 +605,12 @@ A reset of one domain alone:
   a map without ``map_last``. All registers return to their reset values.
   While the core datapath is in reset the toggle reference follows the
   synchronized toggle, so a word in flight is not received twice and no
-  phantom word appears. The sample domain packs on and the first block is
-  framed by the first epoch after ``ENABLE`` is set.
+  phantom word appears. The sample domain packs on, and the first block is
+  framed by the first epoch that comes after ``ENABLE`` is set, in or after
+  the cycle that receives the first word after the reset pipeline ends.
+* Both together, as at power-up: the first block is framed by the first
+  epoch after ``ENABLE`` is set, in or after the cycle that receives the
+  first word after both resets.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``map_valid`` is low, and ``smp_data`` is not packed.

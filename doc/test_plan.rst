@@ -38,10 +38,10 @@ and asynchronous resets are placed off every edge.
 Runs
 ----
 
-The nine runs take about 25 s together in Verilator 5.046 on the RTL at
-L = 12, and the sign-off bench check, build included, 30 s to 36 s
-depending on the load of the machine. Every run also passed with seeds 2
-to 6.
+The nine runs took 36.5 s together in Verilator 5.046 on the RTL at
+L = 12, at a machine load of about 7. Each reset run simulates 6 ms and
+took 3.7 to 5.0 s of it. Every run also passed with seeds 2 to 6, and the
+three reset runs with seeds 1 to 6 and 10 to 15.
 
 .. list-table::
    :header-rows: 1
@@ -115,20 +115,33 @@ to 6.
        and third cycle and their read-back. One more reset comes two cycles
        after a word is received, in the data phase of a ``CODE_RATE`` write,
        which must read 0 afterwards. ``ENABLE`` is written in the first
-       cycle after it and an epoch comes before the next word, so ``EPOCH``
-       must show a count of 2 from the end of the reset pipeline (o = 0,
-       f = 4). The next whole block is mapped.
+       cycle after it. An epoch before the next word must be ignored, and a
+       second one, registered in the cycle that receives that word, is
+       taken with c = 0, so ``EPOCH`` must show one epoch word with o = 0
+       and f = 1. The reset in the middle of a map comes 30 to 40 cycles
+       after a word, so the first word after it is 6 to 7.5 samples packed
+       when the reset pipeline ends. After that reset the settings and
+       ``ENABLE`` are written again, and an epoch is strobed from slot 10 of
+       the first word, with the reflection's code starting at it. It must
+       be ignored, so ``STATUS`` shows no block filling once that word is
+       received. The next epochs come 16,368 and 32,736 samples later, and
+       the first block after the reset, framed by the first of them, must
+       give maps that hold the reflection within the limits that every map
+       is checked against.
      - R2, R3
    * - reset_sample
      - ``+test=reset_sample +seed=8``
-     - ``smp_rst_n`` alone at its minimum length, at the same points. The
-       map being sent and the block in the fine array are finished, and
-       the first block after the reset is whole.
+     - ``smp_rst_n`` alone at its minimum length, at the same points and
+       with the same epoch in the first word after the reset in the middle
+       of a map, a word that the packer starts at slot 0. The map being
+       sent and the block in the fine array are finished, and the first
+       block after the reset is whole and holds the reflection.
      - R2, R3
    * - reset_both
      - ``+test=reset_both +seed=9``
      - Both resets from the same instant, each at its minimum length, at
-       the same points.
+       the same points and with the same epoch in the first word after the
+       reset in the middle of a map.
      - R2, R3
 
 Every run also compares all outputs in every cycle against the model, so
@@ -321,6 +334,12 @@ Cases that are not run
        The strong run of ``bench.mk`` covers it outside sign-off, and the
        full-scale case with N = 4 covers the saturating add and the flag
        inside it.
+   * - An epoch in the cycle that receives the first word after a sample
+       reset
+     - The reset runs take an epoch in that cycle only after a core reset
+       (reset_core), where the same term of the epoch rule decides. After a
+       sample reset the epoch in the first word is ignored and the next one
+       frames the block, but none falls in the receiving cycle itself.
    * - ``OVERRUNS``
      - Not reachable by stimulus. An epoch before the filling block's last
        word restarts it, so blocks are at least 16,352 samples apart, and a
@@ -340,8 +359,8 @@ Mutants that no test can catch
 ------------------------------
 
 The sign-off mutant check draws mutants from the RTL and runs the bench on
-each. Three of the survivors change nothing that the ports can show, for the
-reasons below, so they have no test.
+each. The four mutants below change nothing that the ports can show, for
+the reasons given, so they have no test.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +381,10 @@ reasons below, so they have no test.
        still follow the write enable, and a block reader takes a word only
        two cycles after its own request, when the macro has read the
        reader's address, so the words that reach the arrays are the same.
+   * - ``position_count`` of the buffer manager without its reset
+     - An epoch is taken only from the first word received after a reset of
+       either domain, and that word loads the count, so the value that the
+       reset gives is never read.
    * - ``write_phase`` of the register file without its reset
      - The flip-flop is reloaded at every rising edge, and only the first
        edge inside a core reset can find an address phase. AHB-Lite masters

@@ -98,7 +98,7 @@ diff -ruN a/tb/ddmc_tb.sv b/tb/ddmc_tb.sv
                $sformatf("period %0d coarse peak at pair %0d Doppler %0d, reflection at bin %.3f Doppler %0d",
                          map.period, pair.delay, pair.doppler, position, e.doppler));
        end
-@@ -745,7 +760,7 @@
+@@ -750,7 +765,7 @@
      #1ns;
      ahb_hresetn = 1'b1;
      release_now = 0;
@@ -107,7 +107,7 @@ diff -ruN a/tb/ddmc_tb.sv b/tb/ddmc_tb.sv
      read_expect(REG_INTEGRATION, 32'd1, '1, "INTEGRATION after reset");
    endtask
  
-@@ -1184,6 +1199,358 @@
+@@ -1189,6 +1204,358 @@
      check(maps_checked == 2 * POINTS && fine_peaks_checked == POINTS, "maps not all checked");
    endtask
  
@@ -466,7 +466,7 @@ diff -ruN a/tb/ddmc_tb.sv b/tb/ddmc_tb.sv
    // A core reset two cycles after a word is received, asserted in the data
    // phase of a CODE_RATE write, which must not land. ENABLE is written in
    // the first cycle after the release and an epoch comes before the next
-@@ -1302,6 +1669,11 @@
+@@ -1356,6 +1723,11 @@
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 9.4339;
      bad_input = $test$plusargs("bad_input");
@@ -478,7 +478,7 @@ diff -ruN a/tb/ddmc_tb.sv b/tb/ddmc_tb.sv
      void'($urandom(seed));
      clock_period_ps = 2 * longint'(period_ns * 500.0 + 0.5);
      clock_start_ps = 2 * longint'($urandom_range(1000, 4000)) + 1;
-@@ -1323,6 +1695,8 @@
+@@ -1377,6 +1749,8 @@
        "reset_both":   test_resets(2);
        "strong":       test_strong();
        "sweep":        test_sweep();
@@ -559,7 +559,7 @@ diff -ruN a/tb/ddmc_tb_pkg.sv b/tb/ddmc_tb_pkg.sv
      value = 0;
 --- a/design.json
 +++ b/design.json
-@@ -61,7 +61,7 @@
+@@ -62,7 +62,7 @@
      "inc": [],
      "data": [],
      "timescale": "1ns/1ps",
@@ -568,7 +568,7 @@ diff -ruN a/tb/ddmc_tb_pkg.sv b/tb/ddmc_tb_pkg.sv
      "plusargs": [
        "+test=workload +seed=1",
        "+test=window +seed=2",
-@@ -71,7 +71,9 @@
+@@ -72,7 +72,9 @@
        "+test=saturation +seed=6",
        "+test=reset_core +seed=7",
        "+test=reset_sample +seed=8",

@@ -18,7 +18,7 @@ diff -ru a/model/ddmc_model.sv b/model/ddmc_model.sv
    bit [4:0]    irq_enable;
    bit [4:0]    irq_status;
    bit          pending;
-@@ -256,6 +258,7 @@
+@@ -257,6 +259,7 @@
    int          bank_fine_shift [2];
    int          bank_blocks [2];
    bit [4:0]    bank_integration [2];
@@ -26,7 +26,7 @@ diff -ru a/model/ddmc_model.sv b/model/ddmc_model.sv
    bit [15:0]   bank_number [2];
    int          bank_pair_delay [2];
    int          bank_pair_doppler [2];
-@@ -488,6 +491,11 @@
+@@ -489,6 +492,11 @@
      end
    endtask
  
@@ -38,7 +38,7 @@ diff -ru a/model/ddmc_model.sv b/model/ddmc_model.sv
    // Peak tracker over the coarse map as written by this block.
    task automatic track_block(input int bank, output int best_delay, output int best_doppler,
                               output bit best_upper, output longint best_sum);
-@@ -495,6 +503,9 @@
+@@ -496,6 +504,9 @@
      int     held_delay;
      bit     held_upper;
      longint sum;
@@ -48,7 +48,7 @@ diff -ru a/model/ddmc_model.sv b/model/ddmc_model.sv
      best_sum = -1;
      best_delay = 0;
      best_doppler = 0;
-@@ -505,13 +516,23 @@
+@@ -506,13 +517,23 @@
        held_upper = 1'b0;
        for (int d = 0; d < BINS - 1; d++) begin
          sum = coarse_map[bank][m][d] + coarse_map[bank][m][d+1];
@@ -74,7 +74,7 @@ diff -ru a/model/ddmc_model.sv b/model/ddmc_model.sv
          best_sum = held_sum;
          best_delay = held_delay;
          best_doppler = m;
-@@ -552,7 +573,7 @@
+@@ -553,7 +574,7 @@
      bit [31:0] value;
      value = '0;
      case (index)
@@ -83,7 +83,7 @@ diff -ru a/model/ddmc_model.sv b/model/ddmc_model.sv
        10'h001: value[0] = enable;
        10'h002: value[4:0] = prn_reg;
        10'h003: value = delay_reg;
-@@ -561,7 +582,7 @@
+@@ -562,7 +583,7 @@
        10'h006: value[15:0] = code_rate_reg;
        10'h007: value[7:0] = scale_reg;
        10'h008: value[4:0] = integration_reg;
@@ -92,7 +92,7 @@ diff -ru a/model/ddmc_model.sv b/model/ddmc_model.sv
        10'h00A: value[4:0] = irq_enable;
        10'h00B: value[4:0] = irq_status;
        10'h00C: value = {period_counter, 8'h00, status_low};
-@@ -614,6 +635,7 @@
+@@ -615,6 +636,7 @@
      code_rate_reg = '0;
      scale_reg = '0;
      integration_reg = 5'd1;
@@ -100,7 +100,7 @@ diff -ru a/model/ddmc_model.sv b/model/ddmc_model.sv
      irq_enable = '0;
      irq_status = '0;
      pending = 0;
-@@ -853,6 +875,7 @@
+@@ -858,6 +880,7 @@
                bank_fine_shift[bank] = int'(scale_reg[7:4]);
                bank_blocks[bank] = integration_reg == 0 ? 1 : int'(integration_reg);
                bank_integration[bank] = integration_reg;
@@ -108,7 +108,7 @@ diff -ru a/model/ddmc_model.sv b/model/ddmc_model.sv
                bank_number[bank] = period_counter;
                coarse_saturated[bank] = 0;
                fine_saturated[bank] = 0;
-@@ -1113,6 +1136,10 @@
+@@ -1121,6 +1144,10 @@
            integration_reg = ahb_hwdata[4:0];
            settings_write = 1;
          end

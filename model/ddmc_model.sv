@@ -231,6 +231,7 @@ module ddmc_model
   // word receiver, epoch placement and buffers
   bit          epoch_pin;
   int          since_word;
+  bit          count_valid;
   bit          epoch_waiting;
   int          waiting_offset;
   int          waiting_fraction;
@@ -639,6 +640,7 @@ module ddmc_model
 
     epoch_pin = 0;
     since_word = 0;
+    count_valid = 0;
     epoch_waiting = 0;
     waiting_offset = 0;
     waiting_fraction = 0;
@@ -776,7 +778,10 @@ module ddmc_model
       received = !seen && (toggle_delayed != toggle_reference);
       word = held_word;
       count = received ? 0 : since_word;
-      epoch_now = epoch_pin && enable && !seen;
+
+      // Until the first word after a reset of either domain the count does
+      // not follow the packer, so an epoch is taken only from that word on.
+      epoch_now = epoch_pin && enable && !seen && (count_valid || received);
       reset_event = seen && !reset_previous;
 
       // fine array: passes, block end, start and table refills
@@ -986,6 +991,7 @@ module ddmc_model
       // epoch placement
       if (seen) begin
         epoch_waiting = 0;
+        count_valid = 0;
         if (filling >= 0) begin
           buffer_state[filling] = FREE;
           filling = -1;
@@ -1002,6 +1008,8 @@ module ddmc_model
           waiting_offset = int'(position[15:12]);
           waiting_fraction = int'(position[11:9]);
         end
+        if (received)
+          count_valid = 1;
       end
       since_word = count + 1 > 255 ? 255 : count + 1;
 

@@ -61,6 +61,7 @@ module ddmc_buffer_manager
   logic [16:0] position_next;
   logic [6:0]  placement;
   logic        epoch_accepted;
+  logic        word_since_reset;
   logic        pending_valid;
   logic        epoch_word;
 
@@ -153,8 +154,21 @@ module ddmc_buffer_manager
 
   assign placement = received ? EPOCH_START[15:9] : position_count[15:9];
 
+  // The count follows the packer only from the first word received after a
+  // reset of either domain, so an epoch before that word is not taken. One
+  // in the cycle that receives the word is, with the count at 0.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      word_since_reset <= 1'b0;
+    end else if (sample_in_reset) begin
+      word_since_reset <= 1'b0;
+    end else if (received) begin
+      word_since_reset <= 1'b1;
+    end
+  end
+
   // pending epoch
-  assign epoch_accepted = epoch_pin & enable & ~sample_in_reset;
+  assign epoch_accepted = epoch_pin & enable & ~sample_in_reset & (word_since_reset | received);
   assign epoch_word = received & pending_valid;
 
   always_ff @(posedge clk or negedge core_rst_n) begin

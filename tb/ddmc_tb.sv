@@ -1192,8 +1192,9 @@ module ddmc_tb;
   // A core reset two cycles after a word is received, asserted in the data
   // phase of a CODE_RATE write, which must not land. ENABLE is written in
   // the first cycle after the release and an epoch comes before the next
-  // word, so its count runs from the end of the reset pipeline and not from
-  // that word: c = 2, p = 2212.
+  // word, which must be ignored. A second epoch, registered in the cycle
+  // that receives that word, is taken with c = 0 (p = 948) for the word
+  // after it.
   task automatic epoch_after_core_reset(real delay_chips);
     longint at_ps;
     real    epoch_ns;
@@ -1217,11 +1218,20 @@ module ddmc_tb;
       end
     join
 
+    // An epoch strobed one cycle after the first synchronizer stage takes
+    // the toggle is registered in the cycle that receives the word.
+    do
+      @(negedge clk);
+    while (model.toggle_sync_1 == model.toggle_sync_2);
+    epoch_ns = $realtime + real'(clock_period_ps) / 1000.0;
+    frontend.epoch_plan.push_front(epoch_ns);
+    frontend.epoch_signal.push_front(epoch_ns);
+
     while (model.epoch_words == 0)
       @(posedge clk);
-    position = 2 * 632 + 948;
+    position = 948;
     read_expect(REG_EPOCH, {16'd1, 9'd0, 3'(position >> 9), 4'(position >> 12)}, '1,
-                "EPOCH of an epoch before the first word after a core reset");
+                "EPOCH of an epoch in the cycle that receives the first word after a core reset");
     read_expect(REG_CODE_RATE, 0, '1, "CODE_RATE after a reset in its write's data phase");
     write_settings(9, delay_chips, 300.0, IF_HERTZ, 1, 6, 1);
     enable(5'h1F);
@@ -1247,10 +1257,35 @@ module ddmc_tb;
       end
   endtask
 
+  // An epoch strobed from slot 10 of the first word after a reset, with the
+  // reflection's code starting at it, must be ignored, so no block fills
+  // after that word. The next epochs come 16,368 and 32,736 samples later,
+  // and the first block after the reset is framed by the first of them.
+  task automatic epoch_in_first_word(bit first_toggle);
+    int sent;
+    check(frontend.epoch_plan.size() == 0 || frontend.epoch_plan[0] > $realtime + 100000.0,
+          "planned epoch too close to the reset");
+    frontend.epoch_plan.delete();
+    frontend.epoch_signal.delete();
+    while (model.slot < 10 && model.toggle == first_toggle)
+      @(negedge clk);
+    sent = frontend.epochs_sent;
+    plan_epochs(3, real'($urandom_range(1, 50)));
+    wait_epochs(sent + 1);
+    check(model.toggle_sync_2 == first_toggle && !model.reset_sync_2 && model.enable,
+          "epoch not strobed while the first word after the reset is packed");
+
+    while (model.toggle_delayed == model.toggle_reference)
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+    read_expect(REG_STATUS, 0, 32'h1, "STATUS filling after an epoch in the first word after a reset");
+  endtask
+
   task automatic test_resets(int kind);
     real    delay_chips;
     real    tau;
     longint at_ps;
+    bit     first_toggle;
     delay_chips = 612.7;
     tau = delay_chips + 8.2 - L;
     frontend.use_scene(scene_one(9, tau, doppler_bin_hertz(300.0, 3), 0.55));
@@ -1270,6 +1305,18 @@ module ddmc_tb;
     while (!(model.stream_valid && model.stream_index > 20 + $urandom_range(0, 100)))
       @(posedge clk);
     at_ps = now_ps() + 2 * longint'($urandom_range(1, 4000));
+    first_toggle = 0;
+
+    // A core reset alone comes 30 to 40 cycles after a word, so the first
+    // word after it is 6 to 7.5 samples packed when the reset pipeline ends.
+    if (kind == 0) begin
+      do
+        @(negedge clk);
+      while (model.toggle_delayed == model.toggle_reference);
+      first_toggle = model.toggle;
+      at_ps = now_ps() + longint'($urandom_range(30, 40)) * clock_period_ps
+              + 2 * longint'($urandom_range(1, 32'(clock_period_ps / 2 - 1)));
+    end
     case (kind)
       0: core_reset_with_accesses(at_ps);
       1: sample_reset_with_accesses(at_ps);
@@ -1278,13 +1325,14 @@ module ddmc_tb;
     repeat (6) @(posedge clk);
     write_settings(9, delay_chips, 300.0, IF_HERTZ, 1, 6, 1);
     enable(5'h1F);
-    poll_enable = 1;
 
     // the maps of the next whole block after the reset; a sample reset
     // leaves the map being sent and the block in the fine array alone
     for (int p = 0; p < 2; p++)
       expect_period(p, tau, 3, phase_of_chips(delay_chips), increment_of(300.0), 1);
     maps.delete();
+    epoch_in_first_word(first_toggle);
+    poll_enable = 1;
     if (kind == 1) begin
       wait_maps(4);
       check(maps[0].period == 0 && maps[1].period == 0 && maps[2].period == 1 && maps[3].period == 1,
@@ -1293,6 +1341,7 @@ module ddmc_tb;
       wait_maps(2);
       check(maps[0].period == 0 && maps[1].period == 0, "maps after a core reset are not of period 0");
     end
+    check(maps_checked == maps.size() && fine_peaks_checked == maps.size() / 2, "maps not all checked");
     quiet_bus();
   endtask
 

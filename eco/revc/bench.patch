@@ -187,7 +187,7 @@ diff -ruN a/tb/ddmc_tb.sv b/tb/ddmc_tb.sv
    // A core reset two cycles after a word is received, asserted in the data
    // phase of a CODE_RATE write, which must not land. ENABLE is written in
    // the first cycle after the release and an epoch comes before the next
-@@ -1674,10 +1843,13 @@
+@@ -1723,10 +1892,13 @@
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 9.4339;
      bad_input = $test$plusargs("bad_input");
@@ -203,7 +203,7 @@ diff -ruN a/tb/ddmc_tb.sv b/tb/ddmc_tb.sv
        period_ns = CONTEST_PERIOD_NS;
      void'($urandom(seed));
      clock_period_ps = 2 * longint'(period_ns * 500.0 + 0.5);
-@@ -1702,6 +1874,7 @@
+@@ -1751,6 +1923,7 @@
        "sweep":        test_sweep();
        "margin":       test_margin();
        "threshold":    test_threshold();

@@ -22,7 +22,7 @@ diff -ruN a/model/ddmc_model.sv b/model/ddmc_model.sv
    bit          pending;
    bit [15:0]   period_counter;
    bit [15:0]   periods_accepted;
-@@ -583,8 +583,8 @@
+@@ -584,8 +584,8 @@
        10'h007: value[7:0] = scale_reg;
        10'h008: value[4:0] = integration_reg;
        10'h009: value[1:0] = margin_reg;
@@ -33,7 +33,7 @@ diff -ruN a/model/ddmc_model.sv b/model/ddmc_model.sv
        10'h00C: value = {period_counter, 8'h00, status_low};
        10'h00D: value = {maps_sent, periods_accepted};
        10'h00E: value = {sample_resets, early_epochs, busy_banks, overruns};
-@@ -732,6 +732,7 @@
+@@ -734,6 +734,7 @@
      bit        period_done_event;
      bit        saturated_event;
      bit        peak_event;
@@ -41,7 +41,7 @@ diff -ruN a/model/ddmc_model.sv b/model/ddmc_model.sv
      bit        window_event;
      bit        fine_starting;
      longint    pass_record;
-@@ -748,7 +749,7 @@
+@@ -750,7 +751,7 @@
      // write side of the AHB slave
      bit        settings_write;
      bit        clear;
@@ -50,7 +50,7 @@ diff -ruN a/model/ddmc_model.sv b/model/ddmc_model.sv
  
      core_in_reset = !reset_pipe[2];
      overrun_event = 0;
-@@ -761,6 +762,7 @@
+@@ -763,6 +764,7 @@
      period_done_event = 0;
      saturated_event = 0;
      peak_event = 0;
@@ -58,7 +58,7 @@ diff -ruN a/model/ddmc_model.sv b/model/ddmc_model.sv
      window_event = 0;
      fine_starting = 0;
      pass_record = -1;
-@@ -1084,6 +1086,7 @@
+@@ -1092,6 +1094,7 @@
        if (peak_scheduled && now == peak_cycle) begin
          peak_scheduled = 0;
          peak_event = 1;
@@ -66,7 +66,7 @@ diff -ruN a/model/ddmc_model.sv b/model/ddmc_model.sv
        end
        if (window_scheduled && now == window_cycle) begin
          window_scheduled = 0;
-@@ -1140,8 +1143,8 @@
+@@ -1148,8 +1151,8 @@
            margin_reg = ahb_hwdata[1:0];
            settings_write = 1;
          end
@@ -77,7 +77,7 @@ diff -ruN a/model/ddmc_model.sv b/model/ddmc_model.sv
          default: ;
        endcase
      end
-@@ -1189,7 +1192,7 @@
+@@ -1197,7 +1200,7 @@
      if (window_event)
        window_reg = window_next;
      irq_status = (irq_status & ~irq_clear)
