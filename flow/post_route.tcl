@@ -16,6 +16,42 @@ unset_case_analysis [get_ports $scan(enable)]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set_case_analysis 0 [get_ports $scan(enable)]
 
+# Where the channels beside the map column are full, the global router sends
+# a few nets round the east edge of the die. Their wires are taken up in the
+# session below, and one pin of each is put back so that the session routes
+# them anew; the router would otherwise build the new route on the old wire.
+proc detoured_nets {ratio excess} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] placed x y
+            if {$placed} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] < 2} continue
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set box [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+        if {[[$net getWire] getLength] > $ratio * $box + $excess} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+set excess [expr {round($post(detour_excess_um) * [$block getDbUnitsPerMicron])}]
+set detours [detoured_nets $post(detour_ratio) $excess]
+puts "post route: [llength $detours] detoured nets routed anew: $detours"
+
 # pins of every net before the repair
 proc net_pins {} {
     set pins [dict create]
@@ -35,6 +71,17 @@ set before [net_pins]
 remove_fillers
 set_routing_layers -signal $common(signal_layers) -clock $common(clock_layers)
 global_route -start_incremental
+foreach name $detours {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+            break
+        }
+    }
+}
 
 # slew and load first, then hold, then slew again on what hold added
 repair_nets
@@ -64,6 +111,7 @@ lassign [split $common(signal_layers) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $build/12_post_route.drc
 check_antennas -report_file $build/12_antenna.rpt
+puts "post route: detoured nets after routing: [detoured_nets $post(detour_ratio) $excess]"
 
 filler_placement $finish(fillers)
 global_connect

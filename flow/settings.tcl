@@ -195,6 +195,11 @@ set finish(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_s
 # post-route repair
 set post(slow_spef) ss_100C_1v60.spef
 set post(fast_spef) ff_n40C_1v95.spef
+# A net whose wire runs more than this many times its pin box, and this many
+# um over it, is routed anew in the post-route stage (r88: seven nets between
+# the tracker and the map column ran 1.5 mm round the east edge)
+set post(detour_ratio) 3
+set post(detour_excess_um) 300
 
 # floorplan check
 set check(read_register_reach) 30
