@@ -675,12 +675,64 @@ proc index_clusters {} {
         }
     }
 }
-proc spares {types x y} {
-    global taken spare_clusters
+# Signal pins round a point, as a measure of the wiring that the route
+# must pass there: every pin of the other cells, counted once on a grid of
+# 10 um, and the pins that the change has already joined to its spares.
+set crowd_reach_um 25.0
+proc crowding {x y} {
+    global pin_grid taken crowd_reach_um
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set bin [expr {10 * $units}]
+    if {![info exists pin_grid]} {
+        set pin_grid [dict create]
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]]} continue
+            set pins 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                    incr pins
+                }
+            }
+            if {!$pins} continue
+            lassign [$inst getLocation] inst_x inst_y
+            dict incr pin_grid "[expr {$inst_x / $bin}],[expr {$inst_y / $bin}]" $pins
+        }
+    }
+    set reach [expr {round($crowd_reach_um * $units)}]
+    set count 0
+    for {set i [expr {($x - $reach) / $bin}]} {$i <= ($x + $reach) / $bin} {incr i} {
+        for {set j [expr {($y - $reach) / $bin}]} {$j <= ($y + $reach) / $bin} {incr j} {
+            if {[dict exists $pin_grid "$i,$j"]} {
+                incr count [dict get $pin_grid "$i,$j"]
+            }
+        }
+    }
+    foreach name $taken {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] inst_x inst_y
+        if {abs($inst_x - $x) > $reach || abs($inst_y - $y) > $reach} continue
+        foreach iterm [signal_iterms $inst] {
+            if {[$iterm getNet] ne "NULL" && [name_of [$iterm getNet]] ne [cluster_low $inst]} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# The cluster nearest the loads that holds every type free. Of the
+# clusters within spare_slack_um of the nearest, the one in the least
+# crowded place is taken: a cluster beside the tracker's dense wiring left
+# 34 shorts round its pins where one 6 um further off routed clean (r88).
+# Clusters named in avoid give nothing.
+set spare_slack_um 30.0
+proc spares {types x y {avoid {}}} {
+    global taken spare_clusters spare_slack_um
     index_clusters
-    set best {}
-    set best_distance 0
+    set candidates {}
     dict for {cluster insts} $spare_clusters {
+        if {$cluster in $avoid} continue
         set chosen {}
         set far 0
         foreach type $types {
@@ -698,13 +750,28 @@ proc spares {types x y} {
             lappend chosen $found
             set far [expr {max($far, [distance $found $x $y])}]
         }
-        if {[llength $chosen] && (![llength $best] || $far < $best_distance)} {
-            set best $chosen
-            set best_distance $far
+        if {[llength $chosen]} {
+            lappend candidates [list $far $cluster $chosen]
         }
     }
-    if {![llength $best]} {
+    if {![llength $candidates]} {
         error "metal edit: no cluster with free spares $types"
+    }
+    set candidates [lsort -integer -index 0 $candidates]
+    set slack [expr {[lindex $candidates 0 0] + $spare_slack_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set best {}
+    set best_crowding 0
+    foreach candidate $candidates {
+        lassign $candidate far cluster chosen
+        if {$far > $slack} break
+        lassign [centre [lmap inst $chosen { name_of $inst }]] centre_x centre_y
+        set count [crowding $centre_x $centre_y]
+        puts [format "metal query: cluster %-10s %5.0f um, %4d pins round it" $cluster \
+            [expr {$far / double([[ord::get_db_block] getDbUnitsPerMicron])}] $count]
+        if {![llength $best] || $count < $best_crowding} {
+            set best $chosen
+            set best_crowding $count
+        }
     }
     set names {}
     foreach inst $best {
@@ -714,6 +781,14 @@ proc spares {types x y} {
         lappend names [name_of $inst]
     }
     return $names
+}
+
+# cluster of a taken spare
+proc cluster_of {name} {
+    if {![regexp {^(spare_\d+)_} $name -> cluster]} {
+        error "metal edit: $name is no spare"
+    }
+    return $cluster
 }
 
 proc spare {type x y} {

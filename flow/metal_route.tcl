@@ -66,11 +66,14 @@ proc find_escaped {kind name} {
     }
     error "metal route: no [string tolower $kind] $name"
 }
-# Tap pins that an earlier round found walled in (eco/metal.mk)
+# Tap pins that an earlier round found walled in (eco/metal.mk). The
+# router's messages escape brackets in names, which the taps do not.
 set walled {}
 if {[file exists $build/$::env(ECO_STAGE)_walled.txt]} {
     set channel [open $build/$::env(ECO_STAGE)_walled.txt r]
-    set walled [split [string trim [read $channel]] "\n"]
+    foreach pin [split [string trim [read $channel]] "\n"] {
+        lappend walled [string map {\\[ [ \\] ]} $pin]
+    }
     close $channel
 }
 set branch_file $build/$::env(ECO_STAGE)_branches.txt

@@ -28,41 +28,51 @@ set status_decode [found "IRQ_STATUS read decode" [read_partner $status4 $hrdata
 lassign [find_select $enable4] enable_write write_level
 found "IRQ_ENABLE write enable" $enable_write
 expect_and $enable_write [list $enable_decode $write_phase] "IRQ_ENABLE write enable" $write_level
-set status_clear [found "IRQ_STATUS clear strobe" [port_partner $status4 {ahb_hwdata[4]}]]
+# The five bits share one clear strobe, but synthesis can merge it into a
+# bit's own gates (bit 4 of r88's base takes the decode, the write phase
+# and its data in one o31ai), so it is taken from the first bit that keeps
+# it as a net.
+set status_clear ""
+foreach bit {4 3 2 1 0} {
+    set register [find_register "u_regfile.irq_status\[$bit\]"]
+    if {![catch {port_partner $register "ahb_hwdata\[$bit\]"} net_name]} {
+        set status_clear $net_name
+        break
+    }
+    puts "metal query: no clear strobe in front of irq_status\[$bit\]: $net_name"
+}
+if {$status_clear eq ""} {
+    error "metal edit: no bit of IRQ_STATUS keeps its clear strobe as a net"
+}
+found "IRQ_STATUS clear strobe" $status_clear
 expect_and $status_clear [list $status_decode $write_phase] "IRQ_STATUS clear strobe"
 set irq_old [found "irq's register input" [net_of $irq D]]
 
-# The clear strobe and the enable read decode come from small gates that
-# already drive several loads. Driving the branch to the spares as well,
-# they reached 0.96 and 0.91 ns of slew at ss (r51), so spares beside
-# them carry the branch. The decode's and2_1 still reached 0.83 ns with a
-# spare buffer 25 um from its loads on r54's revision B (r56), and its
-# loads moved to that buffer there; on r73's, moved loads left the two
-# nets shorted beside the gate (r74), and routed anew whole, the decode's
-# net reached 0.92 ns (r76). Each net now keeps its own wiring and takes
-# its carrier by a branch (r81).
-set status_clear_carried [carried $status_clear revc_status_clear]
-set enable_decode_carried [carried $enable_decode revc_enable_decode]
-set registers_centre [centre [list $status4 $enable4 $irq]]
-
-# The reset of the IRQ registers from the copy of its tree's root that
-# runs nearest them below met4: on r68's revision B the net at the
-# registers' own pins ran on met4. A copy of the other polarity goes
-# through a spare inverter beside its nearest pin.
-set reset_pins [found "reset of the IRQ registers" [net_of $status4 RESET_B]]
-lassign [tree_root $reset_pins] reset_root reset_root_inverted
-found "root of the reset tree (inverted $reset_root_inverted)" $reset_root
-lassign [nearest_copy $reset_root {*}$registers_centre $reset_root_inverted 12] reset reset_copy_inverted
-found "reset copy (inverted $reset_copy_inverted)" $reset
-if {$reset_copy_inverted != $reset_root_inverted} {
-    set tap [lindex [lsort -integer -index 0 [lmap iterm [[find_net $reset] getITerms] {
-        list [distance [$iterm getInst] {*}$registers_centre] {*}[[$iterm getInst] getLocation]
-    }]] 0]
-    set reset_inverter [spare inv [lindex $tap 1] [lindex $tap 2]]
-    connect $reset_inverter A $reset
-    connect $reset_inverter Y revc_irq_reset
-    set reset revc_irq_reset
+# The reused nets that come from small gates that already drive several
+# loads are carried to the spares. Driving the branch as well, the clear
+# strobe and the enable read decode reached 0.96 and 0.91 ns of slew at ss
+# (r51), and the write enable's nand2_1 0.84 ns with a branch of 86 um
+# (r88). The decode's and2_1 still reached 0.83 ns with a spare buffer
+# 25 um from its loads on r54's revision B (r56), and its loads moved to
+# that buffer there; on r73's, moved loads left the two nets shorted beside
+# the gate (r74), and routed anew whole, the decode's net reached 0.92 ns
+# (r76). Each net now keeps its own wiring and takes its carrier by a
+# branch (r81). The write enable's carrier 19 um off still left it at
+# 0.92 ns, since the branch ran 115 um round the crowded cluster (r88), so
+# its loads more than 10 um from the gate move to the carrier. A net that
+# a buffer drives takes its branch itself.
+proc branch_source {net_name new_name {loads keep}} {
+    set master [[[[driver $net_name] getInst] getMaster] getName]
+    if {[regexp {__(clk)?buf_\d+$} $master]} {
+        puts "metal query: $net_name comes from a $master and takes its branch itself"
+        return $net_name
+    }
+    carried $net_name $new_name $loads
 }
+set status_clear_carried [branch_source $status_clear revc_status_clear]
+set enable_decode_carried [branch_source $enable_decode revc_enable_decode]
+set enable_write_carried [branch_source $enable_write revc_enable_write move]
+set registers_centre [centre [list $status4 $enable4 $irq]]
 
 # New registers, on ungated clk leaves nearest the IRQ registers. Each
 # flop keeps its own output for its chain; a strong spare buffer of the
@@ -75,8 +85,31 @@ lassign [spares {sdfrtp buf} {*}$registers_centre] status_flop status_buffer
 lassign [spares {sdfrtp buf} {*}$registers_centre] enable_flop enable_buffer
 register $status_flop [string map {{[4]} {[5]}} $status4]
 register $enable_flop [string map {{[4]} {[5]}} $enable4]
-connect $status_flop RESET_B $reset
-connect $enable_flop RESET_B $reset
+# Each new flop takes its reset from the copy of the reset tree's root
+# that runs nearest it below met4: on r68's revision B the net at the IRQ
+# registers' own pins ran on met4, and on r88's a copy beside them reached
+# 0.79 ns at ss with branches to flops 81 and 108 um away. A copy of the
+# other polarity goes through a spare inverter beside its nearest pin.
+set reset_pins [found "reset of the IRQ registers" [net_of $status4 RESET_B]]
+lassign [tree_root $reset_pins] reset_root reset_root_inverted
+found "root of the reset tree (inverted $reset_root_inverted)" $reset_root
+proc reset_near {flop root root_inverted new_name} {
+    lassign [centre [list $flop]] x y
+    lassign [nearest_copy $root $x $y $root_inverted 12] reset copy_inverted
+    found "reset copy for $flop (inverted $copy_inverted)" $reset
+    if {$copy_inverted == $root_inverted} {
+        return $reset
+    }
+    set tap [lindex [lsort -integer -index 0 [lmap iterm [[find_net $reset] getITerms] {
+        list [distance [$iterm getInst] $x $y] {*}[[$iterm getInst] getLocation]
+    }]] 0]
+    set inverter [spare inv [lindex $tap 1] [lindex $tap 2]]
+    connect $inverter A $reset
+    connect $inverter Y $new_name
+    return $new_name
+}
+connect $status_flop RESET_B [reset_near $status_flop $reset_root $reset_root_inverted revc_status_reset]
+connect $enable_flop RESET_B [reset_near $enable_flop $reset_root $reset_root_inverted revc_enable_reset]
 
 connect $status_buffer A [net_of $status_flop Q]
 connect $status_buffer X revc_status5
@@ -153,12 +186,15 @@ connect $status5_next A revc_status5_next_n
 connect $status5_next Y revc_status5_next
 connect $status_flop D revc_status5_next
 
-# IRQ_ENABLE[5]
-set enable5_next [spare mux2 {*}[centre [list $enable4]]]
+# IRQ_ENABLE[5]. The mux comes from a cluster other than the one that
+# carries the enable decode: beside that carrier its pins left 79 shorts
+# on r88's revision B.
+set enable_carrier_cluster [cluster_of [driver_of $enable_decode_carried]]
+set enable5_next [lindex [spares mux2 {*}[centre [list $enable4]] [list $enable_carrier_cluster]] 0]
 # the mux's inputs swap where the write enable is active low
 connect $enable5_next [expr {$write_level ? "A0" : "A1"}] $enable
 connect $enable5_next [expr {$write_level ? "A1" : "A0"}] $hwdata5
-connect $enable5_next S $enable_write
+connect $enable5_next S $enable_write_carried
 connect $enable5_next X revc_enable5_next
 connect $enable_flop D revc_enable5_next
 
