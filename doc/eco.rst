@@ -47,8 +47,12 @@ Samples can miss a difference, so the patched layout netlist is proved
 against the revision-B netlist, with scan_en held low and the scan
 outputs aside, before the layout is touched. The values of
 each difference that the proof finds become samples of the next round,
-and a point that still differs after two such rounds is built from its
-whole cone. Only a patch that proves equal goes on.
+and a point that still differs after three such rounds is built from its
+whole cone. Only a patch that proves equal goes on. Whole cones are
+costly against the 2% limit: on r88's base the two points left after two
+rounds, the read data of bits 0 and 1, took about 100 gates of read
+multiplexer that way, where a third round of samples closed them with
+five.
 
 Layout stage
 ------------
@@ -269,19 +273,24 @@ anchor's name when one is missing or does not look as expected:
 - the ``IRQ_ENABLE`` write enable, as the net in front of
   ``irq_enable[4]``'s D input that makes D repeat Q when low, checked to
   equal the decode and ``write_phase``;
-- the ``IRQ_STATUS`` clear strobe, as the partner of ``ahb_hwdata[4]`` in
-  front of ``irq_status[4]``, checked the same way;
-- ``irq``'s present input, at the ``irq`` register's D pin, and the core
-  reset, as the copy of the reset tree's root (found through the buffers
-  and inverters in front of ``irq_status[4]``'s reset pin) that runs
-  nearest the registers below met4;
+- the ``IRQ_STATUS`` clear strobe, as the partner of ``ahb_hwdata[k]`` in
+  front of ``irq_status[k]`` for the first of bits 4 to 0 that keeps it as
+  a net (synthesis can merge it into one bit's gates, as it did for bit 4
+  in r88), checked the same way;
+- ``irq``'s present input, at the ``irq`` register's D pin, and each new
+  flop's core reset, as the copy of the reset tree's root (found through
+  the buffers and inverters in front of ``irq_status[4]``'s reset pin)
+  that runs nearest that flop below met4;
 - ``ahb_hwdata[5]`` and ``read_phase``, as the copy whose nearest pin is
   closest to the loads, kept off met4.
 
 Read data bit 5 is ORed in at the ``ahb_hrdata[5]`` register's D input
 under ``read_phase``. Spares are free when their outputs are open and their
-inputs sit on their own cluster's tie net. Each group of gates takes the
-nearest cluster that holds all the types it needs, and a spare flop is
+inputs sit on their own cluster's tie net. Each group of gates takes, of
+the clusters that hold all the types it needs and lie within 30 um of the
+nearest such cluster, the one with the fewest signal pins within 25 um,
+since the route must pass the held wiring there. The ``IRQ_ENABLE[5]`` mux
+keeps out of the cluster that carries the enable decode. A spare flop is
 taken only if its clock reaches ``clk`` through buffers alone, never
 through a clock gate. The two flops stand for ``irq_status[5]`` and
 ``irq_enable[5]``: they keep their clock leaf and their place in the
@@ -318,13 +327,13 @@ The router rips up and reroutes neighbours of a net that it routes, and
 neither FIXED wiring nor dont_touch stops it. The routing session therefore
 starts from the edited DEF and turns every other net into special wiring,
 shape for shape, so that the router sees them as fixed and routes only the
-50 changed nets, on met1 to met3. Their wiring is then spliced into the
+changed nets (58 in r88), on met1 to met3. Their wiring is then spliced into the
 edited DEF, where every other net keeps its own regular wiring. Special
 wiring loses some end-of-line context, so the router can leave a spacing
 fault next to a held wire. The finish step checks the rules in a window
 round each changed net, and a spot that fails is kept out of the next
-routing round. An earlier edit list needed two rounds; the final one is
-clean after the first.
+routing round. On r88's revision B the first round left 10 faults and the
+second none.
 
 Nets whose revision-B wiring reaches met4 are not rerouted, because
 routing them again on met1 to met3 would change met4. Where the change
@@ -333,14 +342,15 @@ new pins join it by a branch net from one of its own pins, routed in the
 same session on met1 to met3 and spliced into the net's wiring. Its own
 wiring is held in that session, so the pin that a branch starts from may
 be walled in; such a pin is passed over and the session runs again
-(``eco/metal.mk``). The small gates that carry a branch to the spares
-(the ``IRQ_STATUS`` clear strobe, the ``IRQ_ENABLE`` read decode and
-``ahb_hwdata[5]``'s input buffer) keep their wiring the same way, so
-that their other loads see only the branch; one whose every pin is
-walled in is routed again whole. ``ahb_hwdata[5]`` is taken from the
-copy nearest the loads below met4 (on r73's revision B the port's own
-input buffer) and carried by the buffer of the spare cluster beside the
-AHB ports. Bit 0 of the revision is cleared at the decode input of its
+(``eco/metal.mk``). A reused net that a small gate drives is carried to the
+spares by a spare buffer or inverter pair beside the gate (the
+``IRQ_ENABLE`` read decode and write enable, and ``ahb_hwdata[5]``), and
+keeps its wiring the same way, so that its other loads see only the
+branch; the write enable's loads more than 10 um from its gate move to
+the carrier. A net that a buffer drives (the ``IRQ_STATUS`` clear strobe
+in r88) takes its branch itself. A net whose every pin is walled in is
+routed again whole. ``ahb_hwdata[5]`` is taken from the copy nearest the
+loads below met4 and carried by the nearest free spare buffer. Bit 0 of the revision is cleared at the decode input of its
 read term. met4, via3, met5 and via4 stay as revision B has them, and the
 frozen table of ``signoff/ddmc_revc.toml`` holds them so. Antenna faults
 would be mended by the clusters' diodes or by a jumper, never by a new

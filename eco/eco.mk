@@ -47,9 +47,12 @@ $(ECO_POINTS): $(REVB_NETLIST) $(ECO_BASE)/synth/ddmc.v tools/eco_points.tcl | $
 # before it goes near the layout. The base's spare cells are left out of
 # the netlist that the patch is cut from, so no cone reuses a spare's tie
 # net and the proof pairs only real registers. Each difference found feeds its values back as a sample; a
-# point that still differs after two rounds is built from its whole cone.
+# point that still differs after three rounds is built from its whole cone.
+# After two, the read data of bits 0 and 1 were so built on r88's base,
+# about 100 gates of read multiplexer, where a third round of samples
+# closed them with 5 gates (revision B then came to 2.06% of cells).
 ECO_LIBS = $(ECO_SLOW_LIB) $(wildcard $(ECO_BASE)/views/*.lib)
-$(ECO_PATCH): $(ECO_POINTS) $(ECO_BASE)/ddmc.v flow/eco_cones.tcl flow/strip_spares.tcl flow/settings.tcl tools/eco_points.tcl
+$(ECO_PATCH): $(ECO_POINTS) $(ECO_BASE)/ddmc.v flow/eco_cones.tcl flow/strip_spares.tcl flow/settings.tcl tools/eco_points.tcl eco/eco.mk
 	: > $(REVB_FLOW)/samples.txt
 	: > $(REVB_FLOW)/plain.txt
 	: > $(REVB_FLOW)/cones.log
@@ -66,7 +69,7 @@ $(ECO_PATCH): $(ECO_POINTS) $(ECO_BASE)/ddmc.v flow/eco_cones.tcl flow/strip_spa
 	    echo "patch round $$round: $$(tail -1 $(REVB_FLOW)/cones.log); $$differ points differ from revision B"; \
 	    if [ $$differ -eq 0 ]; then mv $@.new $@; exit 0; fi; \
 	    cat $(REVB_FLOW)/proof/samples.txt >> $(REVB_FLOW)/samples.txt; \
-	    if [ $$round -ge 3 ]; then cat $(REVB_FLOW)/proof/changed.txt >> $(REVB_FLOW)/plain.txt; fi; \
+	    if [ $$round -ge 4 ]; then cat $(REVB_FLOW)/proof/changed.txt >> $(REVB_FLOW)/plain.txt; fi; \
 	done; \
 	echo "the patch still differs from revision B after 5 rounds"; exit 1
 
