@@ -397,10 +397,14 @@ the reasons given, so they have no test.
 Mutants of the respun RTL
 -------------------------
 
-Release 1.2 gates the clocks of many banks and of the SRAM ports, and the
-bench stays exactly as it measured release 1.1, so no run was added for
-them. Sign-off's mutant check on the respun base (run r46) caught 28 of 30
-mutants and 19 of 20 of the control mutants. These were not caught:
+Release 1.2 gates the clocks of many banks and of the SRAM ports. No run
+was added for them, so that the workload measures the power as it did in
+release 1.1. Sign-off's mutant check on the base of run r88 caught 29 of 30
+mutants and 19 of 20 of the control mutants, and proved one of each
+equivalent (a stuck ``sample_valid`` in the packer's word register and
+``position_count`` without its reset). On the base of run r46 a constant
+bit of the Farrow coefficient of lag 10 survived as well, which r88's draw
+did not include. These were not caught:
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +415,7 @@ mutants and 19 of 20 of the control mutants. These were not caught:
    * - ``u_coarse_array.delay[7]`` stuck at 0
      - Bit 7 of the delay is 2^-15 chip of code phase. No run showed a
        difference, and the cause was not analysed further.
-   * - a constant bit of the Farrow coefficient of lag 10
+   * - a constant bit of the Farrow coefficient of lag 10 (r46)
      - The change shifts one coefficient of one interpolator column. No
        run showed a difference, and the cause was not analysed further.
    * - ``write_phase`` of the register file without its reset
@@ -812,7 +816,8 @@ eleven took 36.3 s in sign-off at a load of about 6, so the twelve should
 take about 38 s on a quieter machine, which is an estimate. The set is
 over the 40 s that sign-off advises whenever the machine is as loaded as
 it was for the 47.0 s check. ``seconds`` in the patched ``design.json`` is
-37. The four-state simulator ran the edge run in 2.3 s and
+37. With the longer reset runs, sign-off's bench check of run r88 reported
+60 s of runs for revision B and 56 s for revision C. The four-state simulator ran the edge run in 2.3 s and
 ``test-bench-revc`` in 13 s.
 
 What the own checks do not cover: a clearing write one cycle before the

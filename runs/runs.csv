@@ -114,3 +114,17 @@ r84_revc,8ca61b5,847feb6 (revision C),fillers and GDS,0.054,0.000,0.097,-,0,-,wh
 r85_revc,as r84 with the status decode carried by a buffer (not kept),847feb6 (revision C),metal route,-,-,-,-,48,-,48 faults
 r86_revc,as r84 with the two read terms in the cluster nearest the decodes (not kept),847feb6 (revision C),metal route,-,-,-,-,69,-,69 faults round the changed nets
 r87_revc,as r84 with each branch started from the net's driver where open (not kept),847feb6 (revision C),metal route,-,-,-,-,50,-,50 faults round the changed nets
+r88a_base,4d3d474,4d3d474,fillers and GDS,0.364,-,0.111,-,0,-,sign-off electrical FAIL: 3 pins over at ss (load_slew22009/A 1.083 ns) on a net built on a 2 mm detour round the east edge; slack PASS; power 124.46 mW
+r88_base,2ed0775,4d3d474,fillers and GDS,0.354,0.000,0.111,-,0,718642,whole sign-off --record SIGNOFF PASS 29 passed; power 124.46 mW; cell power 44.08 mW
+r88c1_revc,2ed0775 with the clear strobe from any IRQ_STATUS bit (copy of the build; not kept),4d3d474 (revision C),metal route,-,-,-,-,1954,-,688 faults in round 1 round the EDGE cluster beside the tracker and the register file's nearest cluster; 1954 after round 3
+r88c2_revc,as r88c1 with the EDGE cluster beside the tracker passed over by hand (not kept),4d3d474 (revision C),metal route,-,-,-,-,-,-,route stopped: a walled pin written with escaped brackets matched no tap (DRT-0073 on u_window.first_delay[3]/D)
+r88c3_revc,as r88c2 with walled names unescaped (not kept),4d3d474 (revision C),metal route,-,-,-,-,1338,-,211 faults in round 1 then 1388 and 1338; 79 round the IRQ_ENABLE mux beside the enable decode's carrier
+r88c4_revc,as r88c3 with clusters chosen by the pins round them and the mux away from the carrier (not kept),4d3d474 (revision C),fillers and GDS,0.196,-,0.110,-,0,-,routed clean in two rounds; electrical FAIL: write enable nand2_1 0.836 ns and the new flops' reset 0.789 ns (25 pins); slack and frozen PASS
+r88c5_revc,as r88c4 with the mux chosen first and the decode's carrier away from it and a reset copy per flop (not kept),4d3d474 (revision C),metal route,-,-,-,-,1050,-,761 faults in round 1 then 2016 and 1050 in the mux's cluster
+r88c6_revc,as r88c5 with the IRQ_STATUS[5] gates away from the mux (not kept),4d3d474 (revision C),metal route,-,-,-,-,4746,-,815 faults in round 1 then 2147 and 4746 in the mux's cluster
+r88c7_revc,as r88c4 with a reset copy per flop; the write enable carried and the buffered clear strobe not (not kept),4d3d474 (revision C),fillers and GDS,0.196,-,0.110,-,0,-,routed clean in two rounds; electrical FAIL: write enable 9 pins 0.92 ns (its branch ran 115 um); slack PASS
+r88c8_revc,as r88c7 with the mux beside the write enable and no carrier for it (not kept),4d3d474 (revision C),metal route,-,-,-,-,6589,-,841 faults in round 1 then 2321 and 6589 in the mux's cluster
+r88c9_revc,as r88c7 with the write enable's loads beyond 10 um moved to its carrier (copy of the build),4d3d474 (revision C),fillers and GDS,0.196,-,0.110,-,0,-,routed clean in two rounds; electrical and slack PASS on r88a_revb; rebuilt byte for byte in the working copy
+r88a_revb,2ed0775,4d3d474 (revision B),fillers and GDS,0.198,0.000,0.110,-,0,-,whole sign-off --record FAIL: goals eco_cell_change_pct 2.0572 (1452 added; 254 removed); the other 29 groups PASS; power 125.70 mW
+r88b_revb,2ed0775 with eco(setup_margin) 0.10 then 0.05 (copy of the build; not kept),4d3d474 (revision B),ECO stage 13,-,-,-,-,-,-,repair before routing 288 then 287 cells: the buffering step took 181 and 180 buffers either way
+r88_revb,5c9c739 (third round of proof samples before whole cones),4d3d474 (revision B),fillers and GDS,0.198,0.000,0.109,-,0,730390,whole sign-off --record SIGNOFF PASS 30 passed; cells 1.82% (1285 added; 204 removed); power 125.69 mW; own checks 7 of 7
