@@ -212,7 +212,8 @@ signoff-ci: $(GDS) check-sources
 
 # Landing checks. Every step runs, whatever the ones before it gave.
 OWN_CHECKS := own-checks
-CHECK_STEPS := gds check-sources check-floorplan test-check-floorplan early equivalence signoff-ci bench-extra test-bench-extra $(OWN_CHECKS)
+CHECK_STEPS := gds check-sources check-floorplan test-check-floorplan early equivalence signoff-ci bench-extra test-bench-extra \
+    test-bench-faults $(OWN_CHECKS)
 check:
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \

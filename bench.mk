@@ -13,22 +13,23 @@ BENCH_CELLS := $(BENCH_KIT)/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd.v
 BENCH_SRAMS := model/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v
 BENCH_PERIOD := +period_ns=9.4339
 
-# one run: $(call bench_run,NAME,PLUSARGS); passes on exit 0 with BENCH PASS last
+# one run: $(call bench_run,NAME,PLUSARGS[,TOP,FILES]); passes on exit 0 with
+# BENCH PASS last; TOP and FILES default to the main bench
 define bench_run
 	@mkdir -p $(BENCH_EXTRA_OUT)
 	@start=$$(date +%s.%N); \
-	$(SIM) $(SIM_THREADS) $(SIM_TOP) ddmc_tb -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS) $(BENCH_SRAMS) \
-	    $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_TB) $(2) $(BENCH_PERIOD) > $(BENCH_EXTRA_OUT)/$(1).log 2>&1; \
+	$(SIM) $(SIM_THREADS) $(SIM_TOP) $(or $(3),ddmc_tb) -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS) $(BENCH_SRAMS) \
+	    $(BENCH_RTL) $(BENCH_MODEL) $(or $(4),$(BENCH_TB)) $(2) $(BENCH_PERIOD) > $(BENCH_EXTRA_OUT)/$(1).log 2>&1; \
 	status=$$?; \
 	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	grep -E '^(BENCH|FIGURE|period .* fine maximum|PEAK_SUM|coarse map flag)' $(BENCH_EXTRA_OUT)/$(1).log; \
+	grep -E '^(BENCH|FIGURE|period .* fine maximum|PEAK_SUM|coarse map flag|maps with reset settings)' $(BENCH_EXTRA_OUT)/$(1).log; \
 	printf '%s: exit %s, %.1f s\n' $(1) $$status $$seconds; \
 	test $$status -eq 0 && test "$$(grep -v '$(SIM_WARNING)' $(BENCH_EXTRA_OUT)/$(1).log | tail -1)" = "BENCH PASS"
 endef
 
 # R10: 16 blocks of a strong reflection; R8: window sweep at 0.02 chip
 .PHONY: bench-extra bench-strong bench-sweep test-bench-extra
-bench-extra: bench-strong bench-sweep
+bench-extra: bench-strong bench-sweep bench-corner
 
 bench-strong:
 	$(call bench_run,strong,+test=strong +seed=10)
@@ -36,15 +37,51 @@ bench-strong:
 bench-sweep:
 	$(call bench_run,sweep,+test=sweep +seed=11)
 
+# register reset values after each kind of reset, and a window centre in
+# the code period's last chip
+CORNER_TB ?= tb/ddmc_tb_pkg.sv tb/ddmc_frontend.sv tests/ddmc_corner_tb.sv
+
+.PHONY: bench-corner bench-register-resets bench-code-wrap
+bench-corner: bench-register-resets bench-code-wrap
+
+bench-register-resets:
+	$(call bench_run,register_resets,+test=register_resets +seed=21,ddmc_corner_tb,$(CORNER_TB))
+
+bench-code-wrap:
+	$(call bench_run,code_wrap,+test=code_wrap +seed=22,ddmc_corner_tb,$(CORNER_TB))
+
 # Each run with +bad_input must fail: the coarse shift is one that keeps
-# the strong reflection from clipping, and the swept reflection lies 0.4 chip
-# from where the checks expect it.
+# the strong reflection from clipping, and the swept and the code-wrap
+# reflections lie 0.4 chip from where the checks expect them.
 test-bench-extra:
 	! $(MAKE) --no-print-directory -f bench.mk bench-strong BENCH_EXTRA_OUT=$(BENCH_EXTRA_OUT)/bad BENCH_PERIOD="+period_ns=9.4339 +bad_input"
 	grep -q 'coarse map flag 0 with 0 clipped bins' $(BENCH_EXTRA_OUT)/bad/strong.log
 	! $(MAKE) --no-print-directory -f bench.mk bench-sweep BENCH_EXTRA_OUT=$(BENCH_EXTRA_OUT)/bad BENCH_PERIOD="+period_ns=9.4339 +bad_input"
 	grep -q 'fine peak at' $(BENCH_EXTRA_OUT)/bad/sweep.log
-	@echo "both extra runs failed on their bad input"
+	! $(MAKE) --no-print-directory -f bench.mk bench-code-wrap BENCH_EXTRA_OUT=$(BENCH_EXTRA_OUT)/bad BENCH_PERIOD="+period_ns=9.4339 +bad_input"
+	grep -q 'BENCH ERROR.* fine maximum at' $(BENCH_EXTRA_OUT)/bad/code_wrap.log
+	@echo "the extra runs failed on their bad input"
+
+# Each one-line fault of tests/cases, planted in a copy of the RTL, must
+# fail the corner run that covers it, with that run's own message.
+FAULT_OUT := $(BENCH_EXTRA_OUT)/faults
+fault_rtl = $(FAULT_OUT)/$(1)/rtl/ddmc_pkg.sv \
+    $(filter-out %/ddmc_pkg.sv,$(addprefix $(FAULT_OUT)/$(1)/,$(sort $(wildcard rtl/*.sv))))
+define fault_run
+	rm -rf $(FAULT_OUT)/$(1)
+	mkdir -p $(FAULT_OUT)/$(1)
+	cp -r rtl $(FAULT_OUT)/$(1)/
+	patch -s -d $(FAULT_OUT)/$(1) -p1 < tests/cases/$(1).patch
+	! $(MAKE) --no-print-directory -f bench.mk $(2) BENCH_EXTRA_OUT=$(FAULT_OUT)/$(1) BENCH_RTL="$(call fault_rtl,$(1))"
+endef
+
+.PHONY: test-bench-faults
+test-bench-faults:
+	$(call fault_run,scale_fine_no_reset,bench-register-resets)
+	grep -q 'after a core reset: SCALE reads' $(FAULT_OUT)/scale_fine_no_reset/register_resets.log
+	$(call fault_run,fine_wrap_reversed,bench-code-wrap)
+	grep -q 'period 0 fine maximum at' $(FAULT_OUT)/fine_wrap_reversed/code_wrap.log
+	@echo "each corner run failed on its fault"
 
 # Revision C's edge run, on the patched copy that make revc-sources writes
 REVC_BUILD ?= build/revc/src

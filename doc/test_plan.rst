@@ -281,7 +281,8 @@ Runs outside the sign-off bench
 Two more runs do not fit the sign-off bench beside the nine above. In
 Verilator they take 8.8 s and 5.8 s, which would bring the set to about
 38 s against its budget of 25 s. ``make -f bench.mk bench-extra`` runs them
-on the simulator of the make include, in about 4 s each. Each run also has
+on the simulator of the make include, in about 4 s each, and the corner
+bench below. Each run also has
 a bad input (``+bad_input``) with which it must fail, and
 ``make -f bench.mk test-bench-extra`` checks that it does.
 
@@ -319,6 +320,66 @@ a bad input (``+bad_input``) with which it must fail, and
        fine maximum.
      - R8
 
+Corner bench
+~~~~~~~~~~~~
+
+A second bench, ``ddmc_corner_tb`` (``tests/ddmc_corner_tb.sv``), covers
+two cases that the runs above never reach. It is built like the main bench,
+with the model beside the design, all seven outputs compared in every
+cycle, and the same package and front end. ``make -f bench.mk
+bench-corner`` runs it on the simulator of the make include (about 3 s a
+run), and ``make check`` runs it with the two runs above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 52 12
+
+   * - run
+     - plusargs
+     - covers
+     - findings
+   * - register_resets
+     - ``+test=register_resets +seed=21``
+     - Every register, and one unused address, is read after power-up and
+       after each reset and checked against the reset column of the
+       interface's register table. Before each reset every field of every
+       read-write register is written to a value other than its reset
+       value and read back. The resets are core resets at random points of
+       a cycle, one of them in the data phase of a ``SCALE`` write, a sample
+       reset alone (``STATUS`` bit 5 read while it is held, settings kept,
+       ``RESETS`` and ``SAMPLE_RESET`` set) and both resets together, each
+       at its minimum length. One period of full-scale code is then mapped
+       with every setting at its reset value, where both maxima must be
+       2^31 (they are lower with a leftover fine shift of 8 or more), and
+       the counters, ``PEAK``, ``PEAK_SUM``, ``WINDOW`` and the three cycle
+       figures are read. A last core reset must return every register from
+       a value other than its reset value.
+     - none
+   * - code_wrap
+     - ``+test=code_wrap +seed=22``
+     - Two periods with a reflection in the last chip of the code period.
+       The window centres are 1022.875 and 1022.45 chips, so the fine
+       replica's start, taken before the reduction modulo 1023 chips, lies
+       below -1023 chips in both delay halves in period 0 and in half 1 in
+       period 1. The bench computes the centre from the coarse map's pair
+       and fails if it leaves those ranges. Both maps of each period are
+       checked against the reflection as in the main bench. With
+       ``+bad_input`` the reflection lies 0.4 chip from where the checks
+       expect it, and the run must fail on the fine maximum.
+     - none
+
+``make -f bench.mk test-bench-faults`` plants two one-line faults of the RTL
+(``tests/cases``) in a copy and requires each run above to fail on its own:
+``SCALE``'s fine shift without its reset must fail register_resets on the
+reads after a core reset, and the start below -1023 chips reduced by -2046
+instead of +2046 chips must fail code_wrap on the fine maximum. With both
+faults planted together, the simulator of the make include passed ten of
+the main bench's eleven runs. The saturation run failed, because it never
+writes ``SCALE`` and so reads the fine shift as unknown. Verilator, which
+sign-off's bench uses, starts every register at 0, and a Verilator build of
+the main bench with both faults passed all eleven runs. The corner bench
+passes in Verilator as well.
+
 Cases that are not run
 ----------------------
 
@@ -334,6 +395,12 @@ Cases that are not run
        The strong run of ``bench.mk`` covers it outside sign-off, and the
        full-scale case with N = 4 covers the saturating add and the flag
        inside it.
+   * - The corner bench on revisions B and C
+     - Both runs are made on revision A's RTL and model only. Revisions B
+       and C keep the ``SCALE`` register and the fine array's window start
+       as they are in revision A, but the bench expects revision A's ``ID``
+       and read-only ``MARGIN``, and their own benches do not reach these
+       two cases either.
    * - An epoch in the cycle that receives the first word after a sample
        reset
      - The reset runs take an epoch in that cycle only after a core reset
