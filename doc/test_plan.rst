@@ -352,8 +352,8 @@ run), and ``make check`` runs it with the two runs above.
        with every setting at its reset value, where both maxima must be
        2^31 (they are lower with a leftover fine shift of 8 or more), and
        the counters, ``PEAK``, ``PEAK_SUM``, ``WINDOW`` and the three cycle
-       figures are read. A last core reset must return every register from
-       a value other than its reset value.
+       figures are read. A last core reset must return every register but
+       ``ID`` and ``MARGIN`` from a value other than its reset value.
      - none
    * - code_wrap
      - ``+test=code_wrap +seed=22``
